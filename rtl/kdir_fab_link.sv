@@ -1,0 +1,608 @@
+// Fabric link adapter with three credited virtual channels.
+module kdir_fab_link
+  import kdir_pkg::*;
+(
+  // CLOCKS AND RESETS
+  input  logic                           fab_clock,
+  input  logic                           core_clock,
+  input  logic                           test_enable,
+  input  logic                           fab_rst_n,               // pin
+  input  logic                           core_rst_n,              // pin
+  input  logic                           fab_reset_n,             // fab_clock
+  input  logic                           core_reset_at_fab_n,     // fab_clock
+  input  logic                           core_reset_n,            // core_clock
+  input  logic                           fab_reset_at_core_n,     // core_clock
+
+  // FABRIC PORT
+  input  logic                           fab_rx_valid,
+  input  logic [1:0]                     fab_rx_vc,
+  input  logic [FLIT_BITS-1:0]           fab_rx_flit,
+  output logic [2:0]                     fab_rx_credit,
+  output logic                           fab_tx_valid,
+  output logic [1:0]                     fab_tx_vc,
+  output logic [FLIT_BITS-1:0]           fab_tx_flit,
+  input  logic [2:0]                     fab_tx_credit,
+
+  // CORE STATUS
+  input  logic                           core_ready,
+  output logic                           fab_link_up,
+  output logic                           fab_link_reset,
+
+  // RECEIVED MESSAGES
+  output logic                           fab_req_valid,
+  input  logic                           fab_req_ready,
+  output logic [FLIT_BITS-1:0]           fab_req_header,
+  output logic                           fab_fwd_valid,
+  input  logic                           fab_fwd_ready,
+  output logic [FLIT_BITS-1:0]           fab_fwd_header,
+  output logic                           fab_rsp_valid,
+  input  logic                           fab_rsp_ready,
+  output logic [FLIT_BITS-1:0]           fab_rsp_header,
+  output logic [DATA_FLITS*FLIT_BITS-1:0] fab_rsp_data,
+
+  // CONFIGURATION WRITES
+  output logic                           cfg_valid,
+  input  logic                           cfg_ready,
+  output logic [REG_ADDR_BITS-1:0]       cfg_addr,
+  output logic [REG_DATA_BITS-1:0]       cfg_wdata,
+  output logic [NODE_BITS-1:0]           cfg_src,
+  output logic [7:0]                     cfg_txn,
+
+  // MESSAGES FROM THE CORE
+  input  logic                           fab_send_valid,
+  input  logic [1:0]                     fab_send_vc,
+  output logic [2:0]                     fab_send_ready,
+  output logic [2:0]                     fab_send_data_ready,
+  input  logic [FLIT_BITS-1:0]           fab_send_header,
+  input  logic [DATA_FLITS*FLIT_BITS-1:0] fab_send_data
+);
+
+  // Request and forward messages never carry data and their spare field is
+  // zero, so their queues keep header bits 76:0. Response headers also keep
+  // the configuration value in bits 127:96.
+  localparam int LINE_DATA_BITS = DATA_FLITS * FLIT_BITS;
+  localparam int HAS_DATA_BIT = 77;
+  localparam int SHORT_BITS = 77;
+  localparam int VALUE_LSB = 96;
+  localparam int RX_DEPTH = 16;              // FAB_RX_DEPTH
+  localparam int SEND_DEPTH = 8;
+  localparam int SEND_LINES = 2;
+  localparam int COMPACT_BITS = REG_DATA_BITS + HAS_DATA_BIT + 1;
+  localparam int SEND_BITS = 2 + COMPACT_BITS;
+  localparam int VCS = 3;
+
+  // FABRIC SIDE RESET
+  logic fab_stop;
+  logic fab_clear;
+  logic core_up;
+  logic core_up_at_fab;
+
+  kdir_link_reset u_fab_link_reset (
+    .clk          (fab_clock),
+    .rst_n        (fab_reset_n),
+    .remote_rst_n (core_reset_at_fab_n),
+    .stop         (fab_stop),
+    .clear        (fab_clear)
+  );
+
+  kdir_sync u_core_up_sync (
+    .clk   (fab_clock),
+    .rst_n (1'b1),
+    .d     (core_up),
+    .q     (core_up_at_fab)
+  );
+
+  // CORE SIDE RESET
+  logic core_stop;
+  logic core_clear;
+  logic link_up_q;
+  logic link_reset_q;
+  logic core_up_q;
+
+  kdir_link_reset u_core_link_reset (
+    .clk          (core_clock),
+    .rst_n        (core_reset_n),
+    .remote_rst_n (fab_reset_at_core_n),
+    .stop         (core_stop),
+    .clear        (core_clear)
+  );
+
+  always_ff @(posedge core_clock) begin
+    link_up_q <= !core_stop;
+    link_reset_q <= link_up_q && !fab_reset_at_core_n;
+    core_up_q <= core_ready && !core_stop;
+  end
+
+  assign core_up = core_up_q;
+  assign fab_link_up = link_up_q;
+  assign fab_link_reset = link_reset_q;
+
+  // RECEIVE PORT
+  logic                 rx_valid_q;
+  logic [1:0]           rx_vc_q;
+  logic [FLIT_BITS-1:0] rx_flit_q;
+
+  always_ff @(posedge fab_clock) begin
+    if (!fab_reset_n) begin
+      rx_valid_q <= 1'b0;
+    end else begin
+      rx_valid_q <= fab_rx_valid;
+    end
+  end
+
+  kdir_gated_reg #(
+    .WIDTH (FLIT_BITS + 2)
+  ) u_rx_flit (
+    .clk         (fab_clock),
+    .test_enable (test_enable),
+    .enable      (fab_rx_valid),
+    .d           ({fab_rx_vc, fab_rx_flit}),
+    .q           ({rx_vc_q, rx_flit_q})
+  );
+
+  // RECEIVE FRAMING
+  // Only a response header can announce data flits. The framing state
+  // survives a core reset, because the neighbour goes on with its message; a
+  // message cut by a stop is dropped whole and its flits still count as
+  // received, so their credits come back.
+  logic [2:0] data_left;
+  logic       message_keep;
+  logic       rx_header_flit;
+  logic       rx_data_flit;
+  logic [2:0] rx_write;
+
+  assign rx_header_flit = rx_valid_q && (data_left == 3'd0);
+  assign rx_data_flit = rx_valid_q && (data_left != 3'd0);
+
+  always_ff @(posedge fab_clock) begin
+    if (!fab_reset_n) begin
+      data_left <= 3'd0;
+      message_keep <= 1'b0;
+    end else begin
+      if (rx_header_flit) begin
+        data_left <= (rx_vc_q == VC_RSP && rx_flit_q[HAS_DATA_BIT]) ? 3'd4 : 3'd0;
+        message_keep <= 1'b1;
+      end else if (rx_data_flit) begin
+        data_left <= data_left - 3'd1;
+      end
+      if (fab_stop) begin
+        message_keep <= 1'b0;
+      end
+    end
+  end
+
+  assign rx_write[0] = rx_header_flit && (rx_vc_q == VC_REQ) && !fab_stop;
+  assign rx_write[1] = rx_header_flit && (rx_vc_q == VC_FWD) && !fab_stop;
+  assign rx_write[2] = !fab_stop
+                    && ((rx_header_flit && (rx_vc_q == VC_RSP)) || (rx_data_flit && message_keep));
+
+  // RECEIVE QUEUES
+  logic [VCS-1:0]       rx_fifo_valid;
+  logic [VCS-1:0]       rx_fifo_ready;
+  logic [4:0]           rx_used [VCS];
+  logic [SHORT_BITS-1:0] request_header;
+  logic [SHORT_BITS-1:0] forward_header;
+  logic [FLIT_BITS-1:0] response_flit;
+
+  kdir_async_fifo #(
+    .WIDTH      (SHORT_BITS),
+    .DEPTH      (RX_DEPTH),
+    .OUTPUT_REG (1'b1)
+  ) u_request_fifo (
+    .test_enable  (test_enable),
+    .write_clk    (fab_clock),
+    .write_clear  (fab_clear),
+    .write_enable (rx_write[0]),
+    .write_lane   (1'b0),
+    .write_data   (rx_flit_q[SHORT_BITS-1:0]),
+    .write_push   (rx_write[0]),
+    .write_used   (rx_used[0]),
+    .read_clk     (core_clock),
+    .read_clear   (core_clear),
+    .read_valid   (rx_fifo_valid[0]),
+    .read_ready   (rx_fifo_ready[0]),
+    .read_data    (request_header)
+  );
+
+  kdir_async_fifo #(
+    .WIDTH      (SHORT_BITS),
+    .DEPTH      (RX_DEPTH),
+    .OUTPUT_REG (1'b1)
+  ) u_forward_fifo (
+    .test_enable  (test_enable),
+    .write_clk    (fab_clock),
+    .write_clear  (fab_clear),
+    .write_enable (rx_write[1]),
+    .write_lane   (1'b0),
+    .write_data   (rx_flit_q[SHORT_BITS-1:0]),
+    .write_push   (rx_write[1]),
+    .write_used   (rx_used[1]),
+    .read_clk     (core_clock),
+    .read_clear   (core_clear),
+    .read_valid   (rx_fifo_valid[1]),
+    .read_ready   (rx_fifo_ready[1]),
+    .read_data    (forward_header)
+  );
+
+  kdir_async_fifo #(
+    .WIDTH      (FLIT_BITS),
+    .DEPTH      (RX_DEPTH),
+    .OUTPUT_REG (1'b1)
+  ) u_response_fifo (
+    .test_enable  (test_enable),
+    .write_clk    (fab_clock),
+    .write_clear  (fab_clear),
+    .write_enable (rx_write[2]),
+    .write_lane   (1'b0),
+    .write_data   (rx_flit_q),
+    .write_push   (rx_write[2]),
+    .write_used   (rx_used[2]),
+    .read_clk     (core_clock),
+    .read_clear   (core_clear),
+    .read_valid   (rx_fifo_valid[2]),
+    .read_ready   (rx_fifo_ready[2]),
+    .read_data    (response_flit)
+  );
+
+  // CREDIT RETURN
+  // in_use counts the slots that the neighbour has no credit for. A slot is
+  // free once it is neither in use by a queued flit nor already returned, so
+  // flits that were dropped or cleared return their credits too. A fabric
+  // reset starts from the full depth, which is returned once the core is up.
+  // The credit that the reset pins force low is not counted as sent.
+  logic [2:0] credit_q;
+  logic [2:0] credit_sent;
+  logic [4:0] in_use [VCS];
+
+  assign credit_sent = credit_q & {3{fab_rst_n && core_rst_n}};
+  assign fab_rx_credit = credit_sent;
+
+  for (genvar vc = 0; vc < VCS; vc++) begin : g_credit
+    logic       flit_received;
+    logic [4:0] free_slots;
+
+    assign flit_received = rx_valid_q && (rx_vc_q == 2'(vc));
+    assign free_slots = in_use[vc] - rx_used[vc] - 5'(credit_sent[vc]);
+
+    always_ff @(posedge fab_clock) begin
+      if (!fab_reset_n) begin
+        in_use[vc] <= 5'(RX_DEPTH);
+        credit_q[vc] <= 1'b0;
+      end else begin
+        in_use[vc] <= in_use[vc] + 5'(flit_received) - 5'(credit_sent[vc]);
+        credit_q[vc] <= !fab_stop && core_up_at_fab && (free_slots != 5'd0);
+      end
+    end
+  end
+
+  // CORE SIDE DELIVERY
+  assign fab_req_valid = !core_stop && rx_fifo_valid[0];
+  assign rx_fifo_ready[0] = fab_req_valid && fab_req_ready;
+  assign fab_req_header = FLIT_BITS'(request_header);
+
+  assign fab_fwd_valid = !core_stop && rx_fifo_valid[1];
+  assign rx_fifo_ready[1] = fab_fwd_valid && fab_fwd_ready;
+  assign fab_fwd_header = FLIT_BITS'(forward_header);
+
+  // RESPONSE ASSEMBLY
+  // A response without data is delivered straight from the queue output. For
+  // a response with data the header and the first three data flits are held,
+  // and the message is delivered with the fourth flit at the queue output.
+  logic                      collecting;
+  logic [1:0]                data_count;
+  logic [COMPACT_BITS-1:0]   held_header;
+  logic [3*FLIT_BITS-1:0]    held_data;
+  logic [COMPACT_BITS-1:0]   response_header;
+  logic [COMPACT_BITS-1:0]   message_header;
+  logic                      message_valid;
+  logic                      message_config;
+  logic                      message_accept;
+  logic                      take_header;
+  logic                      take_data;
+
+  assign take_header = !core_stop && rx_fifo_valid[2] && !collecting && response_flit[HAS_DATA_BIT];
+  assign take_data = !core_stop && rx_fifo_valid[2] && collecting && (data_count != 2'd3);
+
+  always_ff @(posedge core_clock) begin
+    if (core_stop) begin
+      collecting <= 1'b0;
+      data_count <= 2'd0;
+    end else if (take_header) begin
+      collecting <= 1'b1;
+      data_count <= 2'd0;
+    end else if (take_data) begin
+      data_count <= data_count + 2'd1;
+    end else if (message_accept) begin
+      collecting <= 1'b0;
+    end
+  end
+
+  assign response_header = {response_flit[FLIT_BITS-1:VALUE_LSB], response_flit[HAS_DATA_BIT:0]};
+
+  kdir_gated_reg #(
+    .WIDTH (COMPACT_BITS)
+  ) u_held_header (
+    .clk         (core_clock),
+    .test_enable (test_enable),
+    .enable      (take_header),
+    .d           (response_header),
+    .q           (held_header)
+  );
+
+  for (genvar flit = 0; flit < 3; flit++) begin : g_held_data
+    kdir_gated_reg #(
+      .WIDTH (FLIT_BITS)
+    ) u_flit (
+      .clk         (core_clock),
+      .test_enable (test_enable),
+      .enable      (take_data && (data_count == 2'(flit))),
+      .d           (response_flit),
+      .q           (held_data[flit*FLIT_BITS +: FLIT_BITS])
+    );
+  end
+
+  assign message_header = collecting ? held_header : response_header;
+  assign message_valid = !core_stop
+                      && rx_fifo_valid[2]
+                      && (collecting ? (data_count == 2'd3) : !response_flit[HAS_DATA_BIT]);
+  assign message_config = (message_header[4:0] == F_CFG_WR);
+  assign message_accept = (fab_rsp_valid && fab_rsp_ready) || (cfg_valid && cfg_ready);
+  assign rx_fifo_ready[2] = take_header || take_data || message_accept;
+
+  assign fab_rsp_valid = message_valid && !message_config;
+  assign fab_rsp_header = {message_header[COMPACT_BITS-1:HAS_DATA_BIT+1], 18'd0, message_header[HAS_DATA_BIT:0]};
+  assign fab_rsp_data = {response_flit, held_data};
+
+  assign cfg_valid = message_valid && message_config;
+  assign cfg_addr = message_header[32:25];
+  assign cfg_wdata = message_header[COMPACT_BITS-1:HAS_DATA_BIT+1];
+  assign cfg_src = message_header[10:5];
+  assign cfg_txn = message_header[24:17];
+
+  // TRANSMIT CREDITS
+  // The credit counters live on the fabric side, where a core reset cannot
+  // touch them. received and sent count pulses and flits and cross to the
+  // core as Gray codes. The core reserves the credits of a whole message
+  // when it takes it, so the queue below only holds messages that can go,
+  // and a message without credit never blocks another VC.
+  logic [2:0] credit_in_q;
+  logic [4:0] received_binary [VCS];
+  logic [4:0] received_gray [VCS];
+  logic [4:0] sent_binary [VCS];
+  logic [4:0] sent_gray [VCS];
+  logic [2:0] flit_sent;
+
+  always_ff @(posedge fab_clock) begin
+    credit_in_q <= fab_tx_credit;
+  end
+
+  for (genvar vc = 0; vc < VCS; vc++) begin : g_transmit_count
+    logic [4:0] received_next;
+    logic [4:0] sent_next;
+
+    assign received_next = received_binary[vc] + 5'(credit_in_q[vc]);
+    assign sent_next = sent_binary[vc] + 5'(flit_sent[vc]);
+
+    always_ff @(posedge fab_clock) begin
+      if (!fab_reset_n) begin
+        received_binary[vc] <= 5'd0;
+        received_gray[vc] <= 5'd0;
+        sent_binary[vc] <= 5'd0;
+        sent_gray[vc] <= 5'd0;
+      end else begin
+        received_binary[vc] <= received_next;
+        received_gray[vc] <= received_next ^ (received_next >> 1);
+        sent_binary[vc] <= sent_next;
+        sent_gray[vc] <= sent_next ^ (sent_next >> 1);
+      end
+    end
+  end
+
+  // SEND ADMISSION
+  // While the core side is stopped, accepted follows the flits actually sent,
+  // so after a core reset alone the credits are exactly those not yet used.
+  // The readies are registered from the credit and queue use after this
+  // cycle's message; credits and room only grow meanwhile, so they are never
+  // too high.
+  logic       send_with_data;
+  logic       send_fire;
+  logic [4:0] send_flits;
+  logic [3:0] send_header_used;
+  logic [1:0] send_line_used;
+  logic       header_room_next;
+  logic       line_room_next;
+
+  assign send_with_data = fab_send_header[HAS_DATA_BIT];
+  assign send_flits = send_with_data ? 5'd5 : 5'd1;
+  assign header_room_next = (send_header_used + 4'(send_fire)) < 4'(SEND_DEPTH);
+  assign line_room_next = (send_line_used + 2'(send_fire && send_with_data)) < 2'(SEND_LINES);
+
+  for (genvar vc = 0; vc < VCS; vc++) begin : g_admission
+    logic [4:0] received_sync;
+    logic [4:0] received_count;
+    logic [4:0] sent_sync;
+    logic [4:0] sent_count;
+    logic [4:0] accepted;
+    logic [4:0] accepted_next;
+    logic [4:0] available_next;
+    logic       ready_q;
+    logic       data_ready_q;
+
+    kdir_sync #(
+      .WIDTH (5)
+    ) u_received_sync (
+      .clk   (core_clock),
+      .rst_n (1'b1),
+      .d     (received_gray[vc]),
+      .q     (received_sync)
+    );
+
+    kdir_sync #(
+      .WIDTH (5)
+    ) u_sent_sync (
+      .clk   (core_clock),
+      .rst_n (1'b1),
+      .d     (sent_gray[vc]),
+      .q     (sent_sync)
+    );
+
+    assign received_count = received_sync ^ (received_sync >> 1) ^ (received_sync >> 2)
+                          ^ (received_sync >> 3) ^ (received_sync >> 4);
+    assign sent_count = sent_sync ^ (sent_sync >> 1) ^ (sent_sync >> 2)
+                      ^ (sent_sync >> 3) ^ (sent_sync >> 4);
+
+    always_comb begin
+      accepted_next = accepted;
+      if (core_stop) begin
+        accepted_next = sent_count;
+      end else if (send_fire && (fab_send_vc == 2'(vc))) begin
+        accepted_next = accepted + send_flits;
+      end
+    end
+
+    assign available_next = received_count - accepted_next;
+
+    always_ff @(posedge core_clock) begin
+      accepted <= accepted_next;
+      ready_q <= header_room_next && (available_next != 5'd0);
+      data_ready_q <= header_room_next && line_room_next && (available_next >= 5'd5);
+    end
+
+    assign fab_send_ready[vc] = ready_q && !core_stop;
+    assign fab_send_data_ready[vc] = data_ready_q && !core_stop;
+  end
+
+  // VC 3 does not exist and is never ready.
+  logic [3:0] ready_by_vc;
+  logic [3:0] data_ready_by_vc;
+
+  assign ready_by_vc = {1'b0, fab_send_ready};
+  assign data_ready_by_vc = {1'b0, fab_send_data_ready};
+  assign send_fire = fab_send_valid
+                  && (send_with_data ? data_ready_by_vc[fab_send_vc] : ready_by_vc[fab_send_vc]);
+
+  // SEND QUEUES
+  logic                      send_header_valid;
+  logic [SEND_BITS-1:0]      send_entry;
+  logic                      send_line_valid;
+  logic [LINE_DATA_BITS-1:0] send_line;
+  logic                      send_start;
+  logic                      line_done;
+
+  kdir_async_fifo #(
+    .WIDTH      (SEND_BITS),
+    .DEPTH      (SEND_DEPTH),
+    .OUTPUT_REG (1'b1)
+  ) u_send_header_fifo (
+    .test_enable  (test_enable),
+    .write_clk    (core_clock),
+    .write_clear  (core_clear),
+    .write_enable (send_fire),
+    .write_lane   (1'b0),
+    .write_data   ({fab_send_vc, fab_send_header[FLIT_BITS-1:VALUE_LSB], fab_send_header[HAS_DATA_BIT:0]}),
+    .write_push   (send_fire),
+    .write_used   (send_header_used),
+    .read_clk     (fab_clock),
+    .read_clear   (fab_clear),
+    .read_valid   (send_header_valid),
+    .read_ready   (send_start),
+    .read_data    (send_entry)
+  );
+
+  kdir_async_fifo #(
+    .WIDTH      (LINE_DATA_BITS),
+    .DEPTH      (SEND_LINES),
+    .OUTPUT_REG (1'b0)
+  ) u_send_line_fifo (
+    .test_enable  (test_enable),
+    .write_clk    (core_clock),
+    .write_clear  (core_clear),
+    .write_enable (send_fire && send_with_data),
+    .write_lane   (1'b0),
+    .write_data   (fab_send_data),
+    .write_push   (send_fire && send_with_data),
+    .write_used   (send_line_used),
+    .read_clk     (fab_clock),
+    .read_clear   (fab_clear),
+    .read_valid   (send_line_valid),
+    .read_ready   (line_done),
+    .read_data    (send_line)
+  );
+
+  // TRANSMIT SERIALIZER
+  // The fabric has no back-pressure, so a message runs its flits on
+  // consecutive cycles. The data flits are read from the line queue in place
+  // and the line is popped with the last one. A message that started before a
+  // stop ends within four cycles, before the clear that follows the stop.
+  logic                 tx_valid_q;
+  logic [1:0]           tx_vc_q;
+  logic [FLIT_BITS-1:0] tx_flit_q;
+  logic [1:0]           tx_vc_next;
+  logic [FLIT_BITS-1:0] tx_flit_next;
+  logic [2:0]           beat;
+  logic                 data_beat;
+  logic [1:0]           line_flit;
+  logic [1:0]           entry_vc;
+  logic                 entry_with_data;
+  logic [FLIT_BITS-1:0] entry_header;
+
+  assign entry_vc = send_entry[SEND_BITS-1 -: 2];
+  assign entry_with_data = send_entry[HAS_DATA_BIT];
+  assign entry_header = {send_entry[SEND_BITS-3 -: REG_DATA_BITS], 18'd0, send_entry[HAS_DATA_BIT:0]};
+
+  assign send_start = (beat == 3'd0)
+                   && !fab_stop
+                   && send_header_valid
+                   && (!entry_with_data || send_line_valid);
+  assign data_beat = (beat != 3'd0);
+  assign line_flit = 2'(beat - 3'd1);
+  assign line_done = (beat == 3'd4);
+  assign tx_vc_next = send_start ? entry_vc : tx_vc_q;
+  assign tx_flit_next = send_start ? entry_header : send_line[line_flit*FLIT_BITS +: FLIT_BITS];
+  assign flit_sent = (send_start || data_beat) ? (3'b001 << tx_vc_next) : 3'b000;
+
+  always_ff @(posedge fab_clock) begin
+    if (!fab_reset_n) begin
+      tx_valid_q <= 1'b0;
+      beat <= 3'd0;
+    end else begin
+      tx_valid_q <= send_start || data_beat;
+      if (send_start) begin
+        beat <= entry_with_data ? 3'd1 : 3'd0;
+      end else if (data_beat) begin
+        beat <= line_done ? 3'd0 : beat + 3'd1;
+      end
+    end
+  end
+
+  kdir_gated_reg #(
+    .WIDTH (FLIT_BITS + 2)
+  ) u_tx_flit (
+    .clk         (fab_clock),
+    .test_enable (test_enable),
+    .enable      (send_start || data_beat),
+    .d           ({tx_vc_next, tx_flit_next}),
+    .q           ({tx_vc_q, tx_flit_q})
+  );
+
+  assign fab_tx_valid = tx_valid_q;
+  assign fab_tx_vc = tx_vc_q;
+  assign fab_tx_flit = tx_flit_q;
+
+  // CREDIT CHECKS
+  always_ff @(posedge fab_clock) begin
+    if (fab_reset_n && send_start) begin
+      assert ((received_binary[entry_vc] - sent_binary[entry_vc]) >= (entry_with_data ? 5'd5 : 5'd1))
+        else $error("message started on VC %0d without credit for all its flits", entry_vc);
+    end
+    if (fab_reset_n && fab_clear) begin
+      assert (beat == 3'd0)
+        else $error("send queue cleared in the middle of a message");
+    end
+    if (fab_reset_n && rx_valid_q) begin
+      assert (in_use[rx_vc_q] < 5'(RX_DEPTH) && rx_vc_q != 2'd3)
+        else $error("flit received on VC %0d without credit", rx_vc_q);
+    end
+  end
+
+endmodule

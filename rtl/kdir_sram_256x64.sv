@@ -1,0 +1,22 @@
+// Single-port 256 x 64 SRAM macro with a registered read.
+module kdir_sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // rdata is valid in the cycle after a cycle with ce high and holds no value
+  // after a cycle with ce low. A write returns the old word on rdata.
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
