@@ -1,0 +1,224 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: budgets, floorplan and pin counts, clocking, and the design's own
+hazards. Every fault below was shown with its failing case. The first table is
+the first review of the architecture plan, the second the later review of the
+plan with its fixes. The result column is filled from the run records, and is
+"not run yet" until a covering run has passed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-1
+     - A request that the table later sends to wait has already written the
+       bank. X misses in S3, evicts way V and installs X, then matches X's own
+       open unlink at S5 and waits. V has left the bank without an unlink and
+       X's tag stands with no data.
+     - serious
+     - Match and allocation in S2. The verdict gates the commit in S3, so a
+       waiter's lookup is read-only.
+     - pipeline model (``fault_waiter_commits``), bench case "waiter lookup
+       is read-only"
+     - not run yet
+   * - DR-2
+     - The table cannot see evictions. Five misses to one set drop the first
+       line's tag while its home still lists this node, and a full remote
+       cache needs an insert and an unlink per miss.
+     - serious
+     - Busy ways, kept in the tag entry with the owning entry. The unlink runs
+       inside the missing request's edit, replacement skips busy ways, a hit
+       on a busy way waits on its owner and a full set makes a miss wait.
+     - pipeline model, bench cases "waiters on line, victim and set" and
+       "busy way hit in flight"
+     - not run yet
+   * - DR-3
+     - Forwards wait for edits that wait for them. Two nodes each hold 48
+       edits that need a forward from the other, and two neighbours that
+       unlink one line each queue the other's notice behind their own edit.
+     - serious
+     - Forwards never wait behind a local edit and have their own entry pool.
+       Responses, acknowledgements and configuration packets take no entry.
+     - message model (``fault_forward_waits``, ``list``, ``full``), bench
+       cases "neighbour unlink pair" and "both tables full"
+     - not run yet
+   * - DR-4
+     - S5 makes a reply when the outgoing channel has no credit, and either
+       drops it or stalls the responses behind it in S1 to S4.
+     - serious
+     - Every outgoing message waits in its entry until the builder has
+       credit, so S5 never waits.
+     - pipeline model (credit withheld at any cycle), bench case "reply
+       without credit"
+     - not run yet
+   * - DR-5
+     - Both links hit bank 3 with updates, the single update register is
+       still full, and three requests reach the table's two search ports in
+       one cycle.
+     - serious
+     - Two-entry write-back buffer with bypass. Admission counts the buffer
+       and the lookups in S2 and S3, so the bank never stalls.
+     - pipeline model (``fault_buffer_count``), RTL assertion, bench case
+       "one bank from both links"
+     - not run yet
+   * - DR-6
+     - Memory read data comes at 256 bits a cycle with no ready against a
+       128-bit staging write port, so two line reads back to back lose 512
+       bits.
+     - serious
+     - ``mem_rsp_ready``, and the staging write port is shared by memory and
+       both links.
+     - bench case "memory replies back to back"
+     - not run yet
+   * - DR-7
+     - Fixed fabric priority on bank conflicts caps random traffic at 1,875
+       requests per 1,000 cycles, and a fabric burst to one bank stalls the
+       host.
+     - serious
+     - A window of four requests per link, the oldest whose bank is free
+       issues, and the links alternate on a conflict.
+     - bench throughput run (at least 2000)
+     - not run yet
+   * - DR-8
+     - A link reset drops data flits 2 to 4 of a reply, and the core side
+       takes the next header as data.
+     - serious
+     - The link reset reaches the core side's framing and the builder. A cut
+       message is dropped whole and its edit takes the timeout path.
+     - bench case "each reset alone", in mid-message both ways
+     - not run yet
+   * - DR-9
+     - A core reset clears one side of each FIFO only. The host side sees 11
+       stale entries, discarded flits never return credits, and
+       ``host_rx_ready`` stays high two cycles into the reset.
+     - serious
+     - Both sides of every FIFO of a reset domain are cleared, credits for
+       discarded flits return after the reset, and ready and credit outputs
+       are forced low by the asynchronous reset.
+     - bench case "each reset alone", four-state reset simulation
+     - not run yet
+   * - DR-10
+     - A single-bit error that no write clears makes the raw compare replay
+       the lookup for ever, and a double error has no corrected word.
+     - serious
+     - Corrected lookup in two cycles with a scrub. A double error poisons the
+       way, reports and ends with an error reply.
+     - pipeline model (``pipeline_ecc``), bench case "single and double
+       errors"
+     - not run yet
+   * - DR-11
+     - Output budgets seemed to lose the launch clock's insertion delay.
+     - minor
+     - No fault. Budgets count from the mean clock arrival at the port
+       registers, which carry no offset.
+     - sign-off timing and the offset table
+     - not run yet
+   * - DR-12
+     - 14 um channels give rows under 14 um with no taps, and the memory row
+       leaves 12.5 um channels.
+     - serious
+     - Channels of at least 16.5 um, bank pairs back to back (199.8 um a row),
+       memory macros face to face, bounding width of 300 um or more.
+     - early sign-off tap rule, floorplan check
+     - not run yet
+   * - DR-13
+     - Each request holds an entry from S2 to S5, so at 16 entries only eight
+       edits stay open at full rate.
+     - minor
+     - Stated in the plan. The throughput figure is measured at 48.
+     - synthesis at 16 and 64 in the run records
+     - not run yet
+   * - DR-14
+     - A reply after a timeout can land in a reused entry or staging slot.
+     - minor
+     - Generation count in every entry for fabric replies. For memory replies
+       see second review case 3.
+     - bench case "late memory reply"
+     - not run yet
+   * - DR-15
+     - Moving a disabled bank's lines to another bank would alias 29-bit
+       tags.
+     - minor
+     - The bank hash never changes with the enables.
+     - bench case "bank disable"
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix in the specification
+     - covered by
+     - result
+   * - R2-1
+     - Local edits fill two tables. The sockets of nodes A and B miss on lines
+       homed at the other until both general pools are full, and each home's
+       request needs a general entry, so neither drains.
+     - serious
+     - Local requests hold at most a capped share of the general entries (32
+       of 40 at 48), and the forward channel has its own dispatcher window.
+     - message model (``full``, ``fault_no_local_cap``), bench case "both
+       tables full"
+     - not run yet
+   * - R2-2
+     - An edit that evicts a victim has waiters on its line, its victim and
+       its set, and its release wakes one of them. The others never run.
+     - serious
+     - Three wait queues per entry, and a release wakes the head of each.
+     - pipeline model (``pipeline``, ``fault_wake_one``), bench case "waiters
+       on line, victim and set"
+     - not run yet
+   * - R2-3
+     - The 6-bit memory tag has no room for a generation, so a memory reply
+       after a timeout can land in a reused staging slot.
+     - serious
+     - A timed-out edit keeps its staging slot, and with it the memory tags,
+       until every outstanding read has returned.
+     - bench case "late memory reply"
+     - not run yet
+   * - R2-4
+     - A stuck SRAM bit defeats the single ECC replay, because the
+       write-back buffer has drained when the replay reaches S3 and the
+       macro shows the error again.
+     - serious
+     - Two-cycle corrected lookup from registered corrected ways, with the
+       bank closed and the scrub written in the closed cycle. No dependence
+       on the bypass.
+     - pipeline model (``pipeline_stuck``, ``fault_ecc_bypass``), bench case
+       "stuck bit"
+     - not run yet
+   * - R2-5
+     - A link reset asserts asynchronously into logic with a synchronous reset
+       that is still running on the other clock.
+     - serious
+     - Both edges of a foreign reset are synchronized into the running
+       domain, the minimum reset pulse is 8 ns, and both sides stop FIFO
+       transfers before either clears its pointers.
+     - bench case "each reset alone", four-state reset simulation
+     - not run yet
+   * - R2-6
+     - After a core reset the block serves requests from stale home entries
+       and other nodes still list it.
+     - serious
+     - After a core reset coherent requests are refused (REFUSED) until
+       HOME_READY is written. The sweep leaves every remote entry invalid,
+       and this node's remote requests wait for HOME_READY too.
+     - bench case "core reset and HOME_READY"
+     - not run yet
