@@ -57,19 +57,50 @@ module kdir_fab_link
   input  logic [DATA_FLITS*FLIT_BITS-1:0] fab_send_data
 );
 
-  // Request and forward messages never carry data and their spare field is
-  // zero, so their queues keep header bits 76:0. Response headers also keep
-  // the configuration value in bits 127:96.
+  // Request and forward messages never carry data, so their queues keep only
+  // the fields that these messages use. The response queue keeps whole flits.
   localparam int LINE_DATA_BITS = DATA_FLITS * FLIT_BITS;
   localparam int HAS_DATA_BIT = 77;
-  localparam int SHORT_BITS = 77;
   localparam int VALUE_LSB = 96;
-  localparam int RX_DEPTH = 16;              // FAB_RX_DEPTH
-  localparam int SEND_DEPTH = 8;
-  localparam int SEND_LINES = 2;
-  localparam int COMPACT_BITS = REG_DATA_BITS + HAS_DATA_BIT + 1;
-  localparam int SEND_BITS = 2 + COMPACT_BITS;
+  localparam int SHORT_BITS = 65;
+  localparam int HELD_BITS = 70;
+  localparam int REQUEST_DEPTH = 8;          // receive slots per VC
+  localparam int FORWARD_DEPTH = 16;
+  localparam int RESPONSE_DEPTH = 8;
+  localparam int SEND_DEPTH = 8;             // flit slots
+  localparam int MESSAGE_FLITS = DATA_FLITS + 1;
+  localparam int VC_BIT = 78;                // VC of a queued message, in its spare bits
   localparam int VCS = 3;
+  localparam logic [4:0] RX_DEPTH [VCS] = '{5'(REQUEST_DEPTH), 5'(FORWARD_DEPTH), 5'(RESPONSE_DEPTH)};
+
+  // HEADER FORMS
+  // Requests and forwards keep opcode[1:0], src, txn, line, ptr, last and
+  // state; the VC gives the rest of the opcode. A response with data keeps
+  // every field but dst, has_data and the spare bits while its data flits are
+  // collected. Received headers are delivered with dst = 0.
+  function automatic logic [SHORT_BITS-1:0] short_entry(input header_t header);
+    return {header.state, header.last, header.ptr, header.line, header.txn, header.src, header.opcode[1:0]};
+  endfunction
+
+  function automatic header_t short_header_of(input logic [SHORT_BITS-1:0] entry, input logic [4:0] opcode_base);
+    header_t header;
+    header = '0;
+    {header.state, header.last, header.ptr, header.line, header.txn, header.src, header.opcode[1:0]} = entry;
+    header.opcode[4:2] = opcode_base[4:2];
+    return header;
+  endfunction
+
+  function automatic logic [HELD_BITS-1:0] held_entry(input header_t header);
+    return {header.status, header.state, header.last, header.ptr, header.line, header.txn, header.src, header.opcode};
+  endfunction
+
+  function automatic header_t held_header_of(input logic [HELD_BITS-1:0] entry, input logic has_data);
+    header_t header;
+    header = '0;
+    {header.status, header.state, header.last, header.ptr, header.line, header.txn, header.src, header.opcode} = entry;
+    header.has_data = has_data;
+    return header;
+  endfunction
 
   // FABRIC SIDE RESET
   logic fab_stop;
@@ -117,42 +148,20 @@ module kdir_fab_link
   assign fab_link_up = link_up_q;
   assign fab_link_reset = link_reset_q;
 
-  // RECEIVE PORT
-  logic                 rx_valid_q;
-  logic [1:0]           rx_vc_q;
-  logic [FLIT_BITS-1:0] rx_flit_q;
-
-  always_ff @(posedge fab_clock) begin
-    if (!fab_reset_n) begin
-      rx_valid_q <= 1'b0;
-    end else begin
-      rx_valid_q <= fab_rx_valid;
-    end
-  end
-
-  kdir_gated_reg #(
-    .WIDTH (FLIT_BITS + 2)
-  ) u_rx_flit (
-    .clk         (fab_clock),
-    .test_enable (test_enable),
-    .enable      (fab_rx_valid),
-    .d           ({fab_rx_vc, fab_rx_flit}),
-    .q           ({rx_vc_q, rx_flit_q})
-  );
-
   // RECEIVE FRAMING
-  // Only a response header can announce data flits. The framing state
-  // survives a core reset, because the neighbour goes on with its message; a
-  // message cut by a stop is dropped whole and its flits still count as
-  // received, so their credits come back.
+  // Flits are written into the queues straight from the port. Only a response
+  // header can announce data flits. The framing state survives a core reset,
+  // because the neighbour goes on with its message; a message cut by a stop is
+  // dropped whole and its flits still count as received, so their credits
+  // come back.
   logic [2:0] data_left;
   logic       message_keep;
   logic       rx_header_flit;
   logic       rx_data_flit;
   logic [2:0] rx_write;
 
-  assign rx_header_flit = rx_valid_q && (data_left == 3'd0);
-  assign rx_data_flit = rx_valid_q && (data_left != 3'd0);
+  assign rx_header_flit = fab_rx_valid && (data_left == 3'd0);
+  assign rx_data_flit = fab_rx_valid && (data_left != 3'd0);
 
   always_ff @(posedge fab_clock) begin
     if (!fab_reset_n) begin
@@ -160,7 +169,7 @@ module kdir_fab_link
       message_keep <= 1'b0;
     end else begin
       if (rx_header_flit) begin
-        data_left <= (rx_vc_q == VC_RSP && rx_flit_q[HAS_DATA_BIT]) ? 3'd4 : 3'd0;
+        data_left <= (fab_rx_vc == VC_RSP && fab_rx_flit[HAS_DATA_BIT]) ? 3'd4 : 3'd0;
         message_keep <= 1'b1;
       end else if (rx_data_flit) begin
         data_left <= data_left - 3'd1;
@@ -171,78 +180,95 @@ module kdir_fab_link
     end
   end
 
-  assign rx_write[0] = rx_header_flit && (rx_vc_q == VC_REQ) && !fab_stop;
-  assign rx_write[1] = rx_header_flit && (rx_vc_q == VC_FWD) && !fab_stop;
+  assign rx_write[0] = rx_header_flit && (fab_rx_vc == VC_REQ) && !fab_stop;
+  assign rx_write[1] = rx_header_flit && (fab_rx_vc == VC_FWD) && !fab_stop;
   assign rx_write[2] = !fab_stop
-                    && ((rx_header_flit && (rx_vc_q == VC_RSP)) || (rx_data_flit && message_keep));
+                    && ((rx_header_flit && (fab_rx_vc == VC_RSP)) || (rx_data_flit && message_keep));
 
   // RECEIVE QUEUES
-  logic [VCS-1:0]       rx_fifo_valid;
-  logic [VCS-1:0]       rx_fifo_ready;
-  logic [4:0]           rx_used [VCS];
-  logic [SHORT_BITS-1:0] request_header;
-  logic [SHORT_BITS-1:0] forward_header;
-  logic [FLIT_BITS-1:0] response_flit;
+  logic [VCS-1:0]        rx_fifo_valid;
+  logic [VCS-1:0]        rx_fifo_ready;
+  logic [4:0]            rx_used [VCS];
+  logic [SHORT_BITS-1:0] request_entry;
+  logic [SHORT_BITS-1:0] forward_entry;
+  logic [FLIT_BITS-1:0]  response_flit;
+  logic [3:0]            request_used;
+  logic [3:0]            response_used;
 
   kdir_async_fifo #(
     .WIDTH      (SHORT_BITS),
-    .DEPTH      (RX_DEPTH),
+    .DEPTH      (REQUEST_DEPTH),
     .OUTPUT_REG (1'b1)
   ) u_request_fifo (
-    .test_enable  (test_enable),
-    .write_clk    (fab_clock),
-    .write_clear  (fab_clear),
-    .write_enable (rx_write[0]),
-    .write_lane   (1'b0),
-    .write_data   (rx_flit_q[SHORT_BITS-1:0]),
-    .write_push   (rx_write[0]),
-    .write_used   (rx_used[0]),
-    .read_clk     (core_clock),
-    .read_clear   (core_clear),
-    .read_valid   (rx_fifo_valid[0]),
-    .read_ready   (rx_fifo_ready[0]),
-    .read_data    (request_header)
+    .test_enable      (test_enable),
+    .write_clk        (fab_clock),
+    .write_clear      (fab_clear),
+    .write_enable     (rx_write[0]),
+    .write_lane       (1'b0),
+    .write_count      (1'b1),
+    .write_data       (short_entry(fab_rx_flit)),
+    .write_push       (rx_write[0]),
+    .write_used       (request_used),
+    .write_fits_one   (),
+    .write_fits_group (),
+    .read_clk         (core_clock),
+    .read_clear       (core_clear),
+    .read_valid       (rx_fifo_valid[0]),
+    .read_ready       (rx_fifo_ready[0]),
+    .read_last        (1'b1),
+    .read_data        (request_entry)
   );
 
   kdir_async_fifo #(
     .WIDTH      (SHORT_BITS),
-    .DEPTH      (RX_DEPTH),
+    .DEPTH      (FORWARD_DEPTH),
     .OUTPUT_REG (1'b1)
   ) u_forward_fifo (
-    .test_enable  (test_enable),
-    .write_clk    (fab_clock),
-    .write_clear  (fab_clear),
-    .write_enable (rx_write[1]),
-    .write_lane   (1'b0),
-    .write_data   (rx_flit_q[SHORT_BITS-1:0]),
-    .write_push   (rx_write[1]),
-    .write_used   (rx_used[1]),
-    .read_clk     (core_clock),
-    .read_clear   (core_clear),
-    .read_valid   (rx_fifo_valid[1]),
-    .read_ready   (rx_fifo_ready[1]),
-    .read_data    (forward_header)
+    .test_enable      (test_enable),
+    .write_clk        (fab_clock),
+    .write_clear      (fab_clear),
+    .write_enable     (rx_write[1]),
+    .write_lane       (1'b0),
+    .write_count      (1'b1),
+    .write_data       (short_entry(fab_rx_flit)),
+    .write_push       (rx_write[1]),
+    .write_used       (rx_used[1]),
+    .write_fits_one   (),
+    .write_fits_group (),
+    .read_clk         (core_clock),
+    .read_clear       (core_clear),
+    .read_valid       (rx_fifo_valid[1]),
+    .read_ready       (rx_fifo_ready[1]),
+    .read_last        (1'b1),
+    .read_data        (forward_entry)
   );
 
   kdir_async_fifo #(
     .WIDTH      (FLIT_BITS),
-    .DEPTH      (RX_DEPTH),
+    .DEPTH      (RESPONSE_DEPTH),
     .OUTPUT_REG (1'b1)
   ) u_response_fifo (
-    .test_enable  (test_enable),
-    .write_clk    (fab_clock),
-    .write_clear  (fab_clear),
-    .write_enable (rx_write[2]),
-    .write_lane   (1'b0),
-    .write_data   (rx_flit_q),
-    .write_push   (rx_write[2]),
-    .write_used   (rx_used[2]),
-    .read_clk     (core_clock),
-    .read_clear   (core_clear),
-    .read_valid   (rx_fifo_valid[2]),
-    .read_ready   (rx_fifo_ready[2]),
-    .read_data    (response_flit)
+    .test_enable      (test_enable),
+    .write_clk        (fab_clock),
+    .write_clear      (fab_clear),
+    .write_enable     (rx_write[2]),
+    .write_lane       (1'b0),
+    .write_count      (1'b1),
+    .write_data       (fab_rx_flit),
+    .write_push       (rx_write[2]),
+    .write_used       (response_used),
+    .write_fits_one   (),
+    .write_fits_group (),
+    .read_clk         (core_clock),
+    .read_clear       (core_clear),
+    .read_valid       (rx_fifo_valid[2]),
+    .read_ready       (rx_fifo_ready[2]),
+    .read_last        (1'b1),
+    .read_data        (response_flit)
   );
+
+  assign rx_used[0] = 5'(request_used);
+  assign rx_used[2] = 5'(response_used);
 
   // CREDIT RETURN
   // in_use counts the slots that the neighbour has no credit for. A slot is
@@ -261,12 +287,12 @@ module kdir_fab_link
     logic       flit_received;
     logic [4:0] free_slots;
 
-    assign flit_received = rx_valid_q && (rx_vc_q == 2'(vc));
+    assign flit_received = fab_rx_valid && (fab_rx_vc == 2'(vc));
     assign free_slots = in_use[vc] - rx_used[vc] - 5'(credit_sent[vc]);
 
     always_ff @(posedge fab_clock) begin
       if (!fab_reset_n) begin
-        in_use[vc] <= 5'(RX_DEPTH);
+        in_use[vc] <= RX_DEPTH[vc];
         credit_q[vc] <= 1'b0;
       end else begin
         in_use[vc] <= in_use[vc] + 5'(flit_received) - 5'(credit_sent[vc]);
@@ -278,11 +304,11 @@ module kdir_fab_link
   // CORE SIDE DELIVERY
   assign fab_req_valid = !core_stop && rx_fifo_valid[0];
   assign rx_fifo_ready[0] = fab_req_valid && fab_req_ready;
-  assign fab_req_header = FLIT_BITS'(request_header);
+  assign fab_req_header = short_header_of(request_entry, F_RD_SHARED);
 
   assign fab_fwd_valid = !core_stop && rx_fifo_valid[1];
   assign rx_fifo_ready[1] = fab_fwd_valid && fab_fwd_ready;
-  assign fab_fwd_header = FLIT_BITS'(forward_header);
+  assign fab_fwd_header = short_header_of(forward_entry, F_INSERT);
 
   // RESPONSE ASSEMBLY
   // A response without data is delivered straight from the queue output. For
@@ -290,17 +316,18 @@ module kdir_fab_link
   // and the message is delivered with the fourth flit at the queue output.
   logic                      collecting;
   logic [1:0]                data_count;
-  logic [COMPACT_BITS-1:0]   held_header;
+  logic [HELD_BITS-1:0]      held_header;
   logic [3*FLIT_BITS-1:0]    held_data;
-  logic [COMPACT_BITS-1:0]   response_header;
-  logic [COMPACT_BITS-1:0]   message_header;
+  header_t                   response_header;
+  header_t                   message_header;
   logic                      message_valid;
   logic                      message_config;
   logic                      message_accept;
   logic                      take_header;
   logic                      take_data;
 
-  assign take_header = !core_stop && rx_fifo_valid[2] && !collecting && response_flit[HAS_DATA_BIT];
+  assign response_header = response_flit;
+  assign take_header = !core_stop && rx_fifo_valid[2] && !collecting && response_header.has_data;
   assign take_data = !core_stop && rx_fifo_valid[2] && collecting && (data_count != 2'd3);
 
   always_ff @(posedge core_clock) begin
@@ -317,15 +344,13 @@ module kdir_fab_link
     end
   end
 
-  assign response_header = {response_flit[FLIT_BITS-1:VALUE_LSB], response_flit[HAS_DATA_BIT:0]};
-
   kdir_gated_reg #(
-    .WIDTH (COMPACT_BITS)
+    .WIDTH (HELD_BITS)
   ) u_held_header (
     .clk         (core_clock),
     .test_enable (test_enable),
     .enable      (take_header),
-    .d           (response_header),
+    .d           (held_entry(response_header)),
     .q           (held_header)
   );
 
@@ -341,23 +366,25 @@ module kdir_fab_link
     );
   end
 
-  assign message_header = collecting ? held_header : response_header;
+  assign message_header = collecting ? held_header_of(held_header, 1'b1)
+                                     : held_header_of(held_entry(response_header), response_header.has_data);
   assign message_valid = !core_stop
                       && rx_fifo_valid[2]
-                      && (collecting ? (data_count == 2'd3) : !response_flit[HAS_DATA_BIT]);
-  assign message_config = (message_header[4:0] == F_CFG_WR);
+                      && (collecting ? (data_count == 2'd3) : !response_header.has_data);
+  assign message_config = (message_header.opcode == F_CFG_WR);
   assign message_accept = (fab_rsp_valid && fab_rsp_ready) || (cfg_valid && cfg_ready);
   assign rx_fifo_ready[2] = take_header || take_data || message_accept;
 
   assign fab_rsp_valid = message_valid && !message_config;
-  assign fab_rsp_header = {message_header[COMPACT_BITS-1:HAS_DATA_BIT+1], 18'd0, message_header[HAS_DATA_BIT:0]};
+  assign fab_rsp_header = message_header;
   assign fab_rsp_data = {response_flit, held_data};
 
+  // Configuration writes never carry data, so they come from the queue output.
   assign cfg_valid = message_valid && message_config;
-  assign cfg_addr = message_header[32:25];
-  assign cfg_wdata = message_header[COMPACT_BITS-1:HAS_DATA_BIT+1];
-  assign cfg_src = message_header[10:5];
-  assign cfg_txn = message_header[24:17];
+  assign cfg_addr = response_header.line[REG_ADDR_BITS-1:0];
+  assign cfg_wdata = response_flit[FLIT_BITS-1:VALUE_LSB];
+  assign cfg_src = response_header.src;
+  assign cfg_txn = response_header.txn;
 
   // TRANSMIT CREDITS
   // The credit counters live on the fabric side, where a core reset cannot
@@ -406,16 +433,14 @@ module kdir_fab_link
   // too high.
   logic       send_with_data;
   logic       send_fire;
+  logic [2:0] send_count;
   logic [4:0] send_flits;
-  logic [3:0] send_header_used;
-  logic [1:0] send_line_used;
-  logic       header_room_next;
-  logic       line_room_next;
+  logic       send_fits_one;
+  logic       send_fits_group;
 
   assign send_with_data = fab_send_header[HAS_DATA_BIT];
-  assign send_flits = send_with_data ? 5'd5 : 5'd1;
-  assign header_room_next = (send_header_used + 4'(send_fire)) < 4'(SEND_DEPTH);
-  assign line_room_next = (send_line_used + 2'(send_fire && send_with_data)) < 2'(SEND_LINES);
+  assign send_count = send_with_data ? 3'(MESSAGE_FLITS) : 3'd1;
+  assign send_flits = 5'(send_count);
 
   for (genvar vc = 0; vc < VCS; vc++) begin : g_admission
     logic [4:0] received_sync;
@@ -464,8 +489,8 @@ module kdir_fab_link
 
     always_ff @(posedge core_clock) begin
       accepted <= accepted_next;
-      ready_q <= header_room_next && (available_next != 5'd0);
-      data_ready_q <= header_room_next && line_room_next && (available_next >= 5'd5);
+      ready_q <= send_fits_one && (available_next != 5'd0);
+      data_ready_q <= send_fits_group && (available_next >= 5'(MESSAGE_FLITS));
     end
 
     assign fab_send_ready[vc] = ready_q && !core_stop;
@@ -481,96 +506,84 @@ module kdir_fab_link
   assign send_fire = fab_send_valid
                   && (send_with_data ? data_ready_by_vc[fab_send_vc] : ready_by_vc[fab_send_vc]);
 
-  // SEND QUEUES
-  logic                      send_header_valid;
-  logic [SEND_BITS-1:0]      send_entry;
-  logic                      send_line_valid;
-  logic [LINE_DATA_BITS-1:0] send_line;
-  logic                      send_start;
-  logic                      line_done;
+  // SEND QUEUE
+  // A message enters the queue whole: its header and four data flits fill
+  // consecutive slots in one push. The header slot carries the VC in spare
+  // bits that are never sent.
+  logic [FLIT_BITS-1:0] send_header_slot;
+  logic                 send_valid;
+  logic [FLIT_BITS-1:0] send_head;
+  logic                 send_pop;
+  logic                 send_last;
+
+  assign send_header_slot = {fab_send_header[FLIT_BITS-1:VALUE_LSB],
+                             16'd0,
+                             fab_send_vc,
+                             fab_send_header[HAS_DATA_BIT:0]};
 
   kdir_async_fifo #(
-    .WIDTH      (SEND_BITS),
+    .WIDTH      (FLIT_BITS),
     .DEPTH      (SEND_DEPTH),
-    .OUTPUT_REG (1'b1)
-  ) u_send_header_fifo (
-    .test_enable  (test_enable),
-    .write_clk    (core_clock),
-    .write_clear  (core_clear),
-    .write_enable (send_fire),
-    .write_lane   (1'b0),
-    .write_data   ({fab_send_vc, fab_send_header[FLIT_BITS-1:VALUE_LSB], fab_send_header[HAS_DATA_BIT:0]}),
-    .write_push   (send_fire),
-    .write_used   (send_header_used),
-    .read_clk     (fab_clock),
-    .read_clear   (fab_clear),
-    .read_valid   (send_header_valid),
-    .read_ready   (send_start),
-    .read_data    (send_entry)
-  );
-
-  kdir_async_fifo #(
-    .WIDTH      (LINE_DATA_BITS),
-    .DEPTH      (SEND_LINES),
+    .GROUP      (MESSAGE_FLITS),
     .OUTPUT_REG (1'b0)
-  ) u_send_line_fifo (
-    .test_enable  (test_enable),
-    .write_clk    (core_clock),
-    .write_clear  (core_clear),
-    .write_enable (send_fire && send_with_data),
-    .write_lane   (1'b0),
-    .write_data   (fab_send_data),
-    .write_push   (send_fire && send_with_data),
-    .write_used   (send_line_used),
-    .read_clk     (fab_clock),
-    .read_clear   (fab_clear),
-    .read_valid   (send_line_valid),
-    .read_ready   (line_done),
-    .read_data    (send_line)
+  ) u_send_fifo (
+    .test_enable      (test_enable),
+    .write_clk        (core_clock),
+    .write_clear      (core_clear),
+    .write_enable     (send_fire),
+    .write_lane       (1'b0),
+    .write_count      (send_count),
+    .write_data       ({fab_send_data, send_header_slot}),
+    .write_push       (send_fire),
+    .write_used       (),
+    .write_fits_one   (send_fits_one),
+    .write_fits_group (send_fits_group),
+    .read_clk         (fab_clock),
+    .read_clear       (fab_clear),
+    .read_valid       (send_valid),
+    .read_ready       (send_pop),
+    .read_last        (send_last),
+    .read_data        (send_head)
   );
 
   // TRANSMIT SERIALIZER
   // The fabric has no back-pressure, so a message runs its flits on
-  // consecutive cycles. The data flits are read from the line queue in place
-  // and the line is popped with the last one. A message that started before a
-  // stop ends within four cycles, before the clear that follows the stop.
+  // consecutive cycles, read from the queue in place. A message that started
+  // before a stop ends within four cycles, before the clear that follows the
+  // stop.
   logic                 tx_valid_q;
   logic [1:0]           tx_vc_q;
   logic [FLIT_BITS-1:0] tx_flit_q;
   logic [1:0]           tx_vc_next;
   logic [FLIT_BITS-1:0] tx_flit_next;
   logic [2:0]           beat;
+  logic                 send_start;
   logic                 data_beat;
-  logic [1:0]           line_flit;
   logic [1:0]           entry_vc;
   logic                 entry_with_data;
-  logic [FLIT_BITS-1:0] entry_header;
 
-  assign entry_vc = send_entry[SEND_BITS-1 -: 2];
-  assign entry_with_data = send_entry[HAS_DATA_BIT];
-  assign entry_header = {send_entry[SEND_BITS-3 -: REG_DATA_BITS], 18'd0, send_entry[HAS_DATA_BIT:0]};
+  assign entry_vc = send_head[VC_BIT +: 2];
+  assign entry_with_data = send_head[HAS_DATA_BIT];
 
-  assign send_start = (beat == 3'd0)
-                   && !fab_stop
-                   && send_header_valid
-                   && (!entry_with_data || send_line_valid);
+  assign send_start = (beat == 3'd0) && !fab_stop && send_valid;
   assign data_beat = (beat != 3'd0);
-  assign line_flit = 2'(beat - 3'd1);
-  assign line_done = (beat == 3'd4);
+  assign send_pop = send_start || data_beat;
+  assign send_last = send_start ? !entry_with_data : (beat == 3'(DATA_FLITS));
   assign tx_vc_next = send_start ? entry_vc : tx_vc_q;
-  assign tx_flit_next = send_start ? entry_header : send_line[line_flit*FLIT_BITS +: FLIT_BITS];
-  assign flit_sent = (send_start || data_beat) ? (3'b001 << tx_vc_next) : 3'b000;
+  assign tx_flit_next = send_start ? {send_head[FLIT_BITS-1:VALUE_LSB], 18'd0, send_head[HAS_DATA_BIT:0]}
+                                   : send_head;
+  assign flit_sent = send_pop ? (3'b001 << tx_vc_next) : 3'b000;
 
   always_ff @(posedge fab_clock) begin
     if (!fab_reset_n) begin
       tx_valid_q <= 1'b0;
       beat <= 3'd0;
     end else begin
-      tx_valid_q <= send_start || data_beat;
+      tx_valid_q <= send_pop;
       if (send_start) begin
         beat <= entry_with_data ? 3'd1 : 3'd0;
       end else if (data_beat) begin
-        beat <= line_done ? 3'd0 : beat + 3'd1;
+        beat <= (beat == 3'(DATA_FLITS)) ? 3'd0 : beat + 3'd1;
       end
     end
   end
@@ -580,7 +593,7 @@ module kdir_fab_link
   ) u_tx_flit (
     .clk         (fab_clock),
     .test_enable (test_enable),
-    .enable      (send_start || data_beat),
+    .enable      (send_pop),
     .d           ({tx_vc_next, tx_flit_next}),
     .q           ({tx_vc_q, tx_flit_q})
   );
@@ -589,7 +602,11 @@ module kdir_fab_link
   assign fab_tx_vc = tx_vc_q;
   assign fab_tx_flit = tx_flit_q;
 
-  // CREDIT CHECKS
+  // PROTOCOL CHECKS
+  header_t rx_header;
+
+  assign rx_header = fab_rx_flit;
+
   always_ff @(posedge fab_clock) begin
     if (fab_reset_n && send_start) begin
       assert ((received_binary[entry_vc] - sent_binary[entry_vc]) >= (entry_with_data ? 5'd5 : 5'd1))
@@ -599,9 +616,17 @@ module kdir_fab_link
       assert (beat == 3'd0)
         else $error("send queue cleared in the middle of a message");
     end
-    if (fab_reset_n && rx_valid_q) begin
-      assert (in_use[rx_vc_q] < 5'(RX_DEPTH) && rx_vc_q != 2'd3)
-        else $error("flit received on VC %0d without credit", rx_vc_q);
+    if (fab_reset_n && fab_rx_valid) begin
+      assert (fab_rx_vc != 2'd3 && in_use[fab_rx_vc] < RX_DEPTH[fab_rx_vc])
+        else $error("flit received on VC %0d without credit", fab_rx_vc);
+    end
+    if (fab_reset_n && rx_write[0]) begin
+      assert (rx_header.opcode inside {F_RD_SHARED, F_RD_OWN, F_UNLINK})
+        else $error("opcode %h on the request VC", rx_header.opcode);
+    end
+    if (fab_reset_n && rx_write[1]) begin
+      assert (rx_header.opcode inside {F_INSERT, F_PURGE, F_NEIGHBOUR, F_RECALL})
+        else $error("opcode %h on the forward VC", rx_header.opcode);
     end
   end
 
