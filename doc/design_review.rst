@@ -44,9 +44,10 @@ First review
        "busy way hit in flight"
      - not run yet
    * - DR-3
-     - Forwards wait for edits that wait for them. Two nodes each hold 48
-       edits that need a forward from the other, and two neighbours that
-       unlink one line each queue the other's notice behind their own edit.
+     - Forwards wait for edits that wait for them. Two nodes each fill their
+       table with edits that need a forward from the other, and two
+       neighbours that unlink one line each queue the other's notice behind
+       their own edit.
      - serious
      - Forwards never wait behind a local edit and have their own entry pool.
        Responses, acknowledgements and configuration packets take no entry.
@@ -67,8 +68,9 @@ First review
        still full, and three requests reach the table's two search ports in
        one cycle.
      - serious
-     - Two-entry write-back buffer with bypass. Admission counts the buffer
-       and the lookups in S2 and S3, so the bank never stalls.
+     - Four-entry write-back buffer behind a commit register, with bypass.
+       Admission counts the buffer, the commit register and the bank's
+       lookups in S2 and S3, so the bank never stalls.
      - pipeline model (``fault_buffer_count``), RTL assertion, bench case
        "one bank from both links"
      - not run yet
@@ -112,8 +114,9 @@ First review
      - A single-bit error that no write clears makes the raw compare replay
        the lookup for ever, and a double error has no corrected word.
      - serious
-     - Corrected lookup in two cycles with a scrub. A double error poisons the
-       way, reports and ends with an error reply.
+     - One replay as a corrected lookup from registered corrected ways, with a
+       scrub. A double error poisons the way, reports and ends with an error
+       reply.
      - pipeline model (``pipeline_ecc``), bench case "single and double
        errors"
      - not run yet
@@ -136,8 +139,9 @@ First review
      - Each request holds an entry from S2 to S5, so at 16 entries only eight
        edits stay open at full rate.
      - minor
-     - Stated in the plan. The throughput figure is measured at 48.
-     - synthesis at 16 and 64 in the run records
+     - Stated in the plan. The block is signed off at 16 with a forward pool
+       of four, and the throughput figure is measured at 16.
+     - bench throughput run, synthesis at 16 and 64 in the run records
      - not run yet
    * - DR-14
      - A reply after a timeout can land in a reused entry or staging slot.
@@ -172,8 +176,9 @@ Second review
        homed at the other until both general pools are full, and each home's
        request needs a general entry, so neither drains.
      - serious
-     - Local requests hold at most a capped share of the general entries (32
-       of 40 at 48), and the forward channel has its own dispatcher window.
+     - Local requests hold at most a capped share of the general entries (7
+       of 12 at ``TXN_DEPTH`` 16), and the forward channel has its own
+       dispatcher window.
      - message model (``full``, ``fault_no_local_cap``), bench case "both
        tables full"
      - not run yet
@@ -198,9 +203,10 @@ Second review
        write-back buffer has drained when the replay reaches S3 and the
        macro shows the error again.
      - serious
-     - Two-cycle corrected lookup from registered corrected ways, with the
-       bank closed and the scrub written in the closed cycle. No dependence
-       on the bypass.
+     - The lookup that sees the error writes the scrub through the write-back
+       buffer and replays once as a corrected lookup from registered
+       corrected ways. The bank is closed until the corrected ways are
+       compared and the scrub is written. No dependence on the bypass.
      - pipeline model (``pipeline_stuck``, ``fault_ecc_bypass``), bench case
        "stuck bit"
      - not run yet

@@ -395,7 +395,8 @@ Host link messages
      - socket to block
      - yes
      - socket, line, txn
-     - ``H_ACK``
+     - ``H_ACK``, or ``H_ERR`` (REFUSED) when the node no longer holds the
+       line in E or M
    * - 0x05
      - ``H_EVICT``
      - socket to block
@@ -438,12 +439,12 @@ Rules for the sockets:
 
 - The two sockets together keep at most 32 requests (``H_RD_SHARED``,
   ``H_RD_OWN``, ``H_UPGRADE``, ``H_WB``, ``H_EVICT``) without their reply, and
-  at most 4 of them ``H_WB``. A socket keeps at most one request per line
+  at most 2 of them ``H_WB``. A socket keeps at most one request per line
   outstanding.
 - A socket answers every ``H_SNP_INV``, also for a line it does not hold
   (state I, no data). It must answer without waiting for any reply from the
   block, and ``host_tx_ready`` must not wait for ``host_rx_ready``.
-- A socket that has sent ``H_WB`` for a line and has not had its ``H_ACK``
+- A socket that has sent ``H_WB`` for a line and has not had its reply
   answers a snoop of that line with the written-back data (state M,
   ``has_data`` = 1).
 - A socket may drop a clean line (S or E) silently. ``H_EVICT`` is optional.
@@ -574,14 +575,28 @@ Fabric link
 ~~~~~~~~~~~
 
 The fabric link carries three virtual channels (0 request, 1 forward,
-2 response), each with 16 receive slots of one flit. A sender needs one credit
-of the flit's VC for every flit, and gets one credit for every pulse of that
-VC's credit bit. The block sends a message only when it holds credits for all
-its flits. After a reset of the link both sides hold zero credits, and each
-receiver returns its full depth, one pulse per cycle per VC, so 16 pulses per
-VC over 16 cycles. ``fab_rx_credit`` is 0 while ``fab_rst_n`` or
+2 response). A sender needs one credit of the flit's VC for every flit, and
+gets one credit for every pulse of that VC's credit bit. The block sends a
+message only when it holds credits for all its flits. After a reset of the
+link both sides hold zero credits, and each receiver returns its full depth,
+one pulse per cycle per VC. ``fab_rx_credit`` is 0 while ``fab_rst_n`` or
 ``core_rst_n`` is asserted. A flit received without a credit breaks the
 protocol, and the outcome is undefined.
+
+.. list-table:: Block's receive depth
+   :header-rows: 1
+
+   * - VC
+     - slots of one flit
+   * - 0 request
+     - 8
+   * - 1 forward
+     - 16
+   * - 2 response
+     - 8
+
+On the transmit side the block counts whatever credits the neighbour returns,
+up to 31 per VC.
 
 Responses and configuration packets never wait for a table entry, and
 forwards never wait behind a local edit, so the response VC and the forward VC
@@ -704,12 +719,15 @@ Local sockets, remote lines
   (M). Hit on S, or miss: ownership edit. ``H_UPGRADE`` is the same with
   ``H_ACK``.
 - ``H_WB``: write the remote cache, node state M, clear the socket's bits,
-  ``H_ACK``. ``H_EVICT``: clear the socket's bit, ``H_ACK``.
+  ``H_ACK``. When the node no longer holds the line in E or M, ``H_WB`` is
+  answered ``H_ERR`` (REFUSED) and its data is dropped. ``H_EVICT``: clear the
+  socket's bit, ``H_ACK``, whatever the node holds.
 - A socket request that finds the socket's sharer bit already clear is served
   as if the line were not in that socket: ``H_UPGRADE`` gets ``H_DATA`` (M),
-  ``H_WB`` is acknowledged and its data discarded, ``H_EVICT`` is
-  acknowledged. The sharer bit clears when a snoop is sent, so a socket with a
-  snoop outstanding for the line counts as not holding it.
+  ``H_WB`` on a line the node holds in E or M is acknowledged and its data
+  discarded, ``H_EVICT`` is acknowledged. The sharer bit clears when a snoop
+  is sent, so a socket with a snoop outstanding for the line counts as not
+  holding it.
 - The victim's sockets are snoop-invalidated before its ``F_UNLINK`` is sent,
   and dirty data from them goes to the remote cache first.
 - An edit that reads the node's copy of a line waits until no snoop of that
@@ -734,7 +752,8 @@ Errors
      - status
      - reply
      - report
-   * - edit waits longer than EDIT_TIMEOUT x 64 core_clk cycles
+   * - edit waits too long for a fabric reply, a snoop response or a memory
+       read
      - TIMEOUT
      - ``H_ERR`` or ``F_ERR`` to the requester
      - ``F_ERR`` to MGMT_NODE
@@ -758,8 +777,14 @@ Errors
      - REFUSED
      - ``F_ERR``
      - none
+   * - ``H_WB`` for a line the node does not hold in E or M
+     - REFUSED
+     - ``H_ERR``, the data is dropped
+     - none
 
-An error ends the edit and leaves the lists as they stand. The home entry keeps
+An edit times out between one and two EDIT_TIMEOUT periods (EDIT_TIMEOUT x 64
+core_clk cycles each) after it starts waiting. An error ends the edit and
+leaves the lists as they stand. The home entry keeps
 its last applied value. Repair is left to the management software. An error
 reply to a socket ends that socket's request. An error report is an ``F_ERR``
 with state 3, ptr = the node whose edit failed and the failing request's line
@@ -910,10 +935,12 @@ Resets
 
 Each reset is active low, asserted asynchronously and released synchronously
 to its own clock. Every reset pulse must last at least 8 ns with all clocks
-running. A ready or credit output is forced to 0 by the asynchronous
-assertion of any reset behind it. Other outputs reach their reset values at the
-first rising edge of their clock after the assertion and must be ignored while
-their own reset is asserted. No port accepts a transfer while the logic behind
+running. The outputs ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid``
+and ``mem_rsp_ready`` are forced to 0 directly by the reset pins behind them,
+with no clock edge needed. Every other output reaches its reset value within
+three rising edges of its clock after the assertion, because the reset first
+passes a two-flop synchronizer, and must be ignored while its own reset is
+asserted. No port accepts a transfer while the logic behind
 it is in reset. A reset of any domain clears both sides of every link FIFO
 that touches that domain, and both sides stop before either side's pointers
 are cleared.
@@ -925,14 +952,17 @@ are cleared.
      - during the reset
      - after it ends
    * - ``core_rst_n``
-     - ``host_rx_ready``, ``fab_rx_credit`` and ``mem_rsp_ready`` are 0,
-       ``mem_req_valid`` is 0. A message that the block has begun on
-       ``host_tx`` or ``fab_tx`` is finished, and no other is started. Flits
-       received on the fabric are discarded.
+     - ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid`` and
+       ``mem_rsp_ready`` are 0. A message that the block has begun on
+       ``host_tx`` or ``fab_tx`` is finished, and no message starts later than
+       the fourth rising edge of that link's clock after ``core_rst_n``
+       falls. Flits received on the fabric are discarded. Fabric transmit
+       credits are kept.
      - The tag banks and home cache are swept (256 cycles). Every tag entry
        is invalid and HOME_READY is 0. Credits for every discarded fabric flit
-       are returned. ``host_rx_ready`` rises after the sweep, within 320
-       core_clk cycles of the release. Registers hold their reset values.
+       are returned, so the neighbour again holds 8, 16 and 8.
+       ``host_rx_ready`` rises after the sweep, within 320 core_clk cycles of
+       the release. Registers hold their reset values.
    * - ``host_rst_n``
      - ``host_rx_ready`` is 0 and ``host_tx_valid`` is 0.
      - The core drops any message cut by the reset. Replies to requests
@@ -941,8 +971,9 @@ are cleared.
        host_clk cycles of the release.
    * - ``fab_rst_n``
      - ``fab_rx_credit`` is 0 and ``fab_tx_valid`` is 0.
-     - Both sides start with zero credits and the block returns 16 credits
-       per VC. Messages cut by the reset and messages not yet sent are lost.
+     - Both sides start with zero credits and the block returns 8, 16 and 8
+       credits on VC 0, 1 and 2. Messages cut by the reset and messages not
+       yet sent are lost.
        Edits waiting for a fabric message take the timeout path, and their
        reports are sent once the link is up.
 
@@ -981,8 +1012,10 @@ Where requests meet
        purge walk).
    * - ``H_WB`` crossing a snoop of the same line
      - The socket answers the snoop with the data and state M. The later
-       ``H_WB`` finds the sharer bit clear, is acknowledged and its data is
-       discarded.
+       ``H_WB`` finds the sharer bit clear. It is acknowledged and its data
+       discarded when the node still holds the line in E or M, and answered
+       ``H_ERR`` (REFUSED) when the node has lost the line (a purge or an
+       eviction).
    * - ``H_EVICT`` or ``H_UPGRADE`` crossing a snoop
      - The snoop is answered with state I. ``H_EVICT`` is acknowledged.
        ``H_UPGRADE`` is answered ``H_DATA`` (M).
@@ -1013,4 +1046,7 @@ With data-less requests on both links (``H_EVICT`` and ``H_UPGRADE`` hits on
 the host link, ``F_NEIGHBOUR`` to held lines on the fabric) and banks drawn
 uniformly at random, the block accepts at least 2000 requests per 1000
 core_clk cycles in steady state. Each such request costs one flit in and one
-flit out.
+flit out. The figure assumes a fabric neighbour with 16 response-VC slots that
+returns each credit within eight fab_clk cycles. Against a neighbour with 8
+response slots, as this block has, the credit round trip of about ten fab_clk
+cycles holds ``F_ACK`` to about 0.9 a core cycle.

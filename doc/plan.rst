@@ -5,7 +5,8 @@ Design plan
 linked-list sharing state of every line that crosses the node boundary, serves
 the node's two sockets from the DRAM remote cache, and acts as home for the
 lines of the node's own DRAM. It is one flat level in ASAP7, closed at
-1.05 GHz on ``core_clk``, with about 80,000 standard cells and 20 SRAM macros.
+1.05 GHz on ``core_clk``, with about 90,000 standard cells at ``TXN_DEPTH`` 16
+and 20 SRAM macros.
 What is seen at the ports, the message formats and the register map are in
 the interface specification (``doc/interface.rst``). This note covers how the
 block does it and why.
@@ -50,7 +51,7 @@ Units
      - ``kdir_txn_table``
      - core_clk
      - none
-     - ``TXN_DEPTH`` entries (48), match, wait queues, timeouts
+     - ``TXN_DEPTH`` entries (16), match, wait queues, timeouts
    * - home directory cache
      - ``kdir_home_cache``
      - core_clk
@@ -90,9 +91,9 @@ States
 ~~~~~~
 
 A remote line held by this node has a tag entry with a node state (MESI), the
-list pointers ``fwd`` and ``bwd``, and one sharer bit per local socket plus a
-socket owner bit. A home line has a home entry with a home state (UNCACHED,
-FRESH, GONE), the head node and the local sockets' bits. The home states mean:
+list pointers ``fwd`` and ``bwd``, and one sharer bit per local socket. A home
+line has a home entry with a home state (UNCACHED, FRESH, GONE), the head node
+and the local sockets' bits. The home states mean:
 
 - UNCACHED: no remote copy. Memory is valid unless a local socket owns the
   line.
@@ -185,9 +186,16 @@ Entry pools
 ~~~~~~~~~~~
 
 The table has ``TXN_DEPTH`` entries, split into a forward pool and a general
-pool. Local requests (socket requests and the evictions inside them) may hold
-at most a capped number of general entries, so that fabric requests always
-find one. Without the cap two nodes whose sockets miss on lines homed at the
+pool. The forward pool has ``TXN_DEPTH`` / 6 entries and never fewer than four,
+because the throughput workload keeps four forwards in flight (one a cycle,
+each held from S2 to S5).
+
+Local requests (socket requests and the evictions inside them) are admitted
+only while at least ``ENTRY_RESERVE`` + 2 general entries are free, counting
+the entries issued in the last two cycles. ``ENTRY_RESERVE`` equals the
+forward pool size. Local requests therefore hold at most
+general - ``ENTRY_RESERVE`` - 1 entries, and fabric requests always find one.
+Without the cap two nodes whose sockets miss on lines homed at the
 other fill both general pools with local misses, and neither can take the
 other's ``F_RD_SHARED`` (second review case 1, message model fault 4). The
 fabric forward channel has its own dispatcher window, so a stalled request VC
@@ -197,29 +205,30 @@ never holds a forward back.
    :header-rows: 1
 
    * - ``TXN_DEPTH``
-     - forward pool (``TXN_DEPTH`` / 6)
+     - forward pool
      - general pool
-     - local cap (general - forward pool)
-     - kept for fabric requests
+     - ``ENTRY_RESERVE``
+     - local requests at most
    * - 16
-     - 2
-     - 14
+     - 4
      - 12
-     - 2
+     - 4
+     - 7
    * - 48
      - 8
      - 40
-     - 32
      - 8
+     - 31
    * - 64
      - 10
      - 54
-     - 44
      - 10
+     - 43
 
-At 48 the local cap equals the host outstanding limit of 32, so the sockets
-never see the cap in normal operation. Waiters hold entries like owners and
-count against their own class.
+At 16 the sockets can keep 32 requests outstanding, but at most seven of them
+hold table entries. The others wait in order in the host adapter's request
+queue, which holds 32. Waiters hold entries like owners and count against
+their own class.
 
 Models
 ~~~~~~
@@ -392,28 +401,39 @@ flight replays at once.
 Write-back buffer and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a two-entry write-back buffer in front of its macros. It is a
-queue: the oldest write drains first, in a cycle with no SRAM access, and the
-youngest matching entry wins the bypass into S3. A lookup is admitted only
-while the buffer entries plus the lookups in S2 and S3 of that bank are fewer
-than two. The bank therefore never stalls (DR-5, fault
-``fault_buffer_count``). Every lookup of the throughput workload commits, so a
-bank can take at most one lookup every two cycles. With eight banks and two
-requests a cycle the SRAM ports are half used.
+Each bank has a write-back buffer of ``BUFFER_DEPTH`` = 4 entries in front of
+its macros. The S3 update is registered for timing and enters the buffer one
+cycle later, and the next lookup bypasses from that commit register. The
+buffer is a queue: the oldest write drains first, in a cycle with no SRAM
+access, and the youngest matching entry wins the bypass into S3.
+
+A lookup is admitted only while the buffer entries, the commit register and
+the bank's lookups issued in the last two cycles are fewer than four. When no
+lookup of the bank is in S2, a buffered write drains in that cycle for
+certain, and one more lookup is allowed. Lookups of one bank are kept two
+cycles apart. The bank therefore never stalls (DR-5, fault
+``fault_buffer_count``).
+
+Every lookup of the throughput workload commits, so a bank can take at most
+one lookup every two cycles. With eight banks and two requests a cycle the
+SRAM ports are half used. The workload run gives 1,998 requests per 1,000
+cycles with three entries and the commit register, and 2,000 with four.
 
 ECC
 ~~~
 
-A tag entry is 57 data bits and 7 check bits (SEC-DED over 64 bits). The way
-compare runs on raw bits in parallel with the syndrome. When any way read from
-the macro has a non-zero syndrome, the lookup takes a second cycle: the first
-registers all four corrected ways, the second compares and updates from those
-registers, and the bank takes no other lookup meanwhile. The scrub writes the
-corrected words into the macro in that second cycle, which has no SRAM read,
-and not through the write-back buffer. The result never depends on the bypass,
-so a stuck bit costs one cycle a lookup and nothing else (second review case
-4, fault ``fault_ecc_bypass``). A double error poisons the way, ends the
-request with status ECC and sends a report.
+A tag entry is 57 data bits and 7 check bits (SEC-DED over 64 bits). In S3 the
+way compare runs on raw bits, in parallel with the syndrome check of all four
+ways. A lookup that sees a single error commits the corrected macro word as a
+scrub through the write-back buffer and is replayed once as a corrected
+lookup. The corrected lookup registers the corrected ways, then compares and
+updates from those registers. The bank is closed until the corrected ways are
+compared and the scrub is written.
+
+The corrected result never depends on the bypass or on a clean macro read, so
+a stuck bit costs one replay a lookup of that set and never a second one
+(second review case 4, fault ``fault_ecc_bypass``). A double error poisons the
+way, ends the request with status ECC and sends a report.
 
 Credits at S5
 ~~~~~~~~~~~~~
@@ -467,8 +487,8 @@ Transaction table
      - 2
      - memory reads not yet returned
    * - timer
-     - 16
-     - EDIT_TIMEOUT count in units of 64 cycles
+     - 2
+     - timeout epoch boundaries passed while waiting
    * - message
      - about 30
      - the reply or request waiting for credit
@@ -476,13 +496,16 @@ Transaction table
 Timeouts and late replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An edit that waits longer than EDIT_TIMEOUT ends with an error reply and a
-report. Its generation count advances, so a later fabric reply with the old
-``txn`` is dropped. The 6-bit memory tag has no room for a generation, so a
-timed-out entry keeps its staging slot (and with it its memory tags, which are
-{slot, beat}) reserved until every outstanding memory read has returned. The
-entry itself can be reused at once, and only the slot waits (second review
-case 3, DR-14).
+A free-running counter marks an epoch boundary every EDIT_TIMEOUT x 64
+cycles. An edit that waits for a fabric reply, a snoop response or a memory
+read times out at the second boundary after its wait began, which is between
+one and two periods, and ends with an error reply and a report. Its generation
+count advances, so a later fabric reply with the old ``txn`` is dropped.
+
+The 6-bit memory tag has no room for a generation, so a timed-out entry keeps
+its staging slot (and with it its memory tags, which are {slot, beat}) reserved
+until every outstanding memory read has returned. The entry itself can be
+reused at once, and only the slot waits (second review case 3, DR-14).
 
 Memories and formats
 --------------------
@@ -543,10 +566,14 @@ Line staging holds 32 lines in two 128x64 two-port macros, each line as four
 in a slot, and its tag is {slot, beat}. Slots are reserved before a read or a
 data message is expected:
 
-- 4 slots for ``H_WB`` data, one per allowed outstanding write-back
-- 4 slots for forwards that return data (``F_INSERT`` to E or M, ``F_PURGE``,
-  ``F_RECALL``)
-- 24 slots for edits and home-entry reads
+- 4 slots bound to the first four forward entries, for forwards that return
+  data (``F_INSERT`` to E or M, ``F_PURGE``, ``F_RECALL``)
+- 28 general slots for edits, ``H_WB`` data and home-entry reads
+
+A local request takes a general slot only while at least six are free, so four
+stay for fabric requests. ``H_WB`` data waits in the host adapter, which holds
+two lines (one per allowed outstanding write-back), until its request has a
+slot.
 
 The write port is shared by memory replies and both links, so
 ``mem_rsp_ready`` drops when a link writes in the same cycle (DR-6).
@@ -686,19 +713,50 @@ intent) go into the offset table of the run records.
 Sizes and margins
 -----------------
 
+Cell count
+~~~~~~~~~~
+
+``TXN_DEPTH`` can be set from 16 to 64, and the block is signed off at 16. A
+table entry costs about 1,450 cells. Trial synthesis of the whole block (SS,
+registers kept) gave about 200,000 cells at 48 and 138,000 at 16, while the
+sign-off flow takes about 110,000 synthesized cells in one flat level. The
+smallest depth is used, and the units are held to these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - synthesized cells
+   * - tag banks
+     - 8 x 3,500 = 28,000
+   * - transaction table
+     - 24,000
+   * - link adapters
+     - 14,000
+   * - message builder
+     - 6,000
+   * - dispatcher
+     - 6,000
+   * - memory port
+     - 5,000
+   * - home cache, line staging, response input, configuration
+     - 4,000
+   * - total
+     - 87,000
+
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 - Outline: 300 x 250 - 100 x 125 = 62,500 um2.
 - Macros: 16 x 1,404 + 2 x 702 + 2 x 281 = 24,430 um2.
-- Standard cells: 80,000 x 0.14 um2 = 11,200 um2 (estimate from the instance
+- Standard cells: 90,000 x 0.14 um2 = 12,600 um2 (estimate from the instance
   count).
-- Utilization with macros: (24,430 + 11,200) / 62,500 = 57%.
+- Utilization with macros: (24,430 + 12,600) / 62,500 = 59%.
 
 The outline is re-derived from the measured cell area at RTL freeze for 62%
 starting utilization and fixed there. At the estimate this needs
-(24,430 + 11,200) / 0.62 = 57,470 um2, which at a width of 300 um and a notch
-of half the height is a height of 57,470 / 250 = 230 um. Whether the centre
+(24,430 + 12,600) / 0.62 = 59,730 um2, which at a width of 300 um and a notch
+of half the height is a height of 59,730 / 250 = 239 um. Whether the centre
 band still holds the table at that height is checked at freeze.
 
 Timing budgets
@@ -744,10 +802,11 @@ wires. The SRAM figures come from a typical-only model and are estimates.
    * - left of 810
      - 340
 
-The verdict then has the whole of S3 to reach the bank (about 230 um to
-banks 6 and 7), where it gates only the commit at the end of 650 ps of loop
-logic. The second cycle of a corrected lookup compares and updates from
-registers, 270 ps.
+The figures are for 48 entries. At 16 the fanout and the OR are a third as
+wide, so they are an upper bound. The verdict then has the whole of S3 to
+reach the bank (about 230 um to banks 6 and 7), where it gates only the commit
+at the end of 650 ps of loop logic. A corrected lookup compares and updates
+from registers, 270 ps.
 
 Port budgets leave about 400 ps inside for the host (330 ps outside), the
 fabric (280 ps) and the memory port (450 ps), with the port registers within
@@ -759,15 +818,19 @@ Hold
 The macros need 50 ps of hold at 2,644 inputs. An early macro clock of 60 to
 100 ps covers it at the macro inputs without buffers. The outputs of an early
 macro reach the S3 registers sooner, which costs hold margin there at FF.
-Hold buffers must stay under 7% of cell area, which is 784 um2 at the
-estimate, or about 9,000 of the smallest buffers (0.087 um2).
+Hold buffers must stay under 7% of cell area, which is 882 um2 at the
+estimate, or about 10,000 of the smallest buffers (0.087 um2).
 
 Table occupancy and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each request holds an entry from S2 to S5, four cycles, so two requests a
-cycle keep eight entries busy. At 48 entries 40 edits can stay open at full
-rate, and at 16 only eight (DR-13). The throughput figure is measured at 48.
+cycle keep eight entries busy. At 16 the workload's forwards, one a cycle,
+keep all four forward entries busy, and the host requests keep four general
+entries. That leaves eight general entries for edits that wait on the fabric
+or memory, three of them for local requests (DR-13). The workload's requests
+end in S5 and open no edit, so they need none of them. The forward pool has no
+slack at this rate, and the throughput figure is measured at 16.
 
 A data-less request costs one flit each way. The fabric link carries
 1.25 / 1.05 = 1.19 flits a core cycle and the host link 1.2 / 1.05 = 1.14, so
@@ -819,14 +882,16 @@ block, 2 and 3 for other nodes, and HOME_READY is written 1 after reset.
      - Socket 0 holds remote line L in M. It sends ``H_WB`` with data D while
        node 3 sends ``F_PURGE`` for L. The socket answers the snoop with D
        (state M). Check that ``F_ACK`` to node 3 carries D, that ``H_WB``
-       gets ``H_ACK``, and that no later write puts older data into the
-       remote-cache slot.
+       gets ``H_ACK`` when it is served before the purge and ``H_ERR``
+       (REFUSED) when it is served after, and that no later write puts older
+       data into the remote-cache slot.
    * - both tables full
      - message model fault 4, second review case 1
-     - Send 33 socket misses to remote lines whose homes never answer. Check
-       that exactly 32 fabric requests leave, then send ``F_RD_SHARED`` for a
-       home line from node 2 and check that it is answered. Release the homes
-       and check that all 33 socket requests complete.
+     - Send 32 socket misses to remote lines whose homes do not answer. Check
+       that exactly seven fabric requests leave (the local limit at
+       ``TXN_DEPTH`` 16), then send ``F_RD_SHARED`` for a home line from
+       node 2 and check that it is answered. Release the homes and check that
+       all 32 socket requests complete.
    * - upgrade crossing a snoop
      - message model decision
      - Socket 0 holds remote line L in S and sends ``H_UPGRADE`` while node 3
@@ -857,7 +922,7 @@ block, 2 and 3 for other nodes, and HOME_READY is written 1 after reset.
      - pipeline model fault ``fault_ecc_bypass``, second review case 4
      - Force one bit of a way word stuck in the SRAM model. Run lookups of
        that set back to back from both links. Check correct answers, no
-       error reply and no stall longer than one cycle a lookup.
+       error reply and at most one replay a lookup.
    * - single and double errors
      - DR-10
      - Arm ECC_INJECT for one bit, then two, in bank 3. Check that the single
@@ -882,8 +947,9 @@ block, 2 and 3 for other nodes, and HOME_READY is written 1 after reset.
    * - each reset alone
      - second review case 5, DR-8, DR-9
      - Assert each reset for 8 ns in mid-traffic, also in mid-message in both
-       directions. Check ready and credit outputs go low at once, the cut
-       message is dropped whole, credits for discarded flits return, and an
+       directions. Check that the outputs forced by the reset pins go low at
+       once and the others within three clock edges, the cut message is
+       dropped whole, credits for discarded flits return (8, 16 and 8), and an
        access in the first cycle after the release is held off and then
        accepted.
    * - core reset and HOME_READY
@@ -904,5 +970,5 @@ block, 2 and 3 for other nodes, and HOME_READY is written 1 after reset.
        Check every byte.
    * - throughput
      - DR-7
-     - The workload of the interface specification, banks drawn at random.
-       Print the figure.
+     - The workload of the interface specification at ``TXN_DEPTH`` 16, banks
+       drawn at random. Print the figure.
