@@ -1,0 +1,90 @@
+all: place
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+TXN_DEPTH ?= 16
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth/kdir.v
+export FLOW_BUILD FLOW_NETLIST FLOW_THREADS
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/kdir_pkg.sv $(filter-out rtl/kdir_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+CONSTRAINTS := constraints/kdir_func.sdc constraints/kdir_shift.sdc constraints/kdir_common.sdc
+FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
+
+.PHONY: all synth floorplan place cts route gds views model test ci early check_floorplan image clean_flow FORCE
+
+# HASHED INPUTS
+# A stage is redone when the content of its inputs changes, not their dates. Each stage keeps the
+# checksums of its inputs in a .hash file, which is rewritten only when they differ.
+define hashed
+	@mkdir -p $(@D)
+	@(md5sum $(1); echo "$(TOOL_VERSIONS) $(2)") > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(FLOW_NETLIST)
+
+$(FLOW_BUILD)/synth/kdir.hash: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) FORCE
+	$(call hashed,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),TXN_DEPTH=$(TXN_DEPTH))
+
+$(FLOW_BUILD)/synth/kdir.v: $(FLOW_BUILD)/synth/kdir.hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(SYNTH_RUN) $(@D) $(TXN_DEPTH) $(FLOW_THREADS) $(RTL_FILES) > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(FLOW_BUILD)/logs/1_synth.log
+
+# LAYOUT STAGES
+# stage name, script, sourced scripts, input
+define stage
+$(FLOW_BUILD)/$(1).hash: $(2) $(3) $(4) $(FLOW_COMMON) FORCE
+	$$(call hashed,$(2) $(3) $(4) $(FLOW_COMMON))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PNR_RUN) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,flow/macros.tcl flow/tap.tcl,$(FLOW_NETLIST)))
+$(eval $(call stage,2_2_pdn,flow/pdn.tcl,,$(FLOW_BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_io,flow/io.tcl,,$(FLOW_BUILD)/2_2_pdn.odb))
+$(eval $(call stage,2_4_scan,flow/scan_swap.tcl,,$(FLOW_BUILD)/2_3_io.odb))
+$(eval $(call stage,3_1_global,flow/global_place.tcl,,$(FLOW_BUILD)/2_4_scan.odb))
+$(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,,$(FLOW_BUILD)/3_1_global.odb))
+$(eval $(call stage,3_3_place,flow/detail_place.tcl,flow/report.tcl,$(FLOW_BUILD)/3_2_stitch.odb))
+
+floorplan: $(FLOW_BUILD)/2_4_scan.odb
+place: $(FLOW_BUILD)/3_3_place.odb
+	@grep -E "^slack " $(FLOW_BUILD)/logs/3_3_place.log
+
+# LATER STAGES
+cts route gds views:
+	@echo "make $@: this stage is not in the flow yet" >&2
+	@exit 1
+
+# CHECKS
+check_floorplan: $(FLOW_BUILD)/3_3_place.odb
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+early: $(FLOW_BUILD)/3_3_place.odb
+	signoff run signoff/kdir.toml --early $(FLOW_BUILD)/3_3_place.def
+
+image: $(FLOW_BUILD)/3_3_place.odb
+	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place.png LAYOUT_IMAGE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+
+# CONTINUOUS INTEGRATION
+test ci:
+	scripts/ci.sh
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:
