@@ -18,7 +18,7 @@ endif
 CONSTRAINTS := constraints/kdir_func.sdc constraints/kdir_shift.sdc constraints/kdir_common.sdc
 FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds views model test ci early check_floorplan image clean_flow FORCE
+.PHONY: all synth floorplan place cts route gds views model test ci early check_floorplan equiv image picture clean_flow FORCE
 
 # HASHED INPUTS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps the
@@ -76,9 +76,23 @@ check_floorplan: $(FLOW_BUILD)/3_3_place.odb
 early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run signoff/kdir.toml --early $(FLOW_BUILD)/3_3_place.def
 
+include tools/equiv.mk
+
 image: $(FLOW_BUILD)/3_3_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place.png LAYOUT_IMAGE_WIDTH=1600 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+
+# The picture in the documents shows the placed cells, which the viewer draws only at about 8 pixels
+# per micron, so it is drawn at 2400 pixels and scaled down to 600.
+PICTURE := doc/images/kdir_placed.png
+
+picture: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(dir $(PICTURE))
+	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place_cells.png LAYOUT_IMAGE_WIDTH=2400 \
+	  LAYOUT_IMAGE_VIEW=cells LAYOUT_OUTLINES=$(FLOW_BUILD)/3_3_place_outlines.mvg \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+	convert $(FLOW_BUILD)/3_3_place_cells.png -fill none -strokewidth 6 \
+	  -draw "$$(cat $(FLOW_BUILD)/3_3_place_outlines.mvg)" -resize 600x -colors 64 -strip $(PICTURE)
 
 # CONTINUOUS INTEGRATION
 test ci:
