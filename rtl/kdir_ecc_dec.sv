@@ -1,9 +1,10 @@
-// SEC-DED syndrome and correction of a 64-bit tag entry word.
+// SEC-DED check of a 64-bit tag entry word.
 module kdir_ecc_dec (
   input  logic [63:0] code,
-  output logic [56:0] data,        // corrected data bits
-  output logic        err_single,  // one bit in error, corrected
-  output logic        err_double   // uncorrectable
+  input  logic        correct,
+  output logic        err_single,    // one bit in error
+  output logic        err_double,    // uncorrectable
+  output logic [56:0] flip           // data bit in error, zero unless correct
 );
 
   // Same column order as the encoder
@@ -25,8 +26,7 @@ module kdir_ecc_dec (
 
   localparam logic [6:0][56:0] ROWS = code_rows();
 
-  logic [6:0]  syndrome;
-  logic [56:0] flip;
+  logic [6:0] syndrome;
 
   always_comb begin
     for (int row = 0; row < 7; row++) begin
@@ -34,9 +34,10 @@ module kdir_ecc_dec (
     end
   end
 
+  // A check bit in error and a double error match no data column
   always_comb begin
     for (int column = 0; column < 57; column++) begin
-      flip[column] = 1'b1;
+      flip[column] = correct;
       for (int row = 0; row < 7; row++) begin
         if (syndrome[row] != ROWS[row][column]) begin
           flip[column] = 1'b0;
@@ -49,6 +50,5 @@ module kdir_ecc_dec (
   // non-zero is a double error.
   assign err_single = ^syndrome;
   assign err_double = (syndrome != 7'd0) && !(^syndrome);
-  assign data       = code[56:0] ^ flip;
 
 endmodule
