@@ -400,14 +400,16 @@ module kdir_dispatch
   logic fwd_ok;
   logic bound_ok;
 
-  assign gen_ok_host  = gen_avail >= 8'(2 + ENTRY_RESERVE);
-  assign slot_ok_host = slot_avail >= 8'(2 + SLOT_RESERVE);
+  // The counts go below zero while entries taken ahead of a release are
+  // not yet seen as taken, so each test looks at the sign first
+  assign gen_ok_host  = !gen_avail[7] && gen_avail >= 8'(2 + ENTRY_RESERVE);
+  assign slot_ok_host = !slot_avail[7] && slot_avail >= 8'(2 + SLOT_RESERVE);
   // Fabric requests leave two general entries for neighbour updates that
   // miss their forward entry (at most two before the pool is counted again)
-  assign gen_ok_fab   = gen_avail >= 8'd3;
-  assign slot_ok_fab  = slot_avail >= 8'd1;
-  assign fwd_ok       = fwd_avail >= 8'd1 || (fwd_spec_ok && spec_avail >= 8'd1);
-  assign bound_ok     = bound_avail >= 8'd1;
+  assign gen_ok_fab   = !gen_avail[7] && gen_avail >= 8'd3;
+  assign slot_ok_fab  = !slot_avail[7] && slot_avail >= 8'd1;
+  assign fwd_ok       = (!fwd_avail[7] && fwd_avail >= 8'd1) || (fwd_spec_ok && spec_avail >= 8'd1);
+  assign bound_ok     = !bound_avail[7] && bound_avail >= 8'd1;
 
   function automatic logic admit(input candidate_t cand, input logic [8:0] room, input logic bubble,
                                  input logic gen_host, input logic slot_host, input logic gen_fab,
@@ -801,73 +803,56 @@ module kdir_dispatch
   end
 
   // S2 REGISTERS
+  // Only the valid bits are reset; the table reads the rest under them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid     <= '0;
-      s2_replay    <= '0;
-      s2_entry     <= '0;
-      s2_class     <= '0;
-      s2_opcode    <= '0;
-      s2_line      <= '0;
-      s2_socket    <= '0;
-      s2_src       <= '0;
-      s2_txn       <= '0;
-      s2_ptr       <= '0;
-      s2_last      <= '0;
-      s2_state     <= '0;
-      s2_target    <= '0;
-      s2_kind      <= '0;
-      s2_corrected <= '0;
-      s2_way       <= '0;
-      s2_snooped   <= '0;
-      s2_value     <= '0;
-      s2_need_slot <= '0;
-      s2_fwd_pool  <= '0;
-      s2_refused   <= '0;
+      s2_valid <= '0;
     end else begin
-      s2_valid[0]     <= issue0;
-      s2_replay[0]    <= chosen0.replay;
-      s2_entry[0]     <= chosen0.entry;
-      s2_class[0]     <= chosen0.cls;
-      s2_opcode[0]    <= chosen0.opcode;
-      s2_line[0]      <= chosen0.line;
-      s2_socket[0]    <= chosen0.socket;
-      s2_src[0]       <= chosen0.src;
-      s2_txn[0]       <= chosen0.txn;
-      s2_ptr[0]       <= chosen0.ptr;
-      s2_last[0]      <= chosen0.last;
-      s2_state[0]     <= chosen0.state;
-      s2_target[0]    <= chosen0.target;
-      s2_kind[0]      <= chosen0.kind;
-      s2_corrected[0] <= chosen0.corrected;
-      s2_way[0]       <= chosen0.way;
-      s2_snooped[0]   <= chosen0.snooped;
-      s2_value[0]     <= chosen0.value;
-      s2_need_slot[0] <= chosen0.need_slot;
-      s2_refused[0]   <= chosen0.refused;
-
-      s2_valid[1]     <= issue1;
-      s2_replay[1]    <= chosen1.replay;
-      s2_entry[1]     <= chosen1.entry;
-      s2_class[1]     <= chosen1.cls;
-      s2_opcode[1]    <= chosen1.opcode;
-      s2_line[1]      <= chosen1.line;
-      s2_socket[1]    <= chosen1.socket;
-      s2_src[1]       <= chosen1.src;
-      s2_txn[1]       <= chosen1.txn;
-      s2_ptr[1]       <= chosen1.ptr;
-      s2_last[1]      <= chosen1.last;
-      s2_state[1]     <= chosen1.state;
-      s2_target[1]    <= chosen1.target;
-      s2_kind[1]      <= chosen1.kind;
-      s2_corrected[1] <= chosen1.corrected;
-      s2_way[1]       <= chosen1.way;
-      s2_snooped[1]   <= chosen1.snooped;
-      s2_value[1]     <= chosen1.value;
-      s2_need_slot[1] <= chosen1.need_slot;
-      s2_fwd_pool     <= chosen1.pool;
-      s2_refused[1]   <= chosen1.refused;
+      s2_valid <= {issue1, issue0};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_replay[0]    <= chosen0.replay;
+    s2_entry[0]     <= chosen0.entry;
+    s2_class[0]     <= chosen0.cls;
+    s2_opcode[0]    <= chosen0.opcode;
+    s2_line[0]      <= chosen0.line;
+    s2_socket[0]    <= chosen0.socket;
+    s2_src[0]       <= chosen0.src;
+    s2_txn[0]       <= chosen0.txn;
+    s2_ptr[0]       <= chosen0.ptr;
+    s2_last[0]      <= chosen0.last;
+    s2_state[0]     <= chosen0.state;
+    s2_target[0]    <= chosen0.target;
+    s2_kind[0]      <= chosen0.kind;
+    s2_corrected[0] <= chosen0.corrected;
+    s2_way[0]       <= chosen0.way;
+    s2_snooped[0]   <= chosen0.snooped;
+    s2_value[0]     <= chosen0.value;
+    s2_need_slot[0] <= chosen0.need_slot;
+    s2_refused[0]   <= chosen0.refused;
+
+    s2_replay[1]    <= chosen1.replay;
+    s2_entry[1]     <= chosen1.entry;
+    s2_class[1]     <= chosen1.cls;
+    s2_opcode[1]    <= chosen1.opcode;
+    s2_line[1]      <= chosen1.line;
+    s2_socket[1]    <= chosen1.socket;
+    s2_src[1]       <= chosen1.src;
+    s2_txn[1]       <= chosen1.txn;
+    s2_ptr[1]       <= chosen1.ptr;
+    s2_last[1]      <= chosen1.last;
+    s2_state[1]     <= chosen1.state;
+    s2_target[1]    <= chosen1.target;
+    s2_kind[1]      <= chosen1.kind;
+    s2_corrected[1] <= chosen1.corrected;
+    s2_way[1]       <= chosen1.way;
+    s2_snooped[1]   <= chosen1.snooped;
+    s2_value[1]     <= chosen1.value;
+    s2_need_slot[1] <= chosen1.need_slot;
+    s2_fwd_pool     <= chosen1.pool;
+    s2_refused[1]   <= chosen1.refused;
   end
 
   // An uncontended request leaves the window stage in the cycle it arrives

@@ -125,12 +125,6 @@ module kdir_mem_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active         <= 1'b0;
-      active_write   <= 1'b0;
-      active_kind    <= KIND_RC;
-      active_line    <= '0;
-      active_way     <= '0;
-      active_slot    <= '0;
-      active_entry   <= '0;
       active_beat    <= 1'b0;
       gather_asked   <= 2'b00;
       gather_have    <= 2'b00;
@@ -150,12 +144,6 @@ module kdir_mem_port
 
       if (job_valid && job_ready) begin
         active       <= 1'b1;
-        active_write <= job_write;
-        active_kind  <= job_kind;
-        active_line  <= job_line;
-        active_way   <= job_way;
-        active_slot  <= job_slot;
-        active_entry <= job_entry;
         active_beat  <= 1'b0;
         gather_asked <= 2'b00;
         gather_have  <= 2'b00;
@@ -171,38 +159,46 @@ module kdir_mem_port
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      active_write <= job_write;
+      active_kind  <= job_kind;
+      active_line  <= job_line;
+      active_way   <= job_way;
+      active_slot  <= job_slot;
+      active_entry <= job_entry;
+    end
+  end
+
   // REQUEST REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid     <= 1'b0;
-      mem_req_write <= 1'b0;
-      mem_req_addr  <= '0;
-      mem_req_tag   <= '0;
-      mem_req_wdata <= '0;
-      mem_req_wmask <= '0;
-    end else begin
-      if (gather_pending && gather_half) begin
-        mem_req_wdata[255:128] <= stage_rd_data;
-      end else if (gather_pending) begin
-        mem_req_wdata[127:0] <= stage_rd_data;
-      end
+      req_valid <= 1'b0;
+    end else if (load_job_beat || load_evict) begin
+      req_valid <= 1'b1;
+    end else if (mem_req_ready) begin
+      req_valid <= 1'b0;
+    end
+  end
 
-      if (load_job_beat) begin
-        req_valid     <= 1'b1;
-        mem_req_write <= active_write;
-        mem_req_addr  <= beat_addr;
-        mem_req_tag   <= {active_slot, active_beat};
-        mem_req_wmask <= '1;
-      end else if (load_evict) begin
-        req_valid     <= 1'b1;
-        mem_req_write <= 1'b1;
-        mem_req_addr  <= evict_addr;
-        mem_req_tag   <= '0;
-        mem_req_wdata <= {4{evict_word}};
-        mem_req_wmask <= 32'hff << {evict_line[1:0], 3'd0};
-      end else if (mem_req_ready) begin
-        req_valid <= 1'b0;
-      end
+  always_ff @(posedge clk) begin
+    if (gather_pending && gather_half) begin
+      mem_req_wdata[255:128] <= stage_rd_data;
+    end else if (gather_pending) begin
+      mem_req_wdata[127:0] <= stage_rd_data;
+    end
+
+    if (load_job_beat) begin
+      mem_req_write <= active_write;
+      mem_req_addr  <= beat_addr;
+      mem_req_tag   <= {active_slot, active_beat};
+      mem_req_wmask <= '1;
+    end else if (load_evict) begin
+      mem_req_write <= 1'b1;
+      mem_req_addr  <= evict_addr;
+      mem_req_tag   <= '0;
+      mem_req_wdata <= {4{evict_word}};
+      mem_req_wmask <= 32'hff << {evict_line[1:0], 3'd0};
     end
   end
 
@@ -297,13 +293,7 @@ module kdir_mem_port
       rsp_count <= 2'd0;
       rsp_head  <= 1'b0;
       rsp_row   <= 1'b0;
-      rsp_tag   <= '{default: '0};
-      rsp_data  <= '{default: '0};
     end else begin
-      if (rsp_push) begin
-        rsp_tag[rsp_head ^ rsp_count[0]]  <= mem_rsp_tag;
-        rsp_data[rsp_head ^ rsp_count[0]] <= mem_rsp_rdata;
-      end
       if (stage_wr_req && stage_wr_grant) begin
         rsp_row <= !rsp_row;
       end
@@ -311,6 +301,13 @@ module kdir_mem_port
         rsp_head <= !rsp_head;
       end
       rsp_count <= rsp_count + {1'b0, rsp_push} - {1'b0, rsp_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_push) begin
+      rsp_tag[rsp_head ^ rsp_count[0]]  <= mem_rsp_tag;
+      rsp_data[rsp_head ^ rsp_count[0]] <= mem_rsp_rdata;
     end
   end
 

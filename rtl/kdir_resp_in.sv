@@ -85,6 +85,11 @@ module kdir_resp_in
   logic        fab_ready_now;  // routing is decided
   logic [1:0]  fab_row;
   logic        fab_rows_done;
+  logic        tag_known;      // the entry of a tagged response is looked up a cycle ahead
+  logic        tag_route;
+  logic [4:0]  tag_slot;
+  logic [4:0]  done_slot;
+  logic [4:0]  fab_slot;
 
   assign fab_is_done   = fab_header.opcode == F_DONE;
   assign fab_is_report = fab_header.opcode == F_ERR && fab_header.state == 2'd3;
@@ -102,20 +107,24 @@ module kdir_resp_in
   assign done_ptr      = fab_header.ptr;
   assign done_last     = fab_header.last;
 
+  // The entry found for a response is registered before its data is
+  // written, which keeps the table's state out of the staging write path
   always_comb begin
     if (fab_is_done) begin
       fab_ready_now = done_known;
       fab_route     = done_found;
       fab_target    = done_entry;
+      fab_slot      = done_slot;
     end else begin
-      fab_ready_now = !fab_is_report;
-      fab_route     = fab_tag_ok;
+      fab_ready_now = !fab_is_report && tag_known;
+      fab_route     = tag_route;
       fab_target    = fab_tag_entry;
+      fab_slot      = tag_slot;
     end
   end
 
   assign stage_wr_req[1]  = fab_rsp_valid && fab_ready_now && fab_route && fab_header.has_data;
-  assign stage_wr_row[1]  = {entry_slot[fab_target[$clog2(TXN_DEPTH)-1:0]], fab_row};
+  assign stage_wr_row[1]  = {fab_slot, fab_row};
   assign stage_wr_data[1] = fab_rsp_data[128 * fab_row +: 128];
   assign fab_rows_done    = stage_wr_req[1] && stage_wr_grant[1] && fab_row == 2'd3;
 
@@ -142,6 +151,7 @@ module kdir_resp_in
       done_known       <= 1'b0;
       done_found       <= 1'b0;
       done_entry       <= '0;
+      tag_known        <= 1'b0;
       fab_row          <= '0;
       fab_event_valid  <= 1'b0;
       fab_event_entry  <= '0;
@@ -160,6 +170,9 @@ module kdir_resp_in
         done_found <= match_found;
         done_entry <= match_entry;
       end
+      if (fab_rsp_valid && !fab_is_done && !fab_is_report) begin
+        tag_known <= 1'b1;
+      end
       if (stage_wr_req[1] && stage_wr_grant[1]) begin
         fab_row <= fab_row + 2'd1;
       end
@@ -174,8 +187,19 @@ module kdir_resp_in
       if (fab_rsp_ready) begin
         done_asked <= 1'b0;
         done_known <= 1'b0;
+        tag_known  <= 1'b0;
         fab_row    <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tag_known) begin
+      tag_route <= fab_tag_ok;
+      tag_slot  <= entry_slot[fab_tag_entry[$clog2(TXN_DEPTH)-1:0]];
+    end
+    if (match_valid) begin
+      done_slot <= entry_slot[match_entry[$clog2(TXN_DEPTH)-1:0]];
     end
   end
 
@@ -184,6 +208,9 @@ module kdir_resp_in
   logic        snoop_ok;
   logic [1:0]  snoop_row;
   logic        snoop_rows_done;
+  logic        snoop_known;
+  logic        snoop_route;
+  logic [4:0]  snoop_slot;
 
   assign snoop_entry = host_header.txn[5:0];
   assign snoop_ok    = 32'(snoop_entry) < TXN_DEPTH
@@ -191,15 +218,17 @@ module kdir_resp_in
                     && entry_gen[snoop_entry[$clog2(TXN_DEPTH)-1:0]] == host_header.txn[7:6]
                     && entry_wait_snoop[snoop_entry[$clog2(TXN_DEPTH)-1:0]];
 
-  assign stage_wr_req[0]  = host_rsp_valid && snoop_ok && host_header.has_data;
-  assign stage_wr_row[0]  = {entry_slot[snoop_entry[$clog2(TXN_DEPTH)-1:0]], snoop_row};
+  assign stage_wr_req[0]  = host_rsp_valid && snoop_known && snoop_route && host_header.has_data;
+  assign stage_wr_row[0]  = {snoop_slot, snoop_row};
   assign stage_wr_data[0] = host_rsp_data[128 * snoop_row +: 128];
   assign snoop_rows_done  = stage_wr_req[0] && stage_wr_grant[0] && snoop_row == 2'd3;
-  assign host_rsp_ready   = host_rsp_valid && (!snoop_ok || !host_header.has_data || snoop_rows_done);
+  assign host_rsp_ready   = host_rsp_valid && snoop_known
+                         && (!snoop_route || !host_header.has_data || snoop_rows_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snoop_row         <= '0;
+      snoop_known       <= 1'b0;
       snoop_event_valid <= 1'b0;
       snoop_event_entry <= '0;
       snoop_event_dirty <= 1'b0;
@@ -208,13 +237,24 @@ module kdir_resp_in
       if (stage_wr_req[0] && stage_wr_grant[0]) begin
         snoop_row <= snoop_row + 2'd1;
       end
-      if (host_rsp_ready) begin
-        snoop_row <= '0;
+      if (host_rsp_valid) begin
+        snoop_known <= 1'b1;
       end
-      snoop_event_valid <= host_rsp_ready && snoop_ok;
+      if (host_rsp_ready) begin
+        snoop_row   <= '0;
+        snoop_known <= 1'b0;
+      end
+      snoop_event_valid <= host_rsp_ready && snoop_route;
       snoop_event_entry <= snoop_entry;
       snoop_event_dirty <= host_header.has_data;
       snoop_event_socket <= host_header.socket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!snoop_known) begin
+      snoop_route <= snoop_ok;
+      snoop_slot  <= entry_slot[snoop_entry[$clog2(TXN_DEPTH)-1:0]];
     end
   end
 

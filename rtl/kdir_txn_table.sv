@@ -226,6 +226,7 @@ module kdir_txn_table
   localparam int F_BWD      = 38;
   localparam int F_BWD_NULL = 44;
   localparam int F_BITS     = 45;
+  localparam int F_BUSY     = 47;
   localparam int F_OWNER    = 51;
 
   // HOME ENTRY FIELDS
@@ -268,6 +269,7 @@ module kdir_txn_table
     logic                  data_ok;
     logic                  dirty;
     logic                  written;
+    logic                  stored;        // the fetched line is in the remote cache
     logic [1:0]            snoop_todo;
     logic [1:0]            snooped;
     logic [4:0]            rsp_opcode;
@@ -342,6 +344,18 @@ module kdir_txn_table
     return result;
   endfunction
 
+  function automatic entry_t install_reply(input entry_t r);
+    entry_t result;
+    case (r.opcode)
+      H_RD_SHARED: result = host_reply(r, H_DATA, r.gstate == ST_E ? ST_E : ST_S, 1'b1);
+      H_RD_OWN:    result = host_reply(r, H_DATA, ST_M, 1'b1);
+      default:     result = r.own_had ? host_reply(r, H_ACK, ST_M, 1'b0) : host_reply(r, H_DATA, ST_M, 1'b1);
+    endcase
+    result.out_after = AFTER_REPLAY;
+    result.phase     = P_DONE_SEND;
+    return result;
+  endfunction
+
   function automatic entry_t fail_with(input entry_t r, input logic [1:0] status);
     entry_t result;
     result        = r;
@@ -373,6 +387,10 @@ module kdir_txn_table
     logic [5:0]   fwd_entry;
     logic         owner_live;     // the entry that holds the way is still open
     logic         evict_wait;     // an older request for the line has not answered yet
+    logic [1:0]   owner_gen;
+    logic         owner_open;     // the edit on the forward's way still has socket data on its way
+    logic         owner_victim;   // the edit evicts the forward's line and holds its dirty data
+    logic [4:0]   owner_slot;
   } pass_t;
 
   typedef struct packed {
@@ -464,6 +482,10 @@ module kdir_txn_table
               n.vstate  = word_state;
               n.pa      = p.word[F_FWD +: 6];
               n.pa_null = p.word[F_FWD_NULL];
+              // The edit that holds the way may still bring newer data from a socket
+              n.aux[8]   = p.word[F_BUSY];
+              n.aux[7:6] = p.owner_gen;
+              n.aux[5:0] = p.word[F_OWNER +: 6];
               case (r.opcode)
                 F_NEIGHBOUR: begin
                   n = emit(n, 1'b1, VC_RSP, F_ACK, r.src, 2'd0, STATUS_OK, 1'b0, '0, 1'b0, r.txn, 1'b0, 1'b0,
@@ -814,27 +836,28 @@ module kdir_txn_table
         end
 
         // INSTALL AND ANSWER
+        // The line goes to the remote cache before the tag is written, and
+        // the reply is queued in the same step as the tag write. A snoop of a
+        // later victim pass or forward on the line then follows the reply.
         P_INSTALL: begin
-          // A forward may have snooped the socket's copy away meanwhile
-          n.way_held = 1'b0;
-          n.own_had  = r.own_had && (word_bits & own_bit) != 2'b00;
-          if (r.data_ok) begin
-            n = mem_job(n, 1'b1, MEM_RC, P_REPLY);
-          end else if (r.opcode != H_UPGRADE || !n.own_had) begin
-            n = mem_job(n, 1'b0, MEM_RC, P_REPLY);
+          if (r.data_ok && !r.stored) begin
+            n.stored = 1'b1;
+            n = mem_job(n, 1'b1, MEM_RC, P_INSTALL);
           end else begin
-            n = go(n, P_REPLY);
+            // A forward may have snooped the socket's copy away meanwhile
+            n.way_held = 1'b0;
+            n.own_had  = r.own_had && (word_bits & own_bit) != 2'b00;
+            if (!r.data_ok && (r.opcode != H_UPGRADE || !n.own_had)) begin
+              n = mem_job(n, 1'b0, MEM_RC, P_REPLY);
+            end else begin
+              n = install_reply(n);
+              s.push_host = 1'b1;
+            end
           end
         end
 
         P_REPLY: begin
-          case (r.opcode)
-            H_RD_SHARED: n = host_reply(n, H_DATA, r.gstate == ST_E ? ST_E : ST_S, 1'b1);
-            H_RD_OWN:    n = host_reply(n, H_DATA, ST_M, 1'b1);
-            default:     n = r.own_had ? host_reply(n, H_ACK, ST_M, 1'b0) : host_reply(n, H_DATA, ST_M, 1'b1);
-          endcase
-          n.out_after = AFTER_REPLAY;
-          n.phase     = P_DONE_SEND;
+          n = install_reply(n);
           s.push_host = 1'b1;
         end
 
@@ -1076,7 +1099,18 @@ module kdir_txn_table
         // FORWARDS
         P_FWD_DATA: begin
           needs_data = r.opcode != F_PURGE || r.vstate[1] || r.dirty;
-          if (needs_data && !r.data_ok) begin
+          if (r.aux[8] && p.owner_open) begin
+            // Wait until the edit's snoops are answered and its data is written
+            n.replay = 1'b1;
+          end else if (r.aux[8] && p.owner_victim) begin
+            // An eviction keeps the dirty data in its slot until the home
+            // grants the unlink, which waits for this purge: send from there
+            n.aux[8]  = 1'b0;
+            n.slot    = p.owner_slot;
+            n.vstate  = ST_M;
+            n.data_ok = 1'b1;
+            n = go(n, P_FWD_REPLY);
+          end else if (needs_data && !r.data_ok) begin
             n = mem_job(n, 1'b0, MEM_RC, P_FWD_REPLY);
           end else begin
             n = go(n, P_FWD_REPLY);
@@ -1161,8 +1195,10 @@ module kdir_txn_table
         op.kind   = TOP_RESERVE;
       end
       P_INSTALL: begin
-        op.target = bank;
-        op.kind   = TOP_INSTALL;
+        if (!r.data_ok || r.stored) begin
+          op.target = bank;
+          op.kind   = TOP_INSTALL;
+        end
       end
       P_FINAL: begin
         op.target = bank;
@@ -1224,7 +1260,7 @@ module kdir_txn_table
       out_fab[entry]          = table_q[entry].out_valid && table_q[entry].out_fab;
       out_vc[entry]           = table_q[entry].out_vc;
       out_fields[entry]       = table_q[entry].out_fields;
-      out_drop[entry]         = table_q[entry].out_reply && table_q[entry].no_reply;
+      out_drop[entry]         = table_q[entry].out_valid && table_q[entry].out_reply && table_q[entry].no_reply;
       entry_line[entry]       = table_q[entry].line;
       entry_victim[entry]     = table_q[entry].aux;
     end
@@ -1267,6 +1303,13 @@ module kdir_txn_table
   end
 
   // S2 ALLOCATION
+  logic [1:0]      s2_new;          // first pass of a new request, gets an entry
+  logic [1:0]      s2_chain;        // takes part in the line's wait chain
+  logic [1:0]      s2_evict;        // remote H_EVICT: passes at once, answers in order
+  logic [1:0][5:0] alloc_entry;
+  logic [1:0][4:0] alloc_slot;
+  logic            s2_overflow;
+
   // The free entries each pool hands out next are picked a cycle ahead,
   // leaving out the entries taken in this cycle, so no priority encoder
   // sits in the S2 path.
@@ -1343,12 +1386,6 @@ module kdir_txn_table
     end
   end
 
-  logic [1:0]      s2_new;          // first pass of a new request, gets an entry
-  logic [1:0]      s2_chain;        // takes part in the line's wait chain
-  logic [1:0]      s2_evict;        // remote H_EVICT: passes at once, answers in order
-  logic [1:0][5:0] alloc_entry;
-  logic [1:0][4:0] alloc_slot;
-  logic            s2_overflow;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -1533,10 +1570,6 @@ module kdir_txn_table
     if (!rst_n) begin
       s3_lane      <= '0;
       s4_lane      <= '0;
-      s3_record    <= '0;
-      s4_record    <= '0;
-      s3_start     <= '0;
-      s4_start     <= '0;
       match_valid  <= 1'b0;
       match_found  <= 1'b0;
       match_entry  <= '0;
@@ -1566,12 +1599,6 @@ module kdir_txn_table
         s3_commit_ok[lane] <= !is_waiter[lane] || s2_evict[lane];
         s3_target[lane]    <= s2_valid[lane] ? s2_target[lane] : TARGET_NONE;
       end
-      if (!(s3_lane[0].valid && s3_lane[0].corrected && !s3_lane[0].second)) begin
-        s3_record <= s2_record;
-        s4_record <= s3_record;
-      end
-      s3_start <= s2_start;
-      s4_start <= s3_start;
       match_valid <= s2_valid[1] && s2_class[1] == CLS_DONE;
       match_found <= |done_match;
       match_entry <= '0;
@@ -1583,6 +1610,16 @@ module kdir_txn_table
     end
   end
 
+  // Records and pass results follow the lane valid bits, so they need no reset
+  always_ff @(posedge clk) begin
+    if (!(s3_lane[0].valid && s3_lane[0].corrected && !s3_lane[0].second)) begin
+      s3_record <= s2_record;
+      s4_record <= s3_record;
+    end
+    s3_start <= s2_start;
+    s4_start <= s3_start;
+  end
+
   // S4: RESULT BACK TO THE TABLE
   entry_t       s5_record;
   start_t       s5_start;
@@ -1591,40 +1628,40 @@ module kdir_txn_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5_record <= '0;
-      s5_start  <= '0;
-      s5_pass   <= '0;
-      s5_lane   <= '0;
+      s5_lane <= '0;
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        pass_t      result;
-        logic [67:0] word;
-        word               = bank_result[s4_lane[lane].target[2:0]];
-        result             = '0;
-        result.is_home     = s4_lane[lane].target == TARGET_HOME;
-        result.no_bank     = s4_lane[lane].target == TARGET_NONE;
-        result.hit         = word[59];
-        result.busy        = word[60];
-        result.alloc       = word[61];
-        result.victim      = word[62];
-        result.full        = word[63];
-        result.refused     = word[64];
-        result.commit      = word[65];
-        result.ecc_retry   = word[66];
-        result.ecc_double  = word[67];
-        result.way         = word[58:57];
-        result.word        = word[56:0];
-        result.home_hit    = home_result[11];
-        result.home_value  = home_result[10:0];
-        result.home_commit = home_result[12];
-        result.fwd_busy    = s4_lane[lane].fwd_busy;
-        result.fwd_entry   = s4_lane[lane].fwd_entry;
-        s5_pass[lane]      <= result;
-        s5_lane[lane]      <= s4_lane[lane];
-      end
-      s5_record <= s4_record;
-      s5_start  <= s4_start;
+      s5_lane <= s4_lane;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      pass_t      result;
+      logic [67:0] word;
+      word               = bank_result[s4_lane[lane].target[2:0]];
+      result             = '0;
+      result.is_home     = s4_lane[lane].target == TARGET_HOME;
+      result.no_bank     = s4_lane[lane].target == TARGET_NONE;
+      result.hit         = word[59];
+      result.busy        = word[60];
+      result.alloc       = word[61];
+      result.victim      = word[62];
+      result.full        = word[63];
+      result.refused     = word[64];
+      result.commit      = word[65];
+      result.ecc_retry   = word[66];
+      result.ecc_double  = word[67];
+      result.way         = word[58:57];
+      result.word        = word[56:0];
+      result.home_hit    = home_result[11];
+      result.home_value  = home_result[10:0];
+      result.home_commit = home_result[12];
+      result.fwd_busy    = s4_lane[lane].fwd_busy;
+      result.fwd_entry   = s4_lane[lane].fwd_entry;
+      s5_pass[lane]      <= result;
+    end
+    s5_record <= s4_record;
+    s5_start  <= s4_start;
   end
 
   // S5: EDIT STEP
@@ -1633,6 +1670,7 @@ module kdir_txn_table
   step_t [1:0]    s5_step;
   entry_t         lane1_record;
   pass_t          s5_pass_live;
+  pass_t          s5_pass_lane1;
 
   always_comb begin
     lane1_record        = '0;
@@ -1664,9 +1702,31 @@ module kdir_txn_table
         s5_pass_live.owner_live = table_q[entry].valid && !table_q[entry].releasing;
       end
     end
+    s5_pass_live.owner_open   = 1'b0;
+    s5_pass_live.owner_victim = 1'b0;
+    s5_pass_live.owner_slot   = '0;
+    for (int entry = 0; entry < TXN_DEPTH; entry++) begin
+      if (s5_record.aux[5:0] == 6'(entry) && table_q[entry].valid && !table_q[entry].releasing
+          && table_q[entry].gen == s5_record.aux[7:6]) begin
+        s5_pass_live.owner_open   = table_q[entry].wait_snoop != 2'b00 || table_q[entry].snoop_todo != 2'b00
+                                 || (table_q[entry].out_valid && table_q[entry].out_after == AFTER_WAIT_SNOOP)
+                                 || (table_q[entry].mem_write && (table_q[entry].mem_pending || table_q[entry].wait_mem))
+                                 || (table_q[entry].dirty && !table_q[entry].written
+                                     && table_q[entry].cont != P_UNLINK);
+        s5_pass_live.owner_victim = table_q[entry].dirty && table_q[entry].cont == P_UNLINK;
+        s5_pass_live.owner_slot   = table_q[entry].slot;
+      end
+    end
+    s5_pass_lane1 = s5_pass[1];
+    s5_pass_lane1.owner_gen = '0;
+    for (int entry = 0; entry < TXN_DEPTH; entry++) begin
+      if (s5_pass[1].word[F_OWNER +: 6] == 6'(entry)) begin
+        s5_pass_lane1.owner_gen = table_q[entry].gen;
+      end
+    end
     s5_step[0] = edit_step(s5_record, s5_pass_live, s5_lane[0].entry, node_id, mgmt_node, snoop_count < 7'd5,
                            snoop_count < 7'd6);
-    s5_step[1] = edit_step(lane1_record, s5_pass[1], s5_lane[1].entry, node_id, mgmt_node, snoop_count < 7'd5,
+    s5_step[1] = edit_step(lane1_record, s5_pass_lane1, s5_lane[1].entry, node_id, mgmt_node, snoop_count < 7'd5,
                            snoop_count < 7'd6);
     for (int lane = 0; lane < 2; lane++) begin
       host_push[lane]       = s5_write[lane] && s5_step[lane].push_host;
@@ -1816,8 +1876,6 @@ module kdir_txn_table
       cand_valid   <= 1'b0;
       cand_issued  <= 1'b0;
       cand_entry   <= '0;
-      cand_record  <= '0;
-      cand_op      <= '0;
     end else begin
       if (cand_load) begin
         picked_valid <= 1'b1;
@@ -1833,12 +1891,17 @@ module kdir_txn_table
         cand_valid  <= 1'b1;
         cand_issued <= 1'b0;
         cand_entry  <= picked_entry;
-        cand_record <= pick_record;
-        cand_op     <= replay_op(pick_record, node_id);
       end else if (cand_issued) begin
         cand_valid  <= 1'b0;
         cand_issued <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (picked_move) begin
+      cand_record <= pick_record;
+      cand_op     <= replay_op(pick_record, node_id);
     end
   end
 
@@ -1901,7 +1964,9 @@ module kdir_txn_table
   always_comb begin
     slot_release = '0;
     for (int entry = 0; entry < TXN_DEPTH; entry++) begin
-      if (table_q[entry].releasing && table_q[entry].slot_valid && 32'(table_q[entry].slot) < GENERAL_SLOTS) begin
+      // A forward that sent an eviction's data from its slot does not free it
+      if (entry < FWD_BASE && table_q[entry].releasing && table_q[entry].slot_valid
+          && 32'(table_q[entry].slot) < GENERAL_SLOTS) begin
         slot_release[table_q[entry].slot] = 1'b1;
       end
     end
@@ -1909,245 +1974,265 @@ module kdir_txn_table
 
   // ENTRY UPDATE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < TXN_DEPTH; entry++) begin
-        table_q[entry] <= '0;
+    way_done_q <= '0;
+    for (int entry = 0; entry < TXN_DEPTH; entry++) begin
+      entry_t r;
+      r = table_q[entry];
+
+      // Second step of a release: free the entry and wake its waiters
+      if (r.releasing) begin
+        r.valid      = 1'b0;
+        r.releasing  = 1'b0;
+        r.gen        = r.gen + 2'd1;
+        r.has_waiter = 1'b0;
+        r.out_valid  = 1'b0;
+        r.replay     = 1'b0;
       end
-      way_done_q <= '0;
-    end else begin
-      way_done_q <= '0;
-      for (int entry = 0; entry < TXN_DEPTH; entry++) begin
-        entry_t r;
-        r = table_q[entry];
 
-        // Second step of a release: free the entry and wake its waiters
-        if (r.releasing) begin
-          r.valid      = 1'b0;
-          r.releasing  = 1'b0;
-          r.gen        = r.gen + 2'd1;
-          r.has_waiter = 1'b0;
-          r.out_valid  = 1'b0;
-          r.replay     = 1'b0;
+      // Picked as the replay candidate
+      if (cand_load && cand_pick == 6'(entry)) begin
+        r.replay = 1'b0;
+      end
+
+      // Waiters whose owner has gone, or whose way was given back
+      if (r.valid && r.waiting && (releasing_vector[r.wait_on[INDEX_BITS-1:0]]
+                                   || (r.wait_way && way_done_q[r.wait_on[INDEX_BITS-1:0]]))) begin
+        r.waiting  = 1'b0;
+        r.wait_way = 1'b0;
+        r.replay   = 1'b1;
+      end
+
+      // S2 allocation
+      for (int lane = 0; lane < 2; lane++) begin
+        if (s2_new[lane] && alloc_entry[lane] == 6'(entry)) begin
+          r            = '0;
+          r.valid      = 1'b1;
+          r.gen        = table_q[entry].gen + {1'b0, table_q[entry].releasing};
+          r.cls        = s2_class[lane];
+          r.in_chain   = s2_chain[lane];
+          r.at_home    = s2_target[lane] == TARGET_HOME;
+          r.opcode     = (s2_class[lane] == CLS_REQ) ? {2'b11, s2_opcode[lane][2:0]} : s2_opcode[lane];
+          r.line       = s2_line[lane];
+          r.socket     = s2_socket[lane];
+          r.src        = s2_src[lane];
+          r.txn        = s2_txn[lane];
+          r.phase      = s2_refused[lane] ? P_ERROR : P_NEW;
+          r.status     = s2_refused[lane] ? STATUS_REFUSED : STATUS_OK;
+          r.waiting    = is_waiter[lane] && !s2_evict[lane];
+          r.wait_on    = tail_entry[lane];
+          if (s2_need_slot[lane]) begin
+            r.slot       = alloc_slot[lane];
+            r.slot_valid = 1'b1;
+          end else if (entry >= FWD_BASE && entry < FWD_BASE + FWD_SLOTS) begin
+            r.slot       = 5'(GENERAL_SLOTS + entry - FWD_BASE);
+            r.slot_valid = 1'b1;
+          end
+          r.wait_data  = 1'b0;
         end
-
-        // Picked as the replay candidate
-        if (cand_load && cand_pick == 6'(entry)) begin
-          r.replay = 1'b0;
+        if (is_waiter[lane] && tail_entry[lane] == 6'(entry)) begin
+          r.has_waiter = 1'b1;
         end
+      end
 
-        // Waiters whose owner has gone, or whose way was given back
-        if (r.valid && r.waiting && (releasing_vector[r.wait_on[INDEX_BITS-1:0]]
-                                     || (r.wait_way && way_done_q[r.wait_on[INDEX_BITS-1:0]]))) begin
-          r.waiting  = 1'b0;
-          r.wait_way = 1'b0;
-          r.replay   = 1'b1;
+      // S5 step of lane 0: the whole record
+      if (s5_write[0] && s5_lane[0].entry == 6'(entry)) begin
+        entry_t n;
+        n            = s5_step[0].next;
+        n.has_waiter = r.has_waiter;
+        n.no_reply   = r.no_reply;
+        n.timed_out  = n.timed_out || (r.timed_out && !s5_record.timed_out);
+        // H_WB data can land while the entry is in the pipeline
+        if (r.data_ok && !s5_record.data_ok) begin
+          n.data_ok = 1'b1;
+          if (n.wait_data) begin
+            n.wait_data = 1'b0;
+            n.replay    = 1'b1;
+          end
         end
+        n.gen        = r.gen;
+        n.timer      = '0;
+        n.releasing  = s5_step[0].release_now;
+        r            = n;
+        if (s5_step[0].way_done) begin
+          way_done_q[entry] <= 1'b1;
+        end
+      end
 
-        // S2 allocation
-        for (int lane = 0; lane < 2; lane++) begin
-          if (s2_new[lane] && alloc_entry[lane] == 6'(entry)) begin
-            r            = '0;
-            r.valid      = 1'b1;
-            r.gen        = table_q[entry].gen + {1'b0, table_q[entry].releasing};
-            r.cls        = s2_class[lane];
-            r.in_chain   = s2_chain[lane];
-            r.at_home    = s2_target[lane] == TARGET_HOME;
-            r.opcode     = (s2_class[lane] == CLS_REQ) ? {2'b11, s2_opcode[lane][2:0]} : s2_opcode[lane];
-            r.line       = s2_line[lane];
-            r.socket     = s2_socket[lane];
-            r.src        = s2_src[lane];
-            r.txn        = s2_txn[lane];
-            r.phase      = s2_refused[lane] ? P_ERROR : P_NEW;
-            r.status     = s2_refused[lane] ? STATUS_REFUSED : STATUS_OK;
-            r.waiting    = is_waiter[lane] && !s2_evict[lane];
-            r.wait_on    = tail_entry[lane];
-            if (s2_need_slot[lane]) begin
-              r.slot       = alloc_slot[lane];
-              r.slot_valid = 1'b1;
-            end else if (entry >= FWD_BASE && entry < FWD_BASE + FWD_SLOTS) begin
-              r.slot       = 5'(GENERAL_SLOTS + entry - FWD_BASE);
-              r.slot_valid = 1'b1;
+      // S5 step of lane 1: a first pass changes only these fields
+      if (s5_write[1] && s5_lane[1].entry == 6'(entry)) begin
+        entry_t n;
+        n              = s5_step[1].next;
+        r.phase        = n.phase;
+        r.cont         = n.cont;
+        r.way          = n.way;
+        r.vstate       = n.vstate;
+        r.pa           = n.pa;
+        r.pa_null      = n.pa_null;
+        r.snoop_todo   = n.snoop_todo;
+        r.snooped      = n.snooped;
+        r.aux[10:0]    = n.aux[10:0];
+        r.mem_pending  = n.mem_pending;
+        r.mem_write    = n.mem_write;
+        r.mem_kind     = n.mem_kind;
+        r.out_valid    = n.out_valid;
+        r.out_fab      = n.out_fab;
+        r.out_vc       = n.out_vc;
+        r.out_fields   = n.out_fields;
+        r.out_reply    = n.out_reply;
+        r.out_after    = n.out_after;
+        r.status       = n.status;
+        r.corrected    = n.corrected;
+        r.replay       = r.replay || n.replay;
+        r.releasing    = s5_step[1].release_now;
+        if (direct_sent) begin
+          r.out_valid = 1'b0;
+          r.releasing = 1'b1;
+        end
+      end
+
+      // Memory events
+      if (job_valid && job_ready && mem_pick == 6'(entry)) begin
+        r.mem_pending = 1'b0;
+        r.wait_mem    = 1'b1;
+      end
+      if (job_valid && job_ready && mem_pick == 6'(entry)) begin
+        r.timer = '0;
+      end
+      if (r.wait_mem && ((job_done_valid && job_done_entry == {r.gen, 6'(entry)})
+                         || (read_done_valid && r.slot_valid && r.slot == read_done_slot)
+                         || (dir_valid && r.slot_valid && r.slot == dir_slot))) begin
+        r.wait_mem = 1'b0;
+        r.phase    = r.cont;
+        r.replay   = 1'b1;
+        if (r.mem_kind == 2'd0 || r.mem_kind == 2'd1) begin
+          r.data_ok = r.data_ok || !r.mem_write;
+        end
+        if (dir_valid && r.slot == dir_slot) begin
+          r.aux[10:0] = dir_value;
+        end
+      end
+
+      // Response events
+      // A response looked up a cycle before an entry timed out is dropped here
+      if (fab_event_valid && fab_event_entry == 6'(entry) && r.valid && r.wait_fab) begin
+        r.rsp_opcode = fab_event_opcode;
+        r.rsp_ptr    = fab_event_ptr;
+        r.rsp_last   = fab_event_last;
+        r.rsp_state  = fab_event_state;
+        r.rsp_status = fab_event_status;
+        r.rsp_data   = fab_event_data;
+        r.data_ok    = r.data_ok || fab_event_data;
+        r.wait_fab   = 1'b0;
+        r.timer      = '0;
+        r.replay     = 1'b1;
+      end
+      if (snoop_event_valid && snoop_event_entry == 6'(entry) && r.valid && r.wait_snoop != 2'b00) begin
+        r.wait_snoop[snoop_event_socket] = 1'b0;
+        r.dirty      = r.dirty || snoop_event_dirty;
+        r.data_ok    = r.data_ok || snoop_event_dirty;
+        r.timer      = '0;
+        if (r.wait_snoop == 2'b00 && !r.out_valid) begin
+          r.replay = 1'b1;
+        end
+      end
+      if (wb_done_valid && wb_done_entry == 6'(entry) && r.valid) begin
+        r.data_ok = !wb_done_abort;
+        if (wb_done_abort) begin
+          r.timed_out = 1'b1;
+        end
+        if (r.wait_data || wb_done_abort) begin
+          r.wait_data = 1'b0;
+          r.replay    = 1'b1;
+        end
+      end
+
+      // Message taken by the builder
+      if ((host_sent_valid && host_sent_entry == 6'(entry)) || (fab_sent_valid && fab_sent_entry == 6'(entry))) begin
+        r.out_valid = 1'b0;
+        case (r.out_after)
+          AFTER_WAIT_FAB:   r.wait_fab = 1'b1;
+          AFTER_WAIT_SNOOP: begin
+            // The last bit of a snoop asks for both sockets
+            if (r.out_fields[9]) begin
+              r.wait_snoop = 2'b11;
+            end else begin
+              r.wait_snoop[r.out_fields[22]] = 1'b1;
             end
-            r.wait_data  = 1'b0;
           end
-          if (is_waiter[lane] && tail_entry[lane] == 6'(entry)) begin
-            r.has_waiter = 1'b1;
-          end
-        end
+          AFTER_RELEASE:    r.releasing = 1'b1;
+          default:          r.replay = 1'b1;
+        endcase
+        r.timer = '0;
+      end
 
-        // S5 step of lane 0: the whole record
-        if (s5_write[0] && s5_lane[0].entry == 6'(entry)) begin
-          entry_t n;
-          n            = s5_step[0].next;
-          n.has_waiter = r.has_waiter;
-          n.no_reply   = r.no_reply;
-          n.timed_out  = n.timed_out || (r.timed_out && !s5_record.timed_out);
-          // H_WB data can land while the entry is in the pipeline
-          if (r.data_ok && !s5_record.data_ok) begin
-            n.data_ok = 1'b1;
-            if (n.wait_data) begin
-              n.wait_data = 1'b0;
-              n.replay    = 1'b1;
-            end
-          end
-          n.gen        = r.gen;
-          n.timer      = '0;
-          n.releasing  = s5_step[0].release_now;
-          r            = n;
-          if (s5_step[0].way_done) begin
-            way_done_q[entry] <= 1'b1;
-          end
+      // Link resets
+      if (host_link_reset && r.valid) begin
+        if (r.cls == CLS_HOST) begin
+          r.no_reply = 1'b1;
         end
-
-        // S5 step of lane 1: a first pass changes only these fields
-        if (s5_write[1] && s5_lane[1].entry == 6'(entry)) begin
-          entry_t n;
-          n              = s5_step[1].next;
-          r.phase        = n.phase;
-          r.cont         = n.cont;
-          r.way          = n.way;
-          r.vstate       = n.vstate;
-          r.pa           = n.pa;
-          r.pa_null      = n.pa_null;
-          r.snoop_todo   = n.snoop_todo;
-          r.snooped      = n.snooped;
-          r.aux[10:0]    = n.aux[10:0];
-          r.mem_pending  = n.mem_pending;
-          r.mem_write    = n.mem_write;
-          r.mem_kind     = n.mem_kind;
-          r.out_valid    = n.out_valid;
-          r.out_fab      = n.out_fab;
-          r.out_vc       = n.out_vc;
-          r.out_fields   = n.out_fields;
-          r.out_reply    = n.out_reply;
-          r.out_after    = n.out_after;
-          r.status       = n.status;
-          r.corrected    = n.corrected;
-          r.replay       = r.replay || n.replay;
-          r.releasing    = s5_step[1].release_now;
-          if (direct_sent) begin
-            r.out_valid = 1'b0;
-            r.releasing = 1'b1;
-          end
-        end
-
-        // Memory events
-        if (job_valid && job_ready && mem_pick == 6'(entry)) begin
-          r.mem_pending = 1'b0;
-          r.wait_mem    = 1'b1;
-        end
-        if (job_valid && job_ready && mem_pick == 6'(entry)) begin
-          r.timer = '0;
-        end
-        if (r.wait_mem && ((job_done_valid && job_done_entry == {r.gen, 6'(entry)})
-                           || (read_done_valid && r.slot_valid && r.slot == read_done_slot)
-                           || (dir_valid && r.slot_valid && r.slot == dir_slot))) begin
-          r.wait_mem = 1'b0;
-          r.phase    = r.cont;
-          r.replay   = 1'b1;
-          if (r.mem_kind == 2'd0 || r.mem_kind == 2'd1) begin
-            r.data_ok = r.data_ok || !r.mem_write;
-          end
-          if (dir_valid && r.slot == dir_slot) begin
-            r.aux[10:0] = dir_value;
-          end
-        end
-
-        // Response events
-        if (fab_event_valid && fab_event_entry == 6'(entry) && r.valid) begin
-          r.rsp_opcode = fab_event_opcode;
-          r.rsp_ptr    = fab_event_ptr;
-          r.rsp_last   = fab_event_last;
-          r.rsp_state  = fab_event_state;
-          r.rsp_status = fab_event_status;
-          r.rsp_data   = fab_event_data;
-          r.data_ok    = r.data_ok || fab_event_data;
-          r.wait_fab   = 1'b0;
-          r.timer      = '0;
+        if (r.wait_snoop != 2'b00 || r.wait_data) begin
+          r.wait_snoop = 2'b00;
+          r.wait_data  = 1'b0;
+          r.timed_out  = 1'b1;
           r.replay     = 1'b1;
         end
-        if (snoop_event_valid && snoop_event_entry == 6'(entry) && r.valid) begin
-          r.wait_snoop[snoop_event_socket] = 1'b0;
-          r.dirty      = r.dirty || snoop_event_dirty;
-          r.data_ok    = r.data_ok || snoop_event_dirty;
-          r.timer      = '0;
-          if (r.wait_snoop == 2'b00 && !r.out_valid) begin
-            r.replay = 1'b1;
-          end
-        end
-        if (wb_done_valid && wb_done_entry == 6'(entry) && r.valid) begin
-          r.data_ok = !wb_done_abort;
-          if (wb_done_abort) begin
-            r.timed_out = 1'b1;
-          end
-          if (r.wait_data || wb_done_abort) begin
-            r.wait_data = 1'b0;
-            r.replay    = 1'b1;
-          end
-        end
-
-        // Message taken by the builder
-        if ((host_sent_valid && host_sent_entry == 6'(entry)) || (fab_sent_valid && fab_sent_entry == 6'(entry))) begin
-          r.out_valid = 1'b0;
-          case (r.out_after)
-            AFTER_WAIT_FAB:   r.wait_fab = 1'b1;
-            AFTER_WAIT_SNOOP: begin
-              // The last bit of a snoop asks for both sockets
-              if (r.out_fields[9]) begin
-                r.wait_snoop = 2'b11;
-              end else begin
-                r.wait_snoop[r.out_fields[22]] = 1'b1;
-              end
-            end
-            AFTER_RELEASE:    r.releasing = 1'b1;
-            default:          r.replay = 1'b1;
-          endcase
-          r.timer = '0;
-        end
-
-        // Link resets
-        if (host_link_reset && r.valid) begin
-          if (r.cls == CLS_HOST) begin
-            r.no_reply = 1'b1;
-          end
-          if (r.wait_snoop != 2'b00 || r.wait_data) begin
-            r.wait_snoop = 2'b00;
-            r.wait_data  = 1'b0;
-            r.timed_out  = 1'b1;
-            r.replay     = 1'b1;
-          end
-        end
-        if (fab_link_reset && r.valid) begin
-          if (r.cls != CLS_HOST) begin
-            r.no_reply = 1'b1;
-          end
-          if (r.wait_fab) begin
-            r.wait_fab  = 1'b0;
-            r.timed_out = 1'b1;
-            r.replay    = 1'b1;
-          end
-        end
-
-        // Timeouts of edits waiting for a message or for memory
-        if (r.valid && (r.wait_fab || r.wait_snoop != 2'b00 || r.wait_mem)) begin
-          if (epoch_pulse) begin
-            if (r.timer == 2'd1) begin
-              r.wait_fab    = 1'b0;
-              r.wait_snoop  = 2'b00;
-              r.wait_mem    = 1'b0;
-              r.mem_pending = 1'b0;
-              r.timed_out   = 1'b1;
-              r.replay      = 1'b1;
-            end else begin
-              r.timer = r.timer + 2'd1;
-            end
-          end
-        end else begin
-          r.timer = '0;
-        end
-
-        table_q[entry] <= r;
       end
+      if (fab_link_reset && r.valid) begin
+        if (r.cls != CLS_HOST) begin
+          r.no_reply = 1'b1;
+        end
+        if (r.wait_fab) begin
+          r.wait_fab  = 1'b0;
+          r.timed_out = 1'b1;
+          r.replay    = 1'b1;
+        end
+      end
+
+      // Timeouts of edits waiting for a message or for memory
+      if (r.valid && (r.wait_fab || r.wait_snoop != 2'b00 || r.wait_mem)) begin
+        if (epoch_pulse) begin
+          if (r.timer == 2'd1) begin
+            r.wait_fab    = 1'b0;
+            r.wait_snoop  = 2'b00;
+            r.wait_mem    = 1'b0;
+            r.mem_pending = 1'b0;
+            r.timed_out   = 1'b1;
+            r.replay      = 1'b1;
+          end else begin
+            r.timer = r.timer + 2'd1;
+          end
+        end
+      end else begin
+        r.timer = '0;
+      end
+
+      table_q[entry] <= r;
+    end
+
+    // Only the state bits are reset; the rest is written when an entry is taken
+    if (!rst_n) begin
+      for (int entry = 0; entry < TXN_DEPTH; entry++) begin
+        table_q[entry].valid       <= 1'b0;
+        table_q[entry].releasing   <= 1'b0;
+        table_q[entry].gen         <= '0;
+        table_q[entry].in_chain    <= 1'b0;
+        table_q[entry].waiting     <= 1'b0;
+        table_q[entry].wait_way    <= 1'b0;
+        table_q[entry].has_waiter  <= 1'b0;
+        table_q[entry].way_held    <= 1'b0;
+        table_q[entry].slot_valid  <= 1'b0;
+        table_q[entry].wait_fab    <= 1'b0;
+        table_q[entry].wait_snoop  <= '0;
+        table_q[entry].wait_mem    <= 1'b0;
+        table_q[entry].wait_data   <= 1'b0;
+        table_q[entry].replay      <= 1'b0;
+        table_q[entry].mem_pending <= 1'b0;
+        table_q[entry].out_valid   <= 1'b0;
+        table_q[entry].timer       <= '0;
+        table_q[entry].timed_out   <= 1'b0;
+        table_q[entry].no_reply    <= 1'b0;
+      end
+      way_done_q <= '0;
     end
   end
 
@@ -2166,6 +2251,8 @@ module kdir_txn_table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!decide_history[2] || (s5_lane[0].valid && s5_lane[0].is_new));
+      assert (!s2_new[1] || free_vector[alloc_entry[1][INDEX_BITS-1:0]]);
+      assert (!s2_new[0] || free_vector[alloc_entry[0][INDEX_BITS-1:0]]);
     end
   end
 
