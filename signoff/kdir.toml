@@ -1,9 +1,14 @@
 include = "signoff/kdir.limits.toml"
 design = "design.json"
 
+# The crossing check reads the netlist of the layout, so a placed DEF can stand in for the routed one
+# before routing (-D layout=build/flow/3_3_place.def).
+[vars]
+layout = "build/flow/6_final.def"
+
 [files]
 synth = "build/flow/synth/kdir.v"
-def = "build/flow/6_final.def"
+def = "$layout"
 gds = "build/flow/6_final.gds"
 
 # MODES
@@ -43,3 +48,73 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
+
+# CROSSINGS
+# Shift mode runs every flop on scan_clk, with scan_mode holding the reset synchronizers released.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "host_rst_n", "fab_rst_n"]
+reason = "in shift mode scan_mode holds every reset synchronizer released and the tester keeps the reset pins high, so no reset reaches a flop"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out follows the last flop of each chain and is read only by the tester in shift mode, where scan_clk clocks the whole chain"
+
+# Raw reset pins that gate link and memory handshakes
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "host_rst_n"]
+to = ["u_host_link.rx_ready_q", "u_host_link.message_response", "u_host_link.message_keep", "u_host_link.data_left", "u_host_link.u_request_header_fifo.write_binary", "u_host_link.u_request_header_fifo.write_gray", "u_host_link.u_request_line_fifo.write_binary", "u_host_link.u_request_line_fifo.write_gray", "u_host_link.u_response_header_fifo.write_binary", "u_host_link.u_response_header_fifo.write_gray", "u_host_link.u_response_line_fifo.write_binary", "u_host_link.u_response_line_fifo.write_gray"]
+reason = "either raw reset forces host_rx_ready low at once, as the interface requires, so the receive framing and the pushes into the host receive queues see the pin. A pin edge inside the setup window can leave one of these registers metastable, which the specification accepts."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "fab_rst_n"]
+to = ["u_fab_link.in_use", "u_fab_link.credit_q"]
+reason = "either raw reset forces fab_rx_credit low at once, so the fabric credit counters see the pin and count the credits that left the block as the far end does. A pin edge inside the setup window can leave a counter metastable, which the specification accepts."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_mem_port.rsp_data", "u_mem_port.rsp_tag", "u_mem_port.rsp_count"]
+reason = "the raw core reset forces mem_rsp_ready low at once, because the synchronized reset lags the pin by up to three edges, so the response capture registers see the pin through their load enable"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "host_rst_n", "fab_rst_n"]
+reason = "each reset pin enters every clock domain that uses it through a two-flop kdir_reset_sync"
+
+# Synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_link.u_*_fifo.write_gray", "u_host_link.u_*_fifo.read_gray", "u_fab_link.u_*_fifo.write_gray", "u_fab_link.u_*_fifo.read_gray"]
+gated_by = ["*u_host_link_reset*", "*u_core_link_reset*", "*u_fab_link_reset*", "u_host_link.clear_pending", "u_host_link.beat"]
+reason = "Gray-coded FIFO pointers into two-flop kdir_sync stages, which the link clear holds at zero (send_read_clear for the host send queue)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_link.received_gray", "u_fab_link.sent_gray"]
+reason = "Gray-coded credit counts into two-flop kdir_sync stages that are never cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_link.core_up_q", "u_fab_link.core_up_q", "u_host_link.send_hold_q"]
+reason = "levels that change once per reset, into two-flop kdir_sync stages"
+
+# Queue words
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_link.u_request_header_fifo.g_slot*", "u_host_link.u_request_line_fifo.g_slot*", "u_host_link.u_response_header_fifo.g_slot*", "u_host_link.u_response_line_fifo.g_slot*", "u_fab_link.u_request_fifo.g_slot*", "u_fab_link.u_forward_fifo.g_slot*", "u_fab_link.u_response_fifo.g_slot*"]
+reason = "receive queue words are written in the link clock and read in core_clk only in slots that the synchronized write pointer shows as filled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_link.u_send_fifo.g_slot*", "u_fab_link.u_send_fifo.g_slot*"]
+reason = "send queue words are written in core_clk and read in the link clock only in slots that the synchronized write pointer shows as filled"

@@ -1,0 +1,68 @@
+Layout runs
+===========
+
+Every run below is a full flow at TXN_DEPTH 16, from synthesis to detailed placement, on the
+slow corner with ideal clocks. Slack is that of core_clk, the only clock that misses. host_clk
+and fab_clk meet in every run from the second on. Hold, global-route overflow and router DRC
+belong to later stages, so they show '-' until the flow reaches them.
+
+The area is that of the cells, taps and macros after placement, and the share of the L core
+(71,882 um2) is given where the run recorded it. The first three runs took the figure from the
+placement report. The run of the 140,111-cell netlist kept only its utilization, so its area is
+derived from that.
+
+===================================  ===========  =======  =======  ====  ========  ===  ===============
+Run (2026-12-21, RTL state)          Stage        WNS ps   TNS ns   Hold  Overflow  DRC  Area um2
+===================================  ===========  =======  =======  ====  ========  ===  ===============
+13:45, first full RTL, 137,818       placement    -281.3   -624.5   -     -         -    49,376
+cells, LVT and RVT, logic kept
+13:50, same RTL, SLVT allowed        placement    -106.6   -27.7    -     -         -    n/a
+13:52, same RTL, SLVT, pin swaps     placement    -27.2    -4.1     -     -         -    49,196 (68.4%)
+and rebuilt cones
+14:21, revision of 135,495 cells     placement    -35.9    -8.4     -     -         -    n/a
+revision between 14:21 and 16:12     placement    -22.0    n/a      -     -         -    n/a
+16:12, revision of 142,708 cells     placement    +5.2     0.0      -     -         -    48,154 (67.0%)
+revision of 140,111 cells            placement    -4.5     -0.012   -     -         -    48,450 (67.4%)
+16:37, revision of 138,991 cells     placement    -62.1    -9.9     -     -         -    47,729 (66.4%)
+17:24, revision of 125,738 cells     placement    +12.9    0.0      -     -         -    45,668 (63.5%)
+===================================  ===========  =======  =======  ====  ========  ===  ===============
+
+n/a means that the run did not keep the figure. From the third row on, the flow is the one in the
+repository: SLVT allowed in layout, pin swaps and rebuilt cones in timing repair.
+
+The 16:37 row is the first with the default TXN_DEPTH set to 16. Its worst paths run inside the
+tag banks (held_half to held_pair), which synthesis already estimated at -259 ps. The 17:24 row
+is a later revision of several units, with 13,000 fewer synthesized cells, and every clock meets
+at placement. The placed
+netlists of both rows are proved equal to their RTL by ``make equiv``.
+
+Crossings on the placed netlist
+-------------------------------
+
+The crossing check reads the netlist of the final layout, which does not exist before routing.
+It was run on the placed DEF of the 16:37 row instead, and again on the 17:24 row::
+
+    signoff run signoff/kdir.toml --only crossings -D layout=build/flow/3_3_place.def
+
+Without entries it found 9,236 crossings in functional mode. With the [[crossing]] entries of
+``signoff/kdir.toml`` every one is taken, and the check passes on both layouts (13 of 13 items,
+368 s and 315 s). The counts were the same on both:
+
+==============================================  =========
+Entry                                           Crossings
+==============================================  =========
+qualified, receive queue words                  5,824
+qualified, send queue words                     2,688
+other, raw core reset at the memory response    526
+other, raw resets at the host receive accept    60
+other, raw resets at the fabric credit counts   36
+synchroniser, queue pointers                    58
+synchroniser, credit counts                     30
+synchroniser, link-up and send-hold levels      3
+reset, reset synchronizers                      7
+other, chain ends at scan_out                   4
+==============================================  =========
+
+The five entries of scheme other are taken on their reasons and not verified. Shift mode is not
+searched, because it only shifts the chains, so its entry for the reset pins is not exercised.
+The check does not judge Gray coding, pulse width or data stability.
