@@ -144,7 +144,7 @@ module kdir_tb;
 
   string test_name = "workload";
   longint unsigned seed = 1;
-  real watchdog_ns = 200000.0;
+  real watchdog_ns = 10000.0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -166,9 +166,48 @@ module kdir_tb;
   initial begin
     #1;
     #(watchdog_ns);
-    fail("watchdog", $sformatf("test %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    fail("watchdog", $sformatf("test %s did not finish within %0.0f ns (%0d host requests open, %0d posted, %0d H_WB, %0d traffic processes, %s)",
+                               test_name, watchdog_ns, u_host.open_requests(), u_host.posted.size(), u_host.writebacks_open,
+                               traffic_processes, u_fabric.link_state()));
+    u_host.report_open_requests();
     $display("BENCH FAIL %0d checks failed", failures);
     $finish;
+  end
+
+  // PROGRESS
+  // A design that stops answering ends the run long before the watchdog:
+  // the bench waits for the block, holds nothing back, and nothing leaves
+  // the block for SILENCE_NS.
+  localparam real SILENCE_NS = 4000.0;
+  realtime last_output = 0.0;
+
+  always @(posedge host_clk)
+    if (host_tx_valid === 1'b1 && host_tx_ready)
+      last_output = $realtime;
+
+  always @(posedge fab_clk)
+    if (fab_tx_valid === 1'b1 || fab_rx_credit != 3'b000)
+      last_output = $realtime;
+
+  function automatic bit bench_holds();
+    return u_fabric.home_hold.size() > 0 || u_fabric.edit_pause.size() > 0 || u_fabric.credit_hold ||
+           u_host.tx_hold || u_memory.holding();
+  endfunction
+
+  function automatic bit bench_waits();
+    return u_host.open_requests() > 0 || u_fabric.open_keys.size() > 0 || u_fabric.noops_open > 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if ((mem_req_valid === 1'b1 && mem_req_ready) || !core_rst_n || !host_rst_n || !fab_rst_n || bench_holds() ||
+        !bench_waits())
+      last_output = $realtime;
+    if ($realtime - last_output > SILENCE_NS) begin
+      fail("progress", $sformatf("nothing left the block for %0.0f ns while the bench waits (%0d host requests open, %s)",
+                                 SILENCE_NS, u_host.open_requests(), u_fabric.link_state()));
+      u_host.report_open_requests();
+      finish_test();
+    end
   end
 
   // RESETS
@@ -213,7 +252,8 @@ module kdir_tb;
   task automatic wait_link_up();
     int unsigned waited;
     waited = 0;
-    while (host_rx_ready !== 1'b1 || u_fabric.credits[0] < 16 || u_fabric.credits[1] < 16 || u_fabric.credits[2] < 16) begin
+    while (host_rx_ready !== 1'b1 || u_fabric.credits[0] < receive_depth(0) || u_fabric.credits[1] < receive_depth(1) ||
+           u_fabric.credits[2] < receive_depth(2)) begin
       @(posedge core_clk);
       waited++;
       if (waited > 2000) begin
@@ -419,7 +459,7 @@ module kdir_tb;
     traffic_on = 0;
     workload_on = 0;
     waited = 0;
-    while (traffic_processes > 0 && waited < 200000) begin
+    while (traffic_processes > 0 && waited < 20000) begin
       @(posedge fab_clk);
       waited++;
     end
@@ -449,8 +489,9 @@ module kdir_tb;
     repeat (300)
       @(posedge core_clk);
     for (int v = 0; v < 3; v++)
-      if (u_fabric.credits[v] != 16 && fab_rst_n)
-        fail("fabric credit", $sformatf("VC %0d holds %0d credits when idle, expected 16", v, u_fabric.credits[v]));
+      if (u_fabric.credits[v] != receive_depth(v) && fab_rst_n)
+        fail("fabric credit", $sformatf("VC %0d holds %0d credits when idle, expected %0d", v, u_fabric.credits[v],
+                                        receive_depth(v)));
     if (u_memory.in_flight() != 0)
       fail("memory port", $sformatf("%0d memory reads still in flight when idle", u_memory.in_flight()));
   endtask
@@ -460,6 +501,7 @@ module kdir_tb;
              u_host.requests_sent, u_host.replies, u_host.snoops, u_host.error_replies[STATUS_ECC],
              u_host.error_replies[STATUS_TIMEOUT], u_host.error_replies[STATUS_REFUSED], u_host.reports,
              u_host.lost_requests);
+    $display("STATS host: H_WB answered %0d H_ACK, %0d H_ERR REFUSED", u_host.writeback_acks, u_host.writeback_refusals);
     $display("STATS fabric: %0d messages in, %0d out, %0d requests served, %0d forwards served, %0d bench edits, %0d reports, %0d refusals",
              u_fabric.messages_received, u_fabric.messages_sent, u_fabric.requests_served, u_fabric.forwards_served,
              u_fabric.edits_done, u_fabric.reports.size(), u_fabric.forward_refusals);
@@ -515,10 +557,15 @@ module kdir_tb;
 
   initial begin
     #0.01;
+    // about 1.5 times the run's length on a working design
     case (test_name)
-      "workload", "ecc": watchdog_ns = 60000.0;
-      "config": watchdog_ns = 80000.0;
-      default: watchdog_ns = 120000.0;
+      "workload": watchdog_ns = 20000.0;
+      "protocol": watchdog_ns = 24000.0;
+      "credits", "cases": watchdog_ns = 17000.0;
+      "reset_core", "table_full": watchdog_ns = 13000.0;
+      "reset_host", "reset_fab": watchdog_ns = 16000.0;
+      "evict": watchdog_ns = 18000.0;
+      default: watchdog_ns = 10000.0;
     endcase
     bring_up(first_timeout());
     test_started = 1;
@@ -526,7 +573,7 @@ module kdir_tb;
     if (!known_test)
       fail("bench", $sformatf("unknown test %s", test_name));
     stop_traffic();
-    drain(40000);
+    drain(8000);
     finish_test();
   end
 

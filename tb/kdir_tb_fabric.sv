@@ -18,7 +18,7 @@ module kdir_tb_fabric
   output logic [2:0]           fab_tx_credit
 );
 
-  localparam int SLOTS = 16;
+  localparam int NEIGHBOUR_SLOTS = 16;  // per VC, the throughput figure's neighbour
 
   // SETTINGS
   int unsigned slot_hold_max = 3;        // cycles a received flit keeps its slot
@@ -31,7 +31,7 @@ module kdir_tb_fabric
   bit          home_hold[line_t];        // requests for these lines wait at their home
   bit          home_drop[line_t];        // requests for these lines are never answered
   bit          edit_pause[line_t];       // bench edits of these lines stop after taking their turn
-  int unsigned wait_limit = 60000;       // fab_clk cycles an exchange may take
+  int unsigned wait_limit = 8000;        // fab_clk cycles an exchange may take
   bit          trace = 0;                // print every message
   node_t       mgmt_node = 0;
 
@@ -40,6 +40,7 @@ module kdir_tb_fabric
   int unsigned messages_sent = 0;
   int unsigned messages_received = 0;
   int unsigned requests_served = 0;
+  int unsigned requests_received = 0;
   int unsigned forwards_served = 0;
   int unsigned edits_done = 0;
   int unsigned error_replies[4];
@@ -327,6 +328,12 @@ module kdir_tb_fabric
       return;
     end
     requests_served++;
+
+    // A line whose state a reset has lost: the home drops this node from
+    // the list first, as the repair software would, so that no grant names
+    // the requester as its own old head.
+    if (entry.unknown && header.opcode != F_UNLINK && model.is_member(entry, self))
+      model.remove_member(entry, self);
 
     edit = '{default: 0};
     edit.kind = header.opcode;
@@ -666,6 +673,7 @@ module kdir_tb_fabric
       F_RD_SHARED, F_RD_OWN, F_UNLINK: begin
         if (vc != VC_REQ)
           fail("fabric message", $sformatf("request on VC %0d: %s", vc, describe(header)));
+        requests_received++;
         request_inbox.push_back(message);
         ->request_arrived;
       end
@@ -1544,6 +1552,14 @@ module kdir_tb_fabric
                      block_credits[0], block_credits[1], block_credits[2]);
   endfunction
 
+  // The reset pins force fab_rx_credit low without a clock edge.
+  always @(negedge fab_rst_n or negedge core_rst_n) begin
+    #0.001;
+    if ((!fab_rst_n || !core_rst_n) && fab_rx_credit !== 3'b000)
+      fail("fabric reset", $sformatf("fab_rx_credit is %b right after a reset falls (fab_rst_n %b core_rst_n %b)",
+                                     fab_rx_credit, fab_rst_n, core_rst_n));
+  end
+
   always begin
     @(posedge fab_clk);
     cycle++;
@@ -1557,8 +1573,8 @@ module kdir_tb_fabric
     if (!fab_rst_n) begin
       fab_reset_seen = 1;
       fab_reset_edges++;
-      if (fab_reset_edges > 4 && fab_tx_valid !== 1'b0)
-        fail("fabric reset", "fab_tx_valid is not 0 during a fabric link reset");
+      if (fab_reset_edges > 3 && fab_tx_valid !== 1'b0)
+        fail("fabric reset", "fab_tx_valid is not 0 three fab_clk edges into a fabric link reset");
     end else
       fab_reset_edges = 0;
     if (!core_rst_n) begin
@@ -1572,8 +1588,8 @@ module kdir_tb_fabric
       for (int v = 0; v < 3; v++)
         if (fab_rx_credit[v] === 1'b1) begin
           credits[v]++;
-          if (credits[v] > SLOTS)
-            fail("fabric credit", $sformatf("the block returns more than %0d credits on VC %0d", SLOTS, v));
+          if (credits[v] > receive_depth(v))
+            fail("fabric credit", $sformatf("the block returns more than %0d credits on VC %0d", receive_depth(v), v));
         end else if (fab_rx_credit[v] !== 1'b0 && core_rst_n)
           fail("fabric credit", $sformatf("fab_rx_credit[%0d] is unknown", v));
 
@@ -1597,7 +1613,8 @@ module kdir_tb_fabric
             automatic header_t header;
             header = fab_tx_flit;
             if (!core_rst_n && core_reset_edges > 4)
-              fail("core reset", $sformatf("a message starts on fab_tx during a core reset: %s", describe(header)));
+              fail("core reset", $sformatf("a message starts on fab_tx %0d edges into a core reset: %s",
+                                           core_reset_edges, describe(header)));
             receive_needed = header.has_data ? 5 : 1;
             receive_vc = vc;
           end else if (vc != receive_vc)
@@ -1640,7 +1657,7 @@ module kdir_tb_fabric
       for (int v = 0; v < 3; v++) begin
         credits[v] = 0;
         block_credits[v] = 0;
-        returns_pending[v] = SLOTS;
+        returns_pending[v] = NEIGHBOUR_SLOTS;
       end
       slot_release.delete();
       flush_queues();

@@ -17,7 +17,7 @@ module kdir_tb_host
 );
 
   localparam int OUTSTANDING_LIMIT = 32;
-  int unsigned writeback_limit = 4;      // the specification's H_WB limit
+  localparam int WRITEBACK_LIMIT = 2;
   localparam int SNOOP_LIMIT = 8;
 
   // SETTINGS
@@ -35,6 +35,12 @@ module kdir_tb_host
   int unsigned error_replies[4];
   int unsigned reports = 0;
   int unsigned lost_requests = 0;
+  int unsigned writeback_acks = 0;
+  int unsigned tx_flits = 0;             // host_tx flits in the workload window
+  int unsigned tx_back_to_back = 0;      // of those, taken in the cycle after another
+  realtime     reply_time_sum = 0.0;     // request to reply, in the workload window
+  int unsigned reply_time_count = 0;
+  int unsigned writeback_refusals = 0;
   int unsigned probes_checked = 0;
   header_t     last_report;
 
@@ -55,6 +61,7 @@ module kdir_tb_host
   int unsigned writebacks_open = 0;
   logic [7:0]  next_txn[2];
   int unsigned snoops_open = 0;
+  event        reply_taken;
 
   message_t    request_queue[$];
   message_t    response_queue[$];
@@ -64,7 +71,6 @@ module kdir_tb_host
 
   initial begin
     trace = $test$plusargs("trace");
-    void'($value$plusargs("writebacks=%d", writeback_limit));
     host_rx_valid = 0;
     host_rx_flit = '0;
     host_tx_ready = 0;
@@ -129,9 +135,11 @@ module kdir_tb_host
     kdir_ref_line entry;
     int key;
 
+    // A reply frees its slot at once, so the next request can be offered in
+    // the same cycle, as a socket at its outstanding limit would.
     while (!host_rst_n || outstanding.size() >= OUTSTANDING_LIMIT ||
-           (opcode == H_WB && writebacks_open >= writeback_limit) || is_open(socket, line))
-      @(posedge host_clk);
+           (opcode == H_WB && writebacks_open >= WRITEBACK_LIMIT) || is_open(socket, line))
+      @(posedge host_clk or reply_taken);
 
     entry = model.get(line);
 
@@ -188,7 +196,7 @@ module kdir_tb_host
       ST_E: opcode = pick < 50 ? H_EVICT : H_UPGRADE;
       default: opcode = pick < 70 ? H_WB : H_UPGRADE;
     endcase
-    if (opcode == H_WB && writebacks_open >= writeback_limit)
+    if (opcode == H_WB && writebacks_open >= WRITEBACK_LIMIT)
       opcode = H_UPGRADE;
     issue(socket, opcode, line);
   endtask
@@ -347,9 +355,14 @@ module kdir_tb_host
     request = outstanding[key];
     outstanding.delete(key);
     line_open[socket].delete(request.line);
+    ->reply_taken;
     if (request.opcode == H_WB)
       writebacks_open--;
     replies++;
+    if (counting) begin
+      reply_time_sum += $realtime - request.sent;
+      reply_time_count++;
+    end
     entry = model.get(request.line);
     entry.socket_busy[socket] = 0;
     label = $sformatf("socket %0d request %02h (sent at %0.3f ns)", socket, request.opcode, request.sent);
@@ -381,6 +394,8 @@ module kdir_tb_host
       if (header.status == STATUS_REFUSED) begin
         if (!refuse_possible && !entry.unknown && !entry.allowed_status[STATUS_REFUSED])
           fail("host reply", $sformatf("%s line %010h is refused", label, request.line));
+        if (request.opcode == H_WB)
+          writeback_refusals++;
         if (request.opcode == H_WB && !entry.unknown && !entry.writeback_snooped[socket]) begin
           entry.socket_state[socket] = ST_M;
           model.touch(entry);
@@ -437,6 +452,8 @@ module kdir_tb_host
         socket_writes(entry, socket);
       end
       H_WB, H_EVICT: begin
+        if (request.opcode == H_WB)
+          writeback_acks++;
         if (header.opcode != H_ACK || header.state != ST_I || header.has_data)
           fail("host reply", $sformatf("%s: expected H_ACK, got %s", label, describe(header)));
       end
@@ -473,6 +490,14 @@ module kdir_tb_host
   logic [FLIT_BITS-1:0] tx_last_flit = '0;
   realtime     core_period = 0.952;
 
+  // The reset pins force host_rx_ready low without a clock edge.
+  always @(negedge host_rst_n or negedge core_rst_n) begin
+    #0.001;
+    if ((!host_rst_n || !core_rst_n) && host_rx_ready !== 1'b0)
+      fail("host reset", $sformatf("host_rx_ready is %b right after a reset falls (host_rst_n %b core_rst_n %b)",
+                                   host_rx_ready, host_rst_n, core_rst_n));
+  end
+
   always begin
     @(posedge host_clk);
 
@@ -485,8 +510,8 @@ module kdir_tb_host
     if (!host_rst_n) begin
       host_reset_seen = 1;
       host_reset_edges++;
-      if (host_reset_edges > 4 && host_tx_valid !== 1'b0)
-        fail("host reset", "host_tx_valid is not 0 during a host link reset");
+      if (host_reset_edges > 3 && host_tx_valid !== 1'b0)
+        fail("host reset", "host_tx_valid is not 0 three host_clk edges into a host link reset");
     end else
       host_reset_edges = 0;
     if (!core_rst_n) begin
@@ -555,12 +580,20 @@ module kdir_tb_host
         fail("host link", "host_tx_valid or host_tx_flit changed before the flit was taken");
       if (receive_flits.size() > 0 && tx_last_ready && host_tx_valid !== 1'b1)
         fail("host link", "gap inside a message on host_tx");
+      // a header offered for the first time starts a message
+      if (host_tx_valid === 1'b1 && receive_flits.size() == 0 && !(tx_last_valid && !tx_last_ready) &&
+          !core_rst_n && core_reset_edges > 4)
+        fail("core reset", $sformatf("a message starts on host_tx %0d edges into a core reset: %s", core_reset_edges,
+                                     describe(header_t'(host_tx_flit))));
+      if (host_tx_valid === 1'b1 && host_tx_ready && counting) begin
+        tx_flits++;
+        if (tx_last_valid && tx_last_ready)
+          tx_back_to_back++;
+      end
       if (host_tx_valid === 1'b1 && host_tx_ready) begin
         if (receive_flits.size() == 0) begin
           automatic header_t header;
           header = host_tx_flit;
-          if (!core_rst_n && core_reset_edges > 4)
-            fail("core reset", $sformatf("a message starts on host_tx during a core reset: %s", describe(header)));
           receive_needed = header.has_data ? 5 : 1;
         end
         receive_flits.push_back(host_tx_flit);
@@ -584,6 +617,13 @@ module kdir_tb_host
     if (!host_rst_n) begin
       if (outstanding.size() > 0 || response_queue.size() > 0)
         forget_open_requests("host link reset", 0);
+      // A link reset clears the link FIFOs, so a snoop or its response can
+      // be lost in either direction, and the block and a socket may then
+      // disagree on any line the socket holds.
+      if (host_reset_edges == 1)
+        foreach (model.lines[line])
+          if (model.lines[line].socket_state[0] != ST_I || model.lines[line].socket_state[1] != ST_I)
+            model.mark_unknown(model.lines[line], "held by a socket at a host link reset");
       request_queue.delete();
       send_flits.delete();
       send_started = 0;
@@ -605,8 +645,9 @@ module kdir_tb_host
       host_rx_valid = 0;
       host_tx_ready = 0;
     end else begin
-      // keep a flit on offer until it is taken
-      if (send_flits.size() == 0 && !host_rx_valid) begin
+      // keep a flit on offer until it is taken, and offer the next message
+      // in the cycle after
+      if (send_flits.size() == 0) begin
         automatic message_t message;
         automatic bit have;
         have = 0;

@@ -130,6 +130,13 @@ module kdir_tb_memory
     gather = 0;
   endfunction
 
+  function automatic bit holding();
+    foreach (pending[i])
+      if (pending[i].held)
+        return 1;
+    return gather;
+  endfunction
+
   function automatic int unsigned in_flight();
     return pending.size() + (reply_active ? 1 : 0);
   endfunction
@@ -142,10 +149,9 @@ module kdir_tb_memory
     if (!core_rst_n) begin
       reset_seen = 1;
       reset_edges++;
-      if (mem_rsp_ready !== 1'b0)
-        fail("memory reset", "mem_rsp_ready is not 0 during a core reset");
-      if (reset_edges > 4 && mem_req_valid !== 1'b0)
-        fail("memory reset", "mem_req_valid is not 0 during a core reset");
+      if (mem_rsp_ready !== 1'b0 || mem_req_valid !== 1'b0)
+        fail("memory reset", $sformatf("mem_req_valid %b and mem_rsp_ready %b during a core reset, expected 0",
+                                       mem_req_valid, mem_rsp_ready));
       pending.delete();
       reply_active = 0;
       foreach (tag_busy[i])
@@ -157,6 +163,14 @@ module kdir_tb_memory
       reset_edges = 0;
       serve_cycle();
     end
+  end
+
+  // The reset pin forces both outputs low without a clock edge.
+  always @(negedge core_rst_n) begin
+    #0.001;
+    if (!core_rst_n && (mem_req_valid !== 1'b0 || mem_rsp_ready !== 1'b0))
+      fail("memory reset", $sformatf("mem_req_valid %b and mem_rsp_ready %b right after core_rst_n falls",
+                                     mem_req_valid, mem_rsp_ready));
   end
 
   task automatic serve_cycle();

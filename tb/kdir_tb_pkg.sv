@@ -15,6 +15,13 @@ package kdir_tb_pkg;
   localparam longint unsigned DIR_REGION_BEATS = 64'h1_0000_0000;
   localparam longint unsigned RC_REGION_BEATS  = 64'd16384;
 
+  localparam int LOCAL_ENTRY_LIMIT = 7;  // table entries local requests may hold at TXN_DEPTH 16
+
+  // Receive slots of the block per VC (request, forward, response)
+  function automatic int receive_depth(int vc);
+    return vc == 1 ? 16 : 8;
+  endfunction
+
   // REGISTERS
   localparam logic [7:0] REG_NODE_ID      = 8'h00;
   localparam logic [7:0] REG_BANK_ENABLE  = 8'h01;

@@ -7,7 +7,7 @@
   endtask
 
   task automatic wait_host_idle();
-    u_host.wait_idle(60000);
+    u_host.wait_idle(8000);
   endtask
 
   function automatic void allow_status(line_t line, logic [1:0] status);
@@ -135,6 +135,8 @@
     int unsigned fabric_start;
     longint unsigned open_sum;
     int unsigned ready_low;
+    int unsigned forward_starved;
+    int unsigned reply_starved;
 
     u_fabric.home_delay_max = 2;
     u_memory.latency_max = 20;
@@ -155,11 +157,17 @@
     fabric_start = u_fabric.forwards_accepted;
     open_sum = 0;
     ready_low = 0;
+    forward_starved = 0;
+    reply_starved = 0;
     repeat (10500) begin
       @(posedge core_clk);
       open_sum += u_host.open_requests();
       if (host_rx_ready !== 1'b1)
         ready_low++;
+      if (u_fabric.queued(VC_FWD) > 0 && u_fabric.credits[VC_FWD] == 0)
+        forward_starved++;
+      if (u_fabric.block_credits[VC_RSP] == 0)
+        reply_starved++;
     end
     counting = 0;
     window = core_cycle - start_cycle;
@@ -169,6 +177,12 @@
              u_host.requests_accepted - host_start, u_fabric.forwards_accepted - fabric_start, window);
     $display("STATS workload: %0.1f host requests open on average, host_rx_ready low in %0d core_clk cycles",
              real'(open_sum) / 10500.0, ready_low);
+    $display("STATS workload: host requests answered %0.1f core_clk cycles after they were offered, on average",
+             u_host.reply_time_sum / (core_period * (u_host.reply_time_count > 0 ? u_host.reply_time_count : 1)));
+    $display("STATS workload: %0d host_tx flits, %0d of them in the host_clk cycle after another", u_host.tx_flits,
+             u_host.tx_back_to_back);
+    $display("STATS workload: a forward waits for a forward-VC credit in %0d core_clk cycles", forward_starved);
+    $display("STATS workload: the block holds no response-VC credit in %0d core_clk cycles", reply_starved);
     $display("FIGURE requests_per_kcycle %0d", figure);
     if (figure < 2000)
       fail("throughput", $sformatf("%0d requests per 1000 core_clk cycles, the specification's goal is 2000", figure));
@@ -225,7 +239,7 @@
       wait_link_up();
       stop_traffic();
       u_host.wait_idle(4000);
-      drain(20000);
+      drain(8000);
       write_registers(16'd4);
       probe_home_ready();
       rebuild_after_core_reset();
@@ -248,6 +262,14 @@
     wait_cycles(3000);
     if (which != 2 && u_host.probes_checked == probes)
       fail("bench", "no request was offered in the first cycle after the reset");
+
+    // two more link resets at random points of the traffic
+    if (which != 0)
+      repeat (2) begin
+        wait_cycles(random_below(800));
+        pulse_reset(which);
+        wait_cycles(1200);
+      end
   endtask
 
   // TABLE FULL, FORWARDS AND REQUESTS FROM ANOTHER NODE
@@ -272,9 +294,9 @@
       held.push_back(make_line(2, i % 8, 60 + i, 3100 + i));
       u_fabric.home_hold[held[i]] = 1;
     end
-    // the 33rd request waits in the socket for the outstanding limit
+    // local requests may hold general - ENTRY_RESERVE - 1 entries, 7 at TXN_DEPTH 16
     fork
-      for (int i = 0; i < 33; i++)
+      for (int i = 0; i < 32; i++)
         u_host.issue(i % 2, i % 3 == 0 ? H_RD_OWN : H_RD_SHARED, held[i]);
     join_none
     wait_cycles(1500);
@@ -284,8 +306,9 @@
       foreach (u_fabric.waiting_requests[line])
         at_homes += u_fabric.waiting_requests[line];
       note($sformatf("%0d requests of this node wait at their homes", at_homes));
-      if (at_homes != 32)
-        fail("table full", $sformatf("%0d fabric requests left for 32 socket misses whose homes do not answer", at_homes));
+      if (at_homes != LOCAL_ENTRY_LIMIT)
+        fail("table full", $sformatf("%0d fabric requests left for 32 socket misses to silent homes, expected %0d",
+                                     at_homes, LOCAL_ENTRY_LIMIT));
     end
 
     // the other node's requests and forwards must still be served
@@ -336,7 +359,7 @@
     configure(REG_HOME_READY, 32'h1);
 
     waited = 0;
-    while ((finished < started || u_fabric.noops_open > 0) && waited < 30000) begin
+    while ((finished < started || u_fabric.noops_open > 0) && waited < 8000) begin
       @(posedge core_clk);
       waited++;
     end
@@ -414,14 +437,25 @@
     header_t dropped;
 
 
-    // 32 line reads answered back to back
-    for (int i = 0; i < 32; i++) begin
+    // 32 line reads from the sockets and 8 from other nodes, answered back to
+    // back. At TXN_DEPTH 16 only the reads holding general entries can be in
+    // flight together, at least 7 of them local.
+    for (int i = 0; i < 40; i++) begin
       lines.push_back(make_line(THIS_NODE, i % 8, 140 + i, 7000 + i));
       load_home_line(lines[i]);
     end
     u_memory.gather = 1;
-    foreach (lines[i])
+    for (int i = 0; i < 32; i++)
       u_host.issue(i % 2, H_RD_SHARED, lines[i]);
+    for (int i = 32; i < 40; i++)
+      fork
+        automatic line_t line = lines[i];
+        automatic node_t node = node_t'(2 + i % 3);
+        begin
+          bit ok;
+          u_fabric.home_read(node, line, ok);
+        end
+      join_none
     waited = 0;
     pending_before = 0;
     while (waited < 400) begin
@@ -433,8 +467,8 @@
         waited++;
     end
     note($sformatf("%0d line beat reads gathered, released together", u_memory.pending.size()));
-    if (u_memory.pending.size() < 32)
-      fail("bench", $sformatf("only %0d line beat reads in flight for 32 line reads", u_memory.pending.size()));
+    if (u_memory.pending.size() < 2 * LOCAL_ENTRY_LIMIT)
+      fail("bench", $sformatf("only %0d line beat reads in flight for 40 line reads", u_memory.pending.size()));
     u_memory.latency_min = 0;
     u_memory.latency_max = 0;
     u_memory.release_gather();
@@ -574,7 +608,26 @@
     end
 
     // four misses make every way busy: waiters on an edit's line, on a
-    // victim and on the set must all be woken
+    // victim and on the set must all be woken. Ten more rounds on fresh sets
+    // vary the timing between the grants and the victim snoops, every other
+    // one with host_tx_ready high only 30% of the time.
+    busy_set_waiters(set_lines, 0);
+    for (int round = 0; round < 10; round++) begin
+      set_lines.delete();
+      for (int i = 0; i < 10; i++)
+        set_lines.push_back(make_line(node_t'(i < 4 ? 2 : 3), 5, 8'h22 + round, 8100 + 100 * round + 8 * i));
+      for (int i = 0; i < 4; i++)
+        u_host.issue(i % 2, H_RD_SHARED, set_lines[i]);
+      wait_host_idle();
+      u_host.tx_ready_percent = round % 2 == 0 ? 100 : 30;
+      busy_set_waiters(set_lines, 3 * (round + 1));
+    end
+    u_host.tx_ready_percent = 100;
+  endtask
+
+  task automatic busy_set_waiters(line_t set_lines[$], int unsigned delay);
+    line_t victims[$];
+    int unsigned waited;
     foreach (set_lines[i])
       u_fabric.home_hold[set_lines[i]] = 1;
     u_host.issue(0, H_RD_SHARED, set_lines[5]);
@@ -597,8 +650,9 @@
     u_host.issue(1, H_RD_SHARED, set_lines[5]);
     if (victims.size() > 0 && !u_host.is_open(0, victims[0]))
       u_host.issue(0, H_RD_SHARED, victims[0]);
+    wait_cycles(delay + random_below(3));
     u_host.issue(0, H_RD_SHARED, set_lines[9]);
-    wait_cycles(500);
+    wait_cycles(400 + random_below(200));
     u_fabric.home_hold.delete();
     wait_host_idle();
   endtask
@@ -652,6 +706,95 @@
     wait_host_idle();
     u_host.issue(1, H_RD_OWN, neighbour);
     wait_host_idle();
+
+    stuck_bit();
+  endtask
+
+  // STUCK BIT
+  // The bench cannot reach the SRAM model, so ECC_INJECT is kept armed for
+  // one bank while only one set of that bank is written. Nearly every write
+  // of the set, the scrubs included, then stores the same bit inverted, and
+  // the next lookup reads it from the macro again.
+  bit stuck_on = 0;
+  int unsigned stuck_arms = 0;
+
+  task automatic keep_armed(logic [31:0] inject);
+    while (stuck_on) begin
+      configure(REG_ECC_INJECT, inject);
+      stuck_arms++;
+    end
+  endtask
+
+  task automatic stuck_bit();
+    localparam int STUCK_BANK = 2;
+    localparam int STUCK_SET = 8'h4c;
+    int unsigned errors_before;
+    int unsigned reports_before;
+    int unsigned requests_before;
+    int unsigned host_before;
+    int unsigned fabric_before;
+    int unsigned clean_count;
+    int unsigned stuck_count;
+    line_t set_lines[4];
+
+    // the sockets own two ways, the node holds the other two alone
+    for (int i = 0; i < 4; i++)
+      set_lines[i] = make_line(node_t'(2 + i % 2), STUCK_BANK, STUCK_SET, 9300 + 8 * i);
+    u_host.issue(0, H_RD_OWN, set_lines[0]);
+    u_host.issue(1, H_RD_OWN, set_lines[1]);
+    u_host.issue(0, H_RD_SHARED, set_lines[2]);
+    u_host.issue(1, H_RD_SHARED, set_lines[3]);
+    wait_host_idle();
+    workload_count = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      workload_host[0][bank][0] = set_lines[0];
+      workload_host[1][bank][0] = set_lines[1];
+      workload_fabric[bank][0] = set_lines[2 + bank % 2];
+    end
+
+    // lookups of the set back to back from both links, first without errors
+    errors_before = u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] +
+                    u_host.error_replies[STATUS_REFUSED] + u_fabric.forward_refusals;
+    reports_before = u_fabric.reports.size();
+    requests_before = u_fabric.requests_received + u_fabric.forwards_served;
+    workload_on = 1;
+    fork
+      workload_host_traffic();
+      workload_fabric_traffic();
+    join_none
+    wait_cycles(200);
+    host_before = u_host.replies;
+    fabric_before = u_fabric.noop_replies;
+    wait_cycles(1000);
+    clean_count = u_host.replies - host_before + u_fabric.noop_replies - fabric_before;
+
+    stuck_on = 1;
+    for (int i = 0; i < 4; i++)
+      fork
+        keep_armed(32'h8000_0000 | (STUCK_BANK << 8) | 32'd29);
+      join_none
+    wait_cycles(200);
+    host_before = u_host.replies;
+    fabric_before = u_fabric.noop_replies;
+    wait_cycles(1000);
+    stuck_count = u_host.replies - host_before + u_fabric.noop_replies - fabric_before;
+    stuck_on = 0;
+    stop_traffic();
+    wait_host_idle();
+    configure(REG_ECC_INJECT, 32'h0);
+
+    $display("STATS stuck bit: %0d lookups in 1000 cycles without errors, %0d with the bit stuck (%0d arms)",
+             clean_count, stuck_count, stuck_arms);
+    if (u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] + u_host.error_replies[STATUS_REFUSED] +
+        u_fabric.forward_refusals != errors_before || u_fabric.reports.size() != reports_before)
+      fail("ecc", "lookups of a set with a stuck bit ended in an error reply or a report");
+    if (stuck_count == 0)
+      fail("ecc", "no lookup of a set with a stuck bit was answered");
+
+    // every lookup hits, so the block sends no request or forward
+    if (u_fabric.requests_received + u_fabric.forwards_served != requests_before)
+      fail("ecc", $sformatf("%0d fabric requests or forwards left while every lookup of the set should hit",
+                            u_fabric.requests_received + u_fabric.forwards_served - requests_before));
   endtask
 
   // CONFIGURATION PACKETS, ERROR REPORTS, BANK DISABLE UNDER TRAFFIC
@@ -755,12 +898,14 @@
     int unsigned finished;
 
 
-    // unlink of a member that is purged while its F_UNLINK waits at the home
+    // unlink of a member that is purged while its F_UNLINK waits at the home,
+    // the oldest line dirty in socket 0 so that the purge must return the
+    // victim snoop's data
     lines.delete();
     for (int i = 0; i < 4; i++)
       lines.push_back(make_line(2, 6, 8'h55, 12000 + 8 * i));
     foreach (lines[i])
-      u_host.issue(0, H_RD_SHARED, lines[i]);
+      u_host.issue(0, i % 2 == 0 ? H_RD_OWN : H_RD_SHARED, lines[i]);
     wait_host_idle();
     finished = 0;
     foreach (lines[i]) begin
