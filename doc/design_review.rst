@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it: budgets, floorplan and pin counts, clocking, and the design's own
 hazards. Every fault below was shown with its failing case. The first table is
 the first review of the architecture plan, the second the later review of the
-plan with its fixes. The result column is filled from the run records, and is
-"not run yet" until a covering run has passed.
+plan with its fixes. The result column gives the outcome of the covering runs: the protocol
+models (``make model``) and the sign-off testbench runs on the RTL of commit
+``9cf9243``.
 
 First review
 ------------
@@ -31,7 +32,7 @@ First review
        waiter's lookup is read-only.
      - pipeline model (``fault_waiter_commits``), bench case "waiter lookup
        is read-only"
-     - not run yet
+     - pipeline model passes and its fault gives the counterexample; evict and cases runs pass
    * - DR-2
      - The table cannot see evictions. Five misses to one set drop the first
        line's tag while its home still lists this node, and a full remote
@@ -42,7 +43,7 @@ First review
        on a busy way waits on its owner and a full set makes a miss wait.
      - pipeline model, bench cases "waiters on line, victim and set" and
        "busy way hit in flight"
-     - not run yet
+     - pipeline model passes; evict and cases runs pass
    * - DR-3
      - Forwards wait for edits that wait for them. Two nodes each fill their
        table with edits that need a forward from the other, and two
@@ -53,7 +54,7 @@ First review
        Responses, acknowledgements and configuration packets take no entry.
      - message model (``fault_forward_waits``, ``list``, ``full``), bench
        cases "neighbour unlink pair" and "both tables full"
-     - not run yet
+     - message model passes (list, full) and the fault deadlocks; table_full passes
    * - DR-4
      - S5 makes a reply when the outgoing channel has no credit, and either
        drops it or stalls the responses behind it in S1 to S4.
@@ -62,7 +63,7 @@ First review
        credit, so S5 never waits.
      - pipeline model (credit withheld at any cycle), bench case "reply
        without credit"
-     - not run yet
+     - pipeline model passes; credits run passes
    * - DR-5
      - Both links hit bank 3 with updates, the single update register is
        still full, and three requests reach the table's two search ports in
@@ -73,7 +74,7 @@ First review
        lookups in S2 and S3, so the bank never stalls.
      - pipeline model (``fault_buffer_count``), RTL assertion, bench case
        "one bank from both links"
-     - not run yet
+     - pipeline model passes and the fault overflows; RTL assertion holds; credits run passes
    * - DR-6
      - Memory read data comes at 256 bits a cycle with no ready against a
        128-bit staging write port, so two line reads back to back lose 512
@@ -82,7 +83,7 @@ First review
      - ``mem_rsp_ready``, and the staging write port is shared by memory and
        both links.
      - bench case "memory replies back to back"
-     - not run yet
+     - memory run passes with the 20 to 22 beats in flight that 16 entries allow
    * - DR-7
      - Fixed fabric priority on bank conflicts caps random traffic at 1,875
        requests per 1,000 cycles, and a fabric burst to one bank stalls the
@@ -91,7 +92,7 @@ First review
      - A window of four requests per link, the oldest whose bank is free
        issues, and the links alternate on a conflict.
      - bench throughput run (at least 2000)
-     - not run yet
+     - fails: 1984 requests per 1000 cycles (listed open)
    * - DR-8
      - A link reset drops data flits 2 to 4 of a reply, and the core side
        takes the next header as data.
@@ -99,7 +100,7 @@ First review
      - The link reset reaches the core side's framing and the builder. A cut
        message is dropped whole and its edit takes the timeout path.
      - bench case "each reset alone", in mid-message both ways
-     - not run yet
+     - reset_host and reset_fab pass
    * - DR-9
      - A core reset clears one side of each FIFO only. The host side sees 11
        stale entries, discarded flits never return credits, and
@@ -109,7 +110,7 @@ First review
        discarded flits return after the reset, and ready and credit outputs
        are forced low by the asynchronous reset.
      - bench case "each reset alone", four-state reset simulation
-     - not run yet
+     - reset_core, reset_host and reset_fab pass; four-state reset simulation not run yet
    * - DR-10
      - A single-bit error that no write clears makes the raw compare replay
        the lookup for ever, and a double error has no corrected word.
@@ -119,14 +120,14 @@ First review
        reply.
      - pipeline model (``pipeline_ecc``), bench case "single and double
        errors"
-     - not run yet
+     - pipeline_ecc passes; ecc run passes
    * - DR-11
      - Output budgets seemed to lose the launch clock's insertion delay.
      - minor
      - No fault. Budgets count from the mean clock arrival at the port
        registers, which carry no offset.
      - sign-off timing and the offset table
-     - not run yet
+     - not run yet (no clock tree)
    * - DR-12
      - 14 um channels give rows under 14 um with no taps, and the memory row
        leaves 12.5 um channels.
@@ -134,7 +135,7 @@ First review
      - Channels of at least 16.5 um, bank pairs back to back (199.8 um a row),
        memory macros face to face, bounding width of 300 um or more.
      - early sign-off tap rule, floorplan check
-     - not run yet
+     - early sign-off tap rule and floorplan check pass on the placed layout
    * - DR-13
      - Each request holds an entry from S2 to S5, so at 16 entries only eight
        edits stay open at full rate.
@@ -142,21 +143,21 @@ First review
      - Stated in the plan. The block is signed off at 16 with a forward pool
        of four, and the throughput figure is measured at 16.
      - bench throughput run, synthesis at 16 and 64 in the run records
-     - not run yet
+     - synthesis at 16, 48 and 64 recorded; workload at 16 reads 1984
    * - DR-14
      - A reply after a timeout can land in a reused entry or staging slot.
      - minor
      - Generation count in every entry for fabric replies. For memory replies
        see second review case 3.
      - bench case "late memory reply"
-     - not run yet
+     - memory run passes
    * - DR-15
      - Moving a disabled bank's lines to another bank would alias 29-bit
        tags.
      - minor
      - The bank hash never changes with the enables.
      - bench case "bank disable"
-     - not run yet
+     - config run passes (bank 3 disabled under traffic)
 
 Second review
 -------------
@@ -181,7 +182,7 @@ Second review
        dispatcher window.
      - message model (``full``, ``fault_no_local_cap``), bench case "both
        tables full"
-     - not run yet
+     - message model passes and the fault deadlocks; table_full passes
    * - R2-2
      - An edit that evicts a victim has waiters on its line, its victim and
        its set, and its release wakes one of them. The others never run.
@@ -189,7 +190,7 @@ Second review
      - Three wait queues per entry, and a release wakes the head of each.
      - pipeline model (``pipeline``, ``fault_wake_one``), bench case "waiters
        on line, victim and set"
-     - not run yet
+     - pipeline model passes and the fault deadlocks; evict and cases runs pass
    * - R2-3
      - The 6-bit memory tag has no room for a generation, so a memory reply
        after a timeout can land in a reused staging slot.
@@ -197,7 +198,7 @@ Second review
      - A timed-out edit keeps its staging slot, and with it the memory tags,
        until every outstanding read has returned.
      - bench case "late memory reply"
-     - not run yet
+     - memory run passes
    * - R2-4
      - A stuck SRAM bit defeats the single ECC replay, because the
        write-back buffer has drained when the replay reaches S3 and the
@@ -209,7 +210,7 @@ Second review
        compared and the scrub is written. No dependence on the bypass.
      - pipeline model (``pipeline_stuck``, ``fault_ecc_bypass``), bench case
        "stuck bit"
-     - not run yet
+     - pipeline_stuck passes and the fault replays twice; ecc run (stuck bit by repeated injection) passes
    * - R2-5
      - A link reset asserts asynchronously into logic with a synchronous reset
        that is still running on the other clock.
@@ -218,7 +219,7 @@ Second review
        domain, the minimum reset pulse is 8 ns, and both sides stop FIFO
        transfers before either clears its pointers.
      - bench case "each reset alone", four-state reset simulation
-     - not run yet
+     - reset runs pass; four-state reset simulation not run yet
    * - R2-6
      - After a core reset the block serves requests from stale home entries
        and other nodes still list it.
@@ -227,4 +228,4 @@ Second review
        HOME_READY is written. The sweep leaves every remote entry invalid,
        and this node's remote requests wait for HOME_READY too.
      - bench case "core reset and HOME_READY"
-     - not run yet
+     - reset_core passes
