@@ -190,6 +190,13 @@ module kdir_resp_in
         tag_known  <= 1'b0;
         fab_row    <= '0;
       end
+      // A fabric link reset can clear the queue under a response that was
+      // looked up or partly written. Drop its slot and row count, or the next
+      // response would be written into that slot.
+      if (!fab_rsp_valid) begin
+        tag_known <= 1'b0;
+        fab_row   <= '0;
+      end
     end
   end
 
@@ -240,7 +247,7 @@ module kdir_resp_in
       if (host_rsp_valid) begin
         snoop_known <= 1'b1;
       end
-      if (host_rsp_ready) begin
+      if (host_rsp_ready || !host_rsp_valid) begin
         snoop_row   <= '0;
         snoop_known <= 1'b0;
       end

@@ -1961,6 +1961,23 @@ module kdir_txn_table
     end
   end
 
+  // An entry that goes to wait in S5 chose its owner up to four cycles
+  // earlier. If that owner was released meanwhile, its wake pulse has passed,
+  // so the entry replays instead of waiting.
+  logic [3:0][TXN_DEPTH-1:0] release_history;
+  logic [TXN_DEPTH-1:0]      released_lately;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_history <= '0;
+    end else begin
+      release_history <= {release_history[2:0], releasing_vector};
+    end
+  end
+
+  assign released_lately = releasing_vector | release_history[0] | release_history[1]
+                         | release_history[2] | release_history[3];
+
   always_comb begin
     slot_release = '0;
     for (int entry = 0; entry < TXN_DEPTH; entry++) begin
@@ -2052,6 +2069,11 @@ module kdir_txn_table
         n.gen        = r.gen;
         n.timer      = '0;
         n.releasing  = s5_step[0].release_now;
+        if (n.waiting && released_lately[n.wait_on[INDEX_BITS-1:0]]) begin
+          n.waiting  = 1'b0;
+          n.wait_way = 1'b0;
+          n.replay   = 1'b1;
+        end
         r            = n;
         if (s5_step[0].way_done) begin
           way_done_q[entry] <= 1'b1;
@@ -2248,8 +2270,20 @@ module kdir_txn_table
     end
   end
 
+  // The checks start only after four cycles of asserted reset, because the
+  // synchronized reset can read high at the start before it has settled.
+  // The count has no reset and wraps from its top values, so every start value
+  // reaches four during the reset.
+  logic [2:0] reset_cycles;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (!decide_history[2] || (s5_lane[0].valid && s5_lane[0].is_new));
       assert (!s2_new[1] || free_vector[alloc_entry[1][INDEX_BITS-1:0]]);
       assert (!s2_new[0] || free_vector[alloc_entry[0][INDEX_BITS-1:0]]);
