@@ -966,8 +966,9 @@ block, 2 and 3 for other nodes, and HOME_READY is written 1 after reset.
        ``F_CFG_ACK``.
    * - memory replies back to back
      - DR-6
-     - Return 32 line reads back to back with ``mem_rsp_valid`` held high.
-       Check every byte.
+     - Return line reads back to back with ``mem_rsp_valid`` held high,
+       as many as 16 entries can hold in flight (at least 14 beats). Check
+       every byte.
    * - throughput
      - DR-7
      - The workload of the interface specification at ``TXN_DEPTH`` 16, banks

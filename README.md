@@ -49,11 +49,8 @@ What is open, in the order we will take it:
   depth, against about 110,000 that the sign-off machine is known to hold on
   ASAP7 (see `runs/sizing.rst` and `runs/size_cuts.rst`).
 - The workload figure is 1984 against 2000 (listed in `signoff/pending`).
-- Testbench runs with other seeds show three RTL faults that the default seed
-  does not: a stale line buffer after a fabric reset, a write-back limit
-  assertion that fires one request early, and a socket request that is never
-  answered after some resets. An RTL assertion also fires from a random start
-  before reset has acted.
+- With another seed, the protocol run shows an H_WB answered before its data
+  has left the host adapter (`runs/bench_bringup.rst`).
 - Clock trees with the skew schedule, routing, GDS, LEF and Liberty views,
   the scan shift simulation, the four-state reset simulation, coverage,
   mutants and the whole sign-off run.
