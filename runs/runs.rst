@@ -25,6 +25,8 @@ revision between 14:21 and 16:12     placement    -22.0    n/a      -     -     
 revision of 140,111 cells            placement    -4.5     -0.012   -     -         -    48,450 (67.4%)
 16:37, revision of 138,991 cells     placement    -62.1    -9.9     -     -         -    47,729 (66.4%)
 17:24, revision of 125,738 cells     placement    +12.9    0.0      -     -         -    45,668 (63.5%)
+18:27, commit 3c87861, 124,541      placement    -13.6    -0.108   -     -         -    45,699 (63.6%)
+cells, CI run on a clean clone
 ===================================  ===========  =======  =======  ====  ========  ===  ===============
 
 n/a means that the run did not keep the figure. From the third row on, the flow is the one in the
@@ -66,3 +68,8 @@ other, chain ends at scan_out                   4
 The five entries of scheme other are taken on their reasons and not verified. Shift mode is not
 searched, because it only shifts the chains, so its entry for the reset pins is not exercised.
 The check does not judge Gray coding, pulse width or data stability.
+
+The last row is the CI run on a clean clone of commit ``3c87861`` (five steps
+passed in 17 minutes at 8 threads). Its 13 failing endpoints lie within the
+stage target of -48 ps. The placed netlist was proved equal to the RTL in
+84 seconds.

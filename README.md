@@ -21,31 +21,31 @@ The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow from synthesis to detailed placement are in place at
 full size (TXN_DEPTH 16, all 20 macros); clock trees, routing, GDS and the
 hand-off views are not built yet, so the whole sign-off run has not been made.
-The figures below come from a CI run on a clean clone of commit `d4dd394`
-(its RTL is that of `9cf9243`), unless a row names another run.
+The figures below come from a run of `.ci/run` on a clean clone of commit
+`3c87861` (five steps passed in 17 minutes), unless a row names another run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 952 ps, slack >= 0 | +12.9 ps after placement, ideal clocks | placement, CI dry run |
-| host_clk, fab_clk setup at SS | 833 ps, 800 ps | +67.0 ps, +78.5 ps, ideal clocks | placement, CI dry run |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 952 ps, slack >= 0 | -13.6 ps after placement (13 endpoints, TNS -0.11 ns), ideal clocks; stage target -48 ps | placement, CI run |
+| host_clk, fab_clk setup at SS | 833 ps, 800 ps | +88.6 ps, +57.0 ps, ideal clocks | placement, CI run |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | not reached (no clock tree) | |
-| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | constrained; early sign-off passes | early sign-off, CI dry run |
+| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | constrained; early sign-off passes | early sign-off, CI run |
 | insertion delay, unscheduled skew, scheduled offsets | <= 380, <= 60, <= 120 ps | not reached (no clock tree) | |
 | hold buffers | < 7% of cell area | not reached | |
-| SLVT share | <= 32% of cells | 13.3% | placement, CI dry run |
-| starting utilization | 62% | outline 302 x 290.25 um sized for 62% at the first synthesis; 63.5% of the L after placement | floorplan check |
-| cells | about 80,000 placed | 125,738 synthesized, 148,236 placed | synthesis and placement, CI dry run |
+| SLVT share | <= 32% of cells | 13.5% | placement, CI run |
+| starting utilization | 62% | outline 302 x 290.25 um sized for 62% at the first synthesis; 63.6% of the L after placement | floorplan check |
+| cells | about 80,000 placed | 124,541 synthesized, 148,195 placed | synthesis and placement, CI run |
 | static IR drop | <= 3% per rail | not reached | |
-| throughput, both links | >= 2000 requests per 1000 cycles | 1984 | testbench workload run, sign-off bench of 17:39 |
+| throughput, both links | >= 2000 requests per 1000 cycles | 1984 | testbench workload run, CI run |
 | decision within six cycles, uncontended | <= 6 core_clk cycles | RTL assertion, holds in every testbench run | testbench |
-| equivalence, placed netlist to RTL | proved | proved | CI dry run |
+| equivalence, placed netlist to RTL | proved | proved in 84 s | CI run |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples | `make model` |
 
 What is open, in the order we will take it:
 
-- Size. The block synthesizes to about 126,000 cells at the smallest table
+- Size. The block synthesizes to about 125,000 cells at the smallest table
   depth, against about 110,000 that the sign-off machine is known to hold on
   ASAP7 (see `runs/sizing.rst` and `runs/size_cuts.rst`).
 - The workload figure is 1984 against 2000 (listed in `signoff/pending`).
@@ -89,6 +89,7 @@ content changes.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, OpenROAD and KLayout (pictures,
-floorplan check), Verilator, and `rumur` for the models. The ASAP7 platform
+equivalence tools named in `tools/README.rst`, OpenROAD (floorplan check and
+pictures, with ImageMagick for `make picture`), Verilator, and `rumur` for the
+models. The ASAP7 platform
 is read from `$FLOW_HOME/platforms/asap7`.
