@@ -304,6 +304,8 @@ module kdir
   logic                        wb_done_valid;
   logic [5:0]                  wb_done_entry;
   logic                        wb_done_abort;
+  logic                        wb_open;
+  logic [5:0]                  wb_open_entry;
   logic [1:0]                  s2_valid;
   logic [1:0]                  s2_replay;
   logic [1:0][5:0]             s2_entry;
@@ -392,6 +394,8 @@ module kdir
     .wb_done_valid   (wb_done_valid),
     .wb_done_entry   (wb_done_entry),
     .wb_done_abort   (wb_done_abort),
+    .wb_open         (wb_open),
+    .wb_open_entry   (wb_open_entry),
     .s2_valid        (s2_valid),
     .s2_replay       (s2_replay),
     .s2_entry        (s2_entry),
@@ -884,6 +888,8 @@ module kdir
     .entry_slot           (entry_slot),
     .host_push            (host_push),
     .host_push_entry      (host_push_entry),
+    .host_hold_valid      (wb_open),
+    .host_hold_entry      (wb_open_entry),
     .host_sent_valid      (host_sent_valid),
     .host_sent_entry      (host_sent_entry),
     .fab_sent_valid       (fab_sent_valid),

@@ -79,6 +79,8 @@ module kdir_dispatch
   output logic                     wb_done_valid,
   output logic [5:0]               wb_done_entry,
   output logic                     wb_done_abort,
+  output logic                     wb_open,
+  output logic [5:0]               wb_open_entry,
 
   // S2 STAGE
   output logic [1:0]               s2_valid,
@@ -693,17 +695,24 @@ module kdir_dispatch
   assign done_issued  = issue1_onehot[0];
 
   // H_WB DATA INTO ITS SLOT
+  // A refused H_WB has no slot, so its data is taken from the adapter and
+  // dropped. The reply of an H_WB is held until its data has left the
+  // adapter, because the socket may send its next H_WB as soon as it has
+  // the reply and the adapter holds only two lines.
   logic       wb_at_s2;
   logic       wb_have_slot;
+  logic       wb_discard;
   logic [4:0] wb_slot;
   logic [5:0] wb_entry;
   logic [1:0] wb_row;
   logic       wb_finish;
 
-  assign wb_wr_req  = wb_busy && wb_have_slot;
-  assign wb_wr_row  = {wb_slot, wb_row};
-  assign wb_wr_data = host_req_data[128 * wb_row +: 128];
-  assign wb_finish  = wb_wr_req && wb_wr_grant && wb_row == 2'd3;
+  assign wb_wr_req     = wb_busy && wb_have_slot && !wb_discard;
+  assign wb_wr_row     = {wb_slot, wb_row};
+  assign wb_wr_data    = host_req_data[128 * wb_row +: 128];
+  assign wb_finish     = (wb_wr_req && wb_wr_grant && wb_row == 2'd3) || (wb_busy && wb_have_slot && wb_discard);
+  assign wb_open       = wb_busy && !wb_at_s2;
+  assign wb_open_entry = wb_entry;
 
   assign host_req_ready = (host_window_ready && !host_hold) || wb_finish;
 
@@ -712,6 +721,7 @@ module kdir_dispatch
       wb_busy       <= 1'b0;
       wb_at_s2      <= 1'b0;
       wb_have_slot  <= 1'b0;
+      wb_discard    <= 1'b0;
       wb_slot       <= '0;
       wb_entry      <= '0;
       wb_row        <= 2'd0;
@@ -729,6 +739,7 @@ module kdir_dispatch
       end
       if (wb_at_s2) begin
         wb_have_slot <= 1'b1;
+        wb_discard   <= !s2_need_slot[0];
         wb_slot      <= s2_alloc_slot;
         wb_entry     <= s2_alloc_entry;
       end

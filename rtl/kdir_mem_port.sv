@@ -188,17 +188,17 @@ module kdir_mem_port
       mem_req_wdata[127:0] <= stage_rd_data;
     end
 
-    if (load_job_beat) begin
-      mem_req_write <= active_write;
-      mem_req_addr  <= beat_addr;
-      mem_req_tag   <= {active_slot, active_beat};
-      mem_req_wmask <= '1;
-    end else if (load_evict) begin
-      mem_req_write <= 1'b1;
-      mem_req_addr  <= evict_addr;
-      mem_req_tag   <= '0;
+    // The fields are chosen by active, not by the two loads, so that mem_req_ready reaches only
+    // the load enable and never the address adders.
+    if (load_job_beat || load_evict) begin
+      mem_req_write <= active ? active_write : 1'b1;
+      mem_req_addr  <= active ? beat_addr : evict_addr;
+      mem_req_tag   <= active ? {active_slot, active_beat} : '0;
+      mem_req_wmask <= active ? '1 : 32'hff << {evict_line[1:0], 3'd0};
+    end
+
+    if (load_evict) begin
       mem_req_wdata <= {4{evict_word}};
-      mem_req_wmask <= 32'hff << {evict_line[1:0], 3'd0};
     end
   end
 

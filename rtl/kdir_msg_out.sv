@@ -23,6 +23,8 @@ module kdir_msg_out
   // HOST ORDER, PUSHED WHEN AN EDIT ENDS ITS STEP
   input  logic [1:0]                    host_push,
   input  logic [1:0][5:0]               host_push_entry,
+  input  logic                          host_hold_valid,    // H_WB whose data is still in the adapter
+  input  logic [5:0]                    host_hold_entry,
 
   // SENT EVENTS
   output logic                          host_sent_valid,
@@ -204,6 +206,7 @@ module kdir_msg_out
   // HOST SIDE
   logic [32:0]  host_fields;
   logic         host_needs_data;
+  logic         host_held;
   logic         host_discard;
   logic         host_gathered;
   logic         host_entry_send;
@@ -211,7 +214,8 @@ module kdir_msg_out
 
   assign host_fields     = out_fields[head_entry];
   assign host_needs_data = host_fields[O_DATA];
-  assign host_discard    = head_valid && (out_drop[head_entry] || !host_link_up)
+  assign host_held       = host_hold_valid && host_hold_entry == 6'(head_entry);
+  assign host_discard    = head_valid && !host_held && (out_drop[head_entry] || !host_link_up)
                         && !(gather_busy && gather_host && !gather_done);
   assign host_gathered   = gather_done && gather_host;
   assign host_start      = head_valid && !host_discard && host_needs_data && !gather_busy;
@@ -222,7 +226,7 @@ module kdir_msg_out
   logic host_message_send;
 
   assign host_both         = host_fields[O_OPCODE +: 5] == H_SNP_INV && host_fields[O_LAST];
-  assign host_message_send = head_valid && !host_discard
+  assign host_message_send = head_valid && !host_held && !host_discard
                           && (host_needs_data ? (host_gathered && host_send_data_ready) : host_send_ready);
   assign host_entry_send   = host_message_send && !(host_both && !host_both_first);
   assign host_report_send = !host_message_send && report_valid && host_send_ready && host_link_up

@@ -165,7 +165,7 @@ module kdir_resp_in
       if (done_issued) begin
         done_asked <= 1'b1;
       end
-      if (match_valid) begin
+      if (match_valid && done_asked) begin
         done_known <= 1'b1;
         done_found <= match_found;
         done_entry <= match_entry;
@@ -192,10 +192,13 @@ module kdir_resp_in
       end
       // A fabric link reset can clear the queue under a response that was
       // looked up or partly written. Drop its slot and row count, or the next
-      // response would be written into that slot.
+      // response would be written into that slot. An F_DONE cut so would
+      // hand its match to the next one, or keep it from being looked up.
       if (!fab_rsp_valid) begin
-        tag_known <= 1'b0;
-        fab_row   <= '0;
+        tag_known  <= 1'b0;
+        fab_row    <= '0;
+        done_asked <= 1'b0;
+        done_known <= 1'b0;
       end
     end
   end

@@ -1272,6 +1272,14 @@ module kdir_txn_table
   logic [6:0]           fwd_sum;
   logic [6:0]           bound_sum;
 
+  // The general entry of a host reply taken in this cycle is counted free
+  // already, because it can be taken again from the cycle after next. That
+  // takes a cycle off the time a host request holds an entry for admission.
+  logic reply_taken;
+
+  assign reply_taken = host_sent_valid
+                    && table_q[host_sent_entry[INDEX_BITS-1:0]].out_after == AFTER_RELEASE;
+
   always_comb begin
     gen_sum   = '0;
     fwd_sum   = '0;
@@ -1296,7 +1304,7 @@ module kdir_txn_table
       fwd_free       <= '0;
       fwd_bound_free <= '0;
     end else begin
-      gen_free       <= gen_sum;
+      gen_free       <= gen_sum + {6'd0, reply_taken};
       fwd_free       <= fwd_sum;
       fwd_bound_free <= bound_sum;
     end
@@ -1306,6 +1314,7 @@ module kdir_txn_table
   logic [1:0]      s2_new;          // first pass of a new request, gets an entry
   logic [1:0]      s2_chain;        // takes part in the line's wait chain
   logic [1:0]      s2_evict;        // remote H_EVICT: passes at once, answers in order
+  logic [1:0]      s2_member;       // later requests for the line wait behind it
   logic [1:0][5:0] alloc_entry;
   logic [1:0][4:0] alloc_slot;
   logic            s2_overflow;
@@ -1392,10 +1401,12 @@ module kdir_txn_table
       s2_new[lane]   = s2_valid[lane] && !s2_replay[lane] && s2_class[lane] != CLS_DONE;
       s2_chain[lane] = s2_new[lane] && s2_class[lane] != CLS_FWD && !s2_refused[lane];
       // An eviction notice of a remote line only clears its own socket's bit.
-      // It joins the chain but makes its pass at once, and only its answer
-      // waits for the requests ahead of it on the line.
-      s2_evict[lane] = s2_chain[lane] && s2_class[lane] == CLS_HOST && s2_opcode[lane] == H_EVICT
-                    && s2_target[lane] != TARGET_HOME;
+      // It makes its pass at once, and only its answer waits for the requests
+      // ahead of it on the line. It is left out of the chain, because a later
+      // request of the other socket has nothing to wait for.
+      s2_evict[lane]  = s2_chain[lane] && s2_class[lane] == CLS_HOST && s2_opcode[lane] == H_EVICT
+                     && s2_target[lane] != TARGET_HOME;
+      s2_member[lane] = s2_chain[lane] && !s2_evict[lane];
     end
     // A neighbour update admitted ahead of a release takes the entry freed
     // in the last S5. Where that entry was kept it takes another forward
@@ -1462,7 +1473,7 @@ module kdir_txn_table
                        && table_q[entry].wait_fab && table_q[entry].src == s2_src[1]
                        && table_q[entry].txn == s2_txn[1];
     end
-    same_line = s2_chain[0] && s2_chain[1] && s2_line[0] == s2_line[1];
+    same_line = s2_member[0] && s2_chain[1] && s2_line[0] == s2_line[1];
     for (int lane = 0; lane < 2; lane++) begin
       tail_gen[lane] = '0;
       for (int entry = 0; entry < TXN_DEPTH; entry++) begin
@@ -1539,7 +1550,7 @@ module kdir_txn_table
     s2_record.valid    = 1'b1;
     s2_record.gen      = alloc_gen[0];
     s2_record.cls      = s2_class[0];
-    s2_record.in_chain = s2_chain[0];
+    s2_record.in_chain = s2_member[0];
     s2_record.at_home  = s2_target[0] == TARGET_HOME;
     s2_record.opcode   = (s2_class[0] == CLS_REQ) ? {2'b11, s2_opcode[0][2:0]} : s2_opcode[0];
     s2_record.line     = s2_line[0];
@@ -1989,6 +2000,21 @@ module kdir_txn_table
     end
   end
 
+  // A request that left a window in the cycle of its link's reset pulse
+  // reaches S2 one cycle after it, so its entry is marked there.
+  logic host_reset_late;
+  logic fab_reset_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_reset_late <= 1'b0;
+      fab_reset_late  <= 1'b0;
+    end else begin
+      host_reset_late <= host_link_reset;
+      fab_reset_late  <= fab_link_reset;
+    end
+  end
+
   // ENTRY UPDATE
   always_ff @(posedge clk) begin
     way_done_q <= '0;
@@ -2026,7 +2052,7 @@ module kdir_txn_table
           r.valid      = 1'b1;
           r.gen        = table_q[entry].gen + {1'b0, table_q[entry].releasing};
           r.cls        = s2_class[lane];
-          r.in_chain   = s2_chain[lane];
+          r.in_chain   = s2_member[lane];
           r.at_home    = s2_target[lane] == TARGET_HOME;
           r.opcode     = (s2_class[lane] == CLS_REQ) ? {2'b11, s2_opcode[lane][2:0]} : s2_opcode[lane];
           r.line       = s2_line[lane];
@@ -2035,6 +2061,7 @@ module kdir_txn_table
           r.txn        = s2_txn[lane];
           r.phase      = s2_refused[lane] ? P_ERROR : P_NEW;
           r.status     = s2_refused[lane] ? STATUS_REFUSED : STATUS_OK;
+          r.no_reply   = (s2_class[lane] == CLS_HOST) ? host_reset_late : fab_reset_late;
           r.waiting    = is_waiter[lane] && !s2_evict[lane];
           r.wait_on    = tail_entry[lane];
           if (s2_need_slot[lane]) begin
@@ -2046,7 +2073,7 @@ module kdir_txn_table
           end
           r.wait_data  = 1'b0;
         end
-        if (is_waiter[lane] && tail_entry[lane] == 6'(entry)) begin
+        if (is_waiter[lane] && !s2_evict[lane] && tail_entry[lane] == 6'(entry)) begin
           r.has_waiter = 1'b1;
         end
       end
@@ -2287,6 +2314,7 @@ module kdir_txn_table
       assert (!decide_history[2] || (s5_lane[0].valid && s5_lane[0].is_new));
       assert (!s2_new[1] || free_vector[alloc_entry[1][INDEX_BITS-1:0]]);
       assert (!s2_new[0] || free_vector[alloc_entry[0][INDEX_BITS-1:0]]);
+      assert (!reply_taken || (host_sent_entry < 6'(FWD_BASE) && !free_vector[host_sent_entry[INDEX_BITS-1:0]]));
     end
   end
 
