@@ -39,14 +39,19 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 450 $memory_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $memory_outputs
 
 # SCAN PORTS
-# scan_en deselects every SI input in functional mode, so the scan ports carry no data. They are timed
-# on core_clk with the memory port's budget, because they share the south edge with it.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 450 $scan_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 $scan_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
+# scan_en deselects every SI input in functional mode, so the scan ports carry no data. Each port is
+# timed on the clock of its chain (the stitch gives ports 0 and 1 to host_clk, 2 to 13 to core_clk
+# and 14 and 15 to fab_clk), with the memory port's budget, because they share the south edge with it.
+foreach {clock first last} {host_clk 0 1 core_clk 2 13 fab_clk 14 15} {
+  set bits {}
+  for {set index $first} {$index <= $last} {incr index} { lappend bits $index }
+  set scan_inputs [get_ports [lmap index $bits {format {scan_in[%d]} $index}]]
+  set scan_outputs [get_ports [lmap index $bits {format {scan_out[%d]} $index}]]
+  set_input_delay {*}[at_mean_arrival $clock] -max 450 $scan_inputs
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
+  set_output_delay {*}[at_mean_arrival $clock] -max 450 $scan_outputs
+  set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
+}
 
 # RESETS
 # The resets are asserted asynchronously. Assertion must reach the reset synchronizers and the

@@ -92,8 +92,13 @@ set home_east [expr {[$core xMin] + 2 * $home_width + [um $memory_channel]}]
 lassign $staging west east
 set staging_width [[$west getMaster] getWidth]
 set staging_x [expr {$south_x - 2 * $staging_width - [um $memory_channel]}]
+set east_x [expr {$staging_x + $staging_width + [um $memory_channel]}]
+# The mirrored macro's pin edge must lie 20 nm inside an M5 track (offset 12 nm, pitch 48 nm), or
+# the router's access to its pins breaks end-of-line spacing on the free M4 strip of its LEF.
+set pin_edge [expr {((($staging_x + $staging_width + [um 0.008]) / [um 0.048]) * [um 0.048]) - [um 0.008]}]
+set staging_x [expr {$pin_edge - $staging_width}]
 place_macro_at $west $staging_x $south_y MY
-place_macro_at $east [expr {$staging_x + $staging_width + [um $memory_channel]}] $south_y R0
+place_macro_at $east $east_x $south_y R0
 if {$staging_x - $home_east < [um $memory_channel]} {
   error "the memory row leaves [expr {($staging_x - $home_east) / double($dbu)}] um between home cache and staging"
 }

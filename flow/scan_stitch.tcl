@@ -26,34 +26,27 @@ if {$counted != $scan_flops} {
 }
 
 # CHAINS PER DOMAIN
-# Every domain gets at least one chain. Of all splits of the chains, the one with the least ratio of
-# the longest to the shortest chain is taken.
-proc splits {domains total} {
-  if {[llength $domains] == 1} { return [list [list $total]] }
-  set found {}
-  for {set count 1} {$count <= $total - [llength $domains] + 1} {incr count} {
-    foreach rest [splits [lrange $domains 1 end] [expr {$total - $count}]] {
-      lappend found [concat $count $rest]
-    }
-  }
-  return $found
+# The split is fixed in the settings, because the functional-mode SDC times each scan port on the
+# clock of its chain.
+set domains [dict keys $scan_chains_per_clock]
+set split [dict values $scan_chains_per_clock]
+if {[tcl::mathop::+ {*}$split] != $scan_chains} {
+  error "the chains per clock ($scan_chains_per_clock) do not add up to $scan_chains"
 }
-
-set domains [dict keys $members]
-set best ""
-foreach split [splits $domains $scan_chains] {
-  set longest 0
-  set shortest inf
-  foreach domain $domains count $split {
-    set size [llength [dict get $members $domain]]
-    set longest [expr {max($longest, ($size + $count - 1) / $count)}]
-    set shortest [expr {min($shortest, $size / $count)}]
-  }
-  set ratio [expr {$longest / double(max($shortest, 1))}]
-  if {$best eq "" || $ratio < [lindex $best 0]} { set best [list $ratio $split] }
+foreach domain $domains {
+  if {![dict exists $members $domain]} { error "no scan flops in $domain" }
 }
-lassign $best ratio split
-puts [format "chains: %s, longest over shortest %.3f" [lmap domain $domains count $split {list $domain $count}] $ratio]
+if {[lsort [dict keys $members]] ne [lsort $domains]} {
+  error "scan flops in [dict keys $members], chains for $domains"
+}
+set longest 0
+set shortest inf
+foreach domain $domains count $split {
+  set size [llength [dict get $members $domain]]
+  set longest [expr {max($longest, ($size + $count - 1) / $count)}]
+  set shortest [expr {min($shortest, $size / $count)}]
+}
+puts [format "chains: %s, longest over shortest %.3f" $scan_chains_per_clock [expr {$longest / double(max($shortest, 1))}]]
 
 # PARTITION BY LOCATION
 # Each domain's flops are cut into its chains by recursive bisection across the wider side of
@@ -98,8 +91,9 @@ foreach domain $domains count $split {
 }
 
 # PORTS
-# scan_in pins lie at the west end of the south edge and scan_out pins at the east end. Chains
-# take ports in the order of their centres from west to east, and start at the end nearer scan_in.
+# scan_in pins lie at the west end of the south edge and scan_out pins at the east end. The domains
+# take ports in the settings' order, and inside a domain chains take them in the order of their
+# centres from west to east. Each chain starts at the end nearer its scan_in.
 proc pin_centre {port} {
   set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -114,9 +108,9 @@ foreach chain $chains {
   lassign $chain domain flops
   set sum 0
   foreach inst $flops { incr sum [centre $inst x] }
-  lappend keyed [list [expr {$sum / [llength $flops]}] $chain]
+  lappend keyed [list [lsearch -exact $domains $domain] [expr {$sum / [llength $flops]}] $chain]
 }
-set chains [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+set chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
 # STITCHING
 # SDFH has only QN, so each flop shifts the inverse of its predecessor's bit. The last flop reaches
