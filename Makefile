@@ -18,7 +18,7 @@ endif
 CONSTRAINTS := constraints/kdir_func.sdc constraints/kdir_shift.sdc constraints/kdir_common.sdc
 FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds views model test ci early check_floorplan equiv image picture clean_flow FORCE
+.PHONY: all synth floorplan place cts route clocks clocks_routed gds views figures model test ci early check_floorplan equiv image picture clean_flow FORCE
 
 # HASHED INPUTS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps the
@@ -59,15 +59,34 @@ $(eval $(call stage,2_4_scan,flow/scan_swap.tcl,,$(FLOW_BUILD)/2_3_io.odb))
 $(eval $(call stage,3_1_global,flow/global_place.tcl,,$(FLOW_BUILD)/2_4_scan.odb))
 $(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,,$(FLOW_BUILD)/3_1_global.odb))
 $(eval $(call stage,3_3_place,flow/detail_place.tcl,flow/report.tcl,$(FLOW_BUILD)/3_2_stitch.odb))
+$(eval $(call stage,4_1_cts,flow/cts.tcl,flow/skew_schedule.tcl,$(FLOW_BUILD)/3_3_place.odb))
+$(eval $(call stage,5_1_groute,flow/global_route.tcl,,$(FLOW_BUILD)/4_1_cts.odb))
+$(eval $(call stage,5_2_droute,flow/detail_route.tcl,,$(FLOW_BUILD)/5_1_groute.odb))
+$(eval $(call stage,5_3_fill,flow/fill.tcl,,$(FLOW_BUILD)/5_2_droute.odb))
+$(eval $(call stage,5_4_eco,flow/eco.tcl,,$(FLOW_BUILD)/5_3_fill.odb))
+$(eval $(call stage,6_final,flow/final.tcl,,$(FLOW_BUILD)/5_4_eco.odb))
 
 floorplan: $(FLOW_BUILD)/2_4_scan.odb
 place: $(FLOW_BUILD)/3_3_place.odb
 	@grep -E "^slack " $(FLOW_BUILD)/logs/3_3_place.log
+cts: $(FLOW_BUILD)/4_1_cts.odb
+	@grep -E "^(setup|hold) ss " $(FLOW_BUILD)/logs/4_1_cts.log
+	@grep -E "^hold ff " $(FLOW_BUILD)/logs/4_1_cts.log
+route: $(FLOW_BUILD)/6_final.odb
+	@grep -E "^(router violations|wire length)" $(FLOW_BUILD)/logs/5_2_droute.log
+	@grep -E "^(eco|router violations)" $(FLOW_BUILD)/logs/5_4_eco.log
+	@grep -E "^(setup ss|hold)" $(FLOW_BUILD)/logs/6_final.log
 
-# LATER STAGES
-cts route gds views:
-	@echo "make $@: this stage is not in the flow yet" >&2
-	@exit 1
+# CLOCK TREE CHECK
+# Insertion delay, skew and scheduled offsets, on the placement estimate after the tree and on
+# extracted wires after routing.
+clocks: $(FLOW_BUILD)/4_1_cts.odb
+	CLOCK_LAYOUT=$< $(PNR_RUN) scripts/clock_report.tcl
+clocks_routed: $(FLOW_BUILD)/6_final.odb
+	CLOCK_LAYOUT=$< ROUTED=1 $(PNR_RUN) scripts/clock_report.tcl
+
+# HAND-OFF
+include flow/handoff.mk
 
 # CHECKS
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
@@ -77,6 +96,7 @@ early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run signoff/kdir.toml --early $(FLOW_BUILD)/3_3_place.def
 
 include tools/equiv.mk
+include tools/gatesim.mk
 
 image: $(FLOW_BUILD)/3_3_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place.png LAYOUT_IMAGE_WIDTH=1600 \

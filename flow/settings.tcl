@@ -42,6 +42,20 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+# No layer gives up global routing capacity. Each layer is 16 to 31% used, the global route ends
+# without overflow, and its spots over capacity (1% of the die, at most 118%, beside the bank 4
+# macros, where M1 to M4 stop) route clean in detail.
+set routing_adjustments {}
+
+# FILL
+# Each threshold flavor needs fillers of its own, because the gaps take the implant of their neighbours.
+set fill_cells {}
+foreach flavor $threshold_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+set physical_cells {TAPCELL_* FILLER* DECAP*}
 
 # PLACEMENT
 # The smallest sizes stay out of placement as in synthesis, and so do clock gates and flops without a scan twin.
@@ -50,6 +64,9 @@ set place_density 0.62
 
 # SCAN
 set scan_chains 16
+# Ports scan_in[0:1] and scan_out[0:1] serve host_clk, [2:13] core_clk and [14:15] fab_clk. This
+# split gives the shortest longest chain (1,712 host flops a chain at the first placement).
+set scan_chains_per_clock {host_clk 2 core_clk 12 fab_clk 2}
 set scan_band 8.0
 set functional_clocks {core_clk host_clk fab_clk}
 # Both stages of every synchronizer (kdir_sync, kdir_reset_sync) stay plain flops, out of the chains.
@@ -57,9 +74,24 @@ set synchronizer_pattern {*sync_stage1*}
 set synchronizer_out_pattern {*sync_stage2*}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# CLOCK TREE
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew 40
+set hold_margin 5
+set clock_muxes {u_clock_reset.u_*_clock_mux.u_select}
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set shift_hold_options {-hold_margin 2 -hold_missed_only}
+
+# TIMING CORNERS
+# From the clock tree on, every stage times SS and FF together, so that hold repair sees the fast
+# corner. The SS files name their FF twins, because one group has two FF releases.
+set timing_corners {ss ff}
+set corner_tags {ss SS ff FF}
+
 # COMMON STEPS
-proc read_libraries {} {
-  global platform_dir lib_dir macro_masters threshold_flavors
+proc read_libraries {{corners {}}} {
+  global platform_dir lib_dir macro_masters threshold_flavors corner_tags
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach flavor $threshold_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -67,19 +99,37 @@ proc read_libraries {} {
   foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
   }
-  foreach flavor $threshold_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
+  if {[llength $corners] == 0} {
+    foreach flavor $threshold_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
+      }
     }
+    foreach macro $macro_masters {
+      read_liberty $lib_dir/$macro.lib
+    }
+    return
   }
-  foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+
+  # The macros have a typical view only, which stands for every corner.
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    foreach flavor $threshold_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set slow [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
+        read_liberty -corner $corner [string map [list _SS_ _${tag}_] $slow]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
   }
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners {}}} {
   global build_dir platform_dir
-  read_libraries
+  read_libraries $corners
   read_db $build_dir/$name.odb
   read_sdc constraints/kdir_func.sdc
   source $platform_dir/setRC.tcl
@@ -89,6 +139,84 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+}
+
+# Clock name, rise arrival midway between early and late, and late arrival at a clock pin, in ps.
+proc clock_arrival {pin {corner ""}} {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [list $clock [expr {($early + $late) / 2.0}] $late]
+    }
+  }
+  return {}
+}
+
+# Setup and hold by clock at each corner, in ps.
+proc report_slacks {corners {groups {}}} {
+  global functional_clocks
+  if {[llength $groups] == 0} { set groups [concat $functional_clocks {{path delay}}] }
+  foreach corner $corners {
+    foreach {check kind} {max setup min hold} {
+      foreach group $groups {
+        set worst [find_timing_paths -scenes $corner -path_delay $check -path_group [list $group] -group_path_count 1]
+        if {![llength $worst]} continue
+        set total 0.0
+        set endpoints 0
+        foreach path [find_timing_paths -scenes $corner -path_delay $check -path_group [list $group] \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+          set total [expr {$total + [$path slack]}]
+          incr endpoints
+        }
+        puts [format "%s %s %s: worst %.1f ps, tns %.1f ps, %d failing endpoints" $kind $corner $group \
+          [expr {[[lindex $worst 0] slack] * 1e12}] [expr {$total * 1e12}] $endpoints]
+      }
+    }
+  }
+}
+
+# Extraction reaches the timer through a SPEF, which every corner reads, because one read would
+# leave the fast corner on the slow corner's wires.
+proc extract_for_timing {name corners} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# Router violations from its report, and the routed wire length. The router counts the area
+# outside the die at the notch as an obstruction, so every pin on a notch edge touches it. Those
+# violations are counted apart, because no shape is drawn there.
+proc report_route_results {drc_report} {
+  global notch_x notch_y
+  set violations 0
+  set at_notch 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set sources ""
+    foreach line [split [read $file] "\n"] {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} { incr violations }
+      if {[string match "srcs:*" $line]} { set sources $line }
+      if {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        set on_edge [expr {(abs($x0 - $notch_x) < 0.01 && abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y)
+          || (abs($y0 - $notch_y) < 0.01 && abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x)}]
+        if {$on_edge && [string match "*obstruction*" $sources]} { incr at_notch }
+      }
+    }
+    close $file
+  }
+  set length 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { incr length [$wire getLength] }
+  }
+  if {![file exists $drc_report]} { puts "router violations: no report at $drc_report" }
+  puts [format "router violations: %d, of them %d between notch-edge pins and the notch" $violations $at_notch]
+  puts [format "wire length: %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
 proc strap {settings} {
