@@ -22,3 +22,17 @@ equiv: $(EQUIV_NETLIST)
 	  > $(EQUIV_LOG) 2>&1 || (grep -v "^Warning: \[SV-" $(EQUIV_LOG) | tail -30; exit 1)
 	@$(SYNTH_INPUTS_UNCHANGED)
 	@grep -v "^Warning: \[SV-" $(EQUIV_LOG) | tail -5
+
+# ROUTED NETLIST
+# The same proof on the netlist of the final stage, which carries the clock trees, hold buffers and
+# the repairs of routing. Fillers, decaps and taps are left out of that netlist.
+EQUIV_ROUTED_NETLIST = $(FLOW_BUILD)/6_final.v
+EQUIV_ROUTED_LOG = $(FLOW_BUILD)/logs/6_equiv.log
+
+.PHONY: equiv_routed
+equiv_routed: $(FLOW_BUILD)/6_final.odb
+	@$(SYNTH_INPUTS_UNCHANGED)
+	tools/equiv.sh $(EQUIV_ROUTED_NETLIST) $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equiv_routed $(TXN_DEPTH) $(RTL_FILES) \
+	  > $(EQUIV_ROUTED_LOG) 2>&1 || (grep -v "^Warning: \[SV-" $(EQUIV_ROUTED_LOG) | tail -30; exit 1)
+	@$(SYNTH_INPUTS_UNCHANGED)
+	@grep -v "^Warning: \[SV-" $(EQUIV_ROUTED_LOG) | tail -5
