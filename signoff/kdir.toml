@@ -1,15 +1,19 @@
 include = "signoff/kdir.limits.toml"
 design = "design.json"
+# Each check of this size runs several times longer than on a small block.
+patience = 2
 
 # The crossing check reads the netlist of the layout, so a placed DEF can stand in for the routed one
-# before routing (-D layout=build/flow/3_3_place.def).
+# before routing (-D layout=build/flow/3_3_place.def). A release run reads a copy of the flow's
+# results (-D flow=build/release -D layout=build/release/6_final.def).
 [vars]
+flow = "build/flow"
 layout = "build/flow/6_final.def"
 
 [files]
-synth = "build/flow/synth/kdir.v"
+synth = "$flow/synth/kdir.v"
 def = "$layout"
-gds = "build/flow/6_final.gds"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
