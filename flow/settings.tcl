@@ -12,11 +12,12 @@ set_thread_count $::env(FLOW_THREADS)
 
 # FLOORPLAN
 # The die is an L. The notch at the northeast corner, outside the die, holds the fabric link layer.
-# The height gives 62% starting utilization at TXN_DEPTH 16 (44,540 um2 of cells and macros).
+# The height gives 62% starting utilization of the L's core for the synthesis at RTL freeze
+# (42,229 um2 of cells and macros), on whole rows. The notch takes half the height.
 set die_width 302.0
-set die_height 290.25
+set die_height 275.4
 set notch_x 202.0
-set notch_y 145.26
+set notch_y 137.7
 set core_margin 1.08
 
 # Each bank is a facing pair (MY, channel, R0), and neighbouring banks abut back to back.
