@@ -40,12 +40,22 @@ step() {
 
 # FUNCTION
 step function signoff run signoff/kdir.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_function
+step coverage signoff run signoff/kdir.toml -j "$THREADS" --only coverage,mutants --out build/signoff/ci_coverage
+step reset_sim_rtl make reset_sim_rtl
 
 # LAYOUT AT FULL SIZE
-step flow make place FLOW_THREADS="$THREADS"
+step flow make route FLOW_THREADS="$THREADS"
+step route_check python3 scripts/route_check.py build/flow/logs/5_2_droute.log build/flow/logs/6_final.log signoff/pending
 step early signoff run signoff/kdir.toml -j "$THREADS" --early build/flow/3_3_place.def --out build/signoff/ci_early
 step floorplan make check_floorplan
-step equivalence make equiv
+step clocks make clocks_routed FLOW_THREADS="$THREADS"
+step figures make figures
+
+# ROUTED NETLIST
+step equivalence make equiv_routed
+step scan_shift make scan_shift NETLIST=build/flow/6_final.v
+step reset_sim make reset_sim NETLIST=build/flow/6_final.v
+step gatesim_selftest make gatesim_selftest NETLIST=build/flow/6_final.v
 
 echo "open items: $open"
 echo "$passed passed, $failed failed"
