@@ -191,7 +191,7 @@ module kdir_tb;
 
   function automatic bit bench_holds();
     return u_fabric.home_hold.size() > 0 || u_fabric.edit_pause.size() > 0 || u_fabric.credit_hold ||
-           u_host.tx_hold || u_memory.holding();
+           u_host.tx_hold || u_host.held_responses.size() > 0 || u_memory.holding();
   endfunction
 
   function automatic bit bench_waits();
@@ -266,31 +266,43 @@ module kdir_tb;
     end
   endtask
 
+  // NODE_ID is written after another register, whose F_CFG_ACK then shows
+  // the reset value 0 as src. BANK_ENABLE and an EDIT_TIMEOUT of 0x100 are
+  // left at their reset values.
   task automatic write_registers(logic [15:0] timeout);
-    configure(REG_NODE_ID, THIS_NODE);
     configure(REG_MGMT_NODE, MGMT_NODE);
+    configure(REG_NODE_ID, THIS_NODE);
     configure(REG_RC_BASE, RC_BASE_VALUE);
     configure(REG_DIR_BASE, DIR_BASE_VALUE);
-    configure(REG_EDIT_TIMEOUT, timeout);
-    configure(REG_BANK_ENABLE, 32'hff);
+    if (timeout != 16'h0100)
+      configure(REG_EDIT_TIMEOUT, timeout);
   endtask
 
   // Refusals while HOME_READY is 0, then normal service.
   task automatic probe_home_ready();
     line_t line;
+    line_t remote;
     bit ok;
     int unsigned host_refusals;
     int unsigned fabric_refusals;
     host_refusals = u_host.error_replies[STATUS_REFUSED];
     fabric_refusals = u_fabric.error_replies[STATUS_REFUSED];
     line = make_line(THIS_NODE, 0, 7, 900);
+    remote = make_line(2, 3, 7, 901);
     u_host.issue(0, H_RD_SHARED, line);
+    u_host.issue(1, H_RD_OWN, remote);
+    u_host.issue(0, H_UPGRADE, remote);
+    u_host.issue(1, H_EVICT, line);
     u_fabric.home_read(2, line, ok);
+    u_fabric.home_own(3, line, ok);
+    u_fabric.home_evict(4, line, ok);
     u_host.wait_idle(4000);
-    if (u_host.error_replies[STATUS_REFUSED] == host_refusals)
-      fail("home ready", "a socket request while HOME_READY is 0 was not refused");
-    if (u_fabric.error_replies[STATUS_REFUSED] == fabric_refusals)
-      fail("home ready", "F_RD_SHARED while HOME_READY is 0 was not refused");
+    if (u_host.error_replies[STATUS_REFUSED] != host_refusals + 4)
+      fail("home ready", $sformatf("%0d of 4 socket requests while HOME_READY is 0 were refused",
+                                   u_host.error_replies[STATUS_REFUSED] - host_refusals));
+    if (u_fabric.error_replies[STATUS_REFUSED] != fabric_refusals + 3)
+      fail("home ready", $sformatf("%0d of F_RD_SHARED, F_RD_OWN and F_UNLINK while HOME_READY is 0 were refused",
+                                   u_fabric.error_replies[STATUS_REFUSED] - fabric_refusals));
   endtask
 
   task automatic bring_up(logic [15:0] timeout);
@@ -562,9 +574,11 @@ module kdir_tb;
       "workload": watchdog_ns = 20000.0;
       "protocol": watchdog_ns = 24000.0;
       "credits", "cases": watchdog_ns = 17000.0;
-      "reset_core", "table_full": watchdog_ns = 13000.0;
+      "reset_core": watchdog_ns = 20000.0;
+      "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
-      "evict": watchdog_ns = 18000.0;
+      "evict": watchdog_ns = 21000.0;
+      "ecc", "config", "memory": watchdog_ns = 18000.0;
       default: watchdog_ns = 10000.0;
     endcase
     bring_up(first_timeout());

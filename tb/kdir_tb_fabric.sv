@@ -30,6 +30,10 @@ module kdir_tb_fabric
   int unsigned write_percent = 50;       // a bench node granted E writes at once
   bit          home_hold[line_t];        // requests for these lines wait at their home
   bit          home_drop[line_t];        // requests for these lines are never answered
+  bit          home_refuse[line_t];      // requests for these lines are answered F_ERR REFUSED
+  bit          forward_refuse[line_t];   // forwards for these lines are answered F_ERR REFUSED
+  int unsigned done_hold[line_t];        // extra fab_clk cycles before a bench F_DONE for these lines
+  bit          config_junk = 0;          // unused fields of F_CFG_WR carry nonzero values
   bit          edit_pause[line_t];       // bench edits of these lines stop after taking their turn
   int unsigned wait_limit = 8000;        // fab_clk cycles an exchange may take
   bit          trace = 0;                // print every message
@@ -76,7 +80,7 @@ module kdir_tb_fabric
 
   // EXCHANGES
   message_t    responses[int];           // replies to bench messages, by dst * 256 + txn
-  message_t    dones[int];               // F_DONE from the block, by dst * 256 + txn
+  message_t    dones[longint];           // F_DONE from the block, by line, dst and txn, as a home matches them
   line_t       open_keys[int];           // open exchange and its line
   bit          aborted_keys[int];
   bit          noop_keys[int];
@@ -86,6 +90,7 @@ module kdir_tb_fabric
   event        request_arrived;
   int unsigned waiting_requests[line_t]; // requests of the block not yet answered
   header_t     dropped_requests[$];
+  realtime     request_seen[line_t];     // when the block's last request for a line arrived
 
   // The block's own edit at a bench home
   typedef struct {
@@ -286,6 +291,7 @@ module kdir_tb_fabric
     message_t reply;
     block_edit_t edit;
     int key;
+    longint done_key;
     int unsigned waited;
     message_t done;
 
@@ -324,6 +330,14 @@ module kdir_tb_fabric
     if (home_drop.exists(header.line)) begin
       note($sformatf("home %0d leaves request %02h for line %010h unanswered", header.dst, header.opcode, header.line));
       dropped_requests.push_back(header);
+      end_turn(entry, my_epoch);
+      return;
+    end
+    if (home_refuse.exists(header.line)) begin
+      message_t refusal;
+      refusal = reply_to(header, F_ERR);
+      refusal.header.status = STATUS_REFUSED;
+      send(refusal, VC_RSP);
       end_turn(entry, my_epoch);
       return;
     end
@@ -416,8 +430,9 @@ module kdir_tb_fabric
 
     // wait for F_DONE
     key = key_of(header.dst, header.txn);
+    done_key = {header.line, 24'(key)};
     waited = 0;
-    while (!dones.exists(key)) begin
+    while (!dones.exists(done_key)) begin
       @(posedge fab_clk);
       waited++;
       if (epoch != my_epoch)
@@ -430,14 +445,14 @@ module kdir_tb_fabric
         break;
       end
     end
-    if (!dones.exists(key)) begin
+    if (!dones.exists(done_key)) begin
       model.mark_unknown(entry, "edit never finished");
       block_edits.delete(header.line);
       end_turn(entry, my_epoch);
       return;
     end
-    done = dones[key];
-    dones.delete(key);
+    done = dones[done_key];
+    dones.delete(done_key);
     edit = block_edits[header.line];
     block_edits.delete(header.line);
     apply_done(entry, edit, done);
@@ -559,6 +574,13 @@ module kdir_tb_fabric
       fail("fabric forward", $sformatf("forward to a node that no test models: %s", describe(header)));
       return;
     end
+    if (forward_refuse.exists(header.line)) begin
+      reply = reply_to(header, F_ERR);
+      reply.header.status = STATUS_REFUSED;
+      model.mark_unknown(entry, "forward refused by a member");
+      send(reply, VC_RSP);
+      return;
+    end
     if (model.is_home_line(header.line) && bench_edit_active.exists(header.line) && !lenient)
       fail("fabric forward", $sformatf("%s while node's own edit of the line is open at this home", label));
 
@@ -674,6 +696,7 @@ module kdir_tb_fabric
         if (vc != VC_REQ)
           fail("fabric message", $sformatf("request on VC %0d: %s", vc, describe(header)));
         requests_received++;
+        request_seen[header.line] = $realtime;
         request_inbox.push_back(message);
         ->request_arrived;
       end
@@ -695,14 +718,14 @@ module kdir_tb_fabric
             fail("error report", $sformatf("unexpected report: %s", describe(header)));
           model.mark_unknown(entry, $sformatf("error report, status %0d", header.status));
         end else if (header.opcode == F_DONE) begin
-          if (dones.exists(key))
+          if (dones.exists({header.line, 24'(key)}))
             fail("fabric done", $sformatf("second F_DONE: %s", describe(header)));
           else if (!done_expected(header)) begin
             if (!model.get(header.line).unknown)
               fail("fabric done", $sformatf("F_DONE matches no open edit: %s", describe(header)));
             late_dones++;
           end else
-            dones[key] = message;
+            dones[{header.line, 24'(key)}] = message;
         end else if (noop_keys.exists(key)) begin
           noop_keys.delete(key);
           noops_open--;
@@ -834,6 +857,12 @@ module kdir_tb_fabric
     done.header.state = granted == ST_E ? HOME_GONE : HOME_FRESH;
     done.header.ptr = node;
     pause(0, done_delay_max);
+    if (done_hold.exists(line)) begin
+      // the home may end its edit with an error reply before the F_DONE
+      aborted_keys[key_of(node, txn)] = 1;
+      repeat (done_hold[line])
+        @(posedge fab_clk);
+    end
     if (epoch != my_epoch)
       return;
     bench_edit_active[line]--;
@@ -964,6 +993,8 @@ module kdir_tb_fabric
     end
     if (reply.header.opcode != F_ACK && !entry.unknown)
       fail("fabric reply", $sformatf("%s: expected F_ACK, got %s", label, describe(reply.header)));
+    if (refusal_required(sent) && !entry.unknown)
+      fail("fabric reply", $sformatf("%s is served while HOME_READY is 0", label));
     if (entry.unknown) begin
       done = '0;
       done.header = new_header(F_DONE, line, txn, node, model.this_node);
@@ -1318,7 +1349,8 @@ module kdir_tb_fabric
   endtask
 
   // CONFIGURATION
-  task automatic edit_config_write(logic [7:0] address, logic [31:0] value, output logic [31:0] result, output bit ok);
+  task automatic edit_config_write(node_t source, logic [7:0] address, logic [31:0] value, output logic [31:0] result,
+                                   output bit ok);
     message_t request;
     message_t reply;
     logic [7:0] txn;
@@ -1326,11 +1358,18 @@ module kdir_tb_fabric
     logic [31:0] expected;
     node_t node;
 
-    node = MGMT_NODE;
+    node = source == 0 ? MGMT_NODE : source;
     my_epoch = epoch;
     txn = allocate_txn(node);
     request = '0;
     request.header = new_header(F_CFG_WR, {32'd0, address}, txn, node, model.this_node);
+    if (config_junk) begin
+      request.header.line[39:8] = random32();
+      request.header.ptr = node_t'(random32());
+      request.header.last = 1;
+      request.header.state = 2'(random32());
+      request.header.status = 2'(random32());
+    end
     request.header.spare[49:18] = value;
     send(request, VC_RSP);
     await_reply(node, txn, my_epoch, reply, ok);
@@ -1381,7 +1420,7 @@ module kdir_tb_fabric
   // edit's code exists once however many callers use it.
   typedef enum int {
     DO_HOME_READ, DO_HOME_OWN, DO_HOME_EVICT, DO_REMOTE_READ, DO_REMOTE_OWN, DO_REMOTE_EVICT, DO_REMOTE_RECALL,
-    DO_CONFIG, DO_PURGE_PROBE
+    DO_CONFIG, DO_FORWARD_PROBE
   } command_kind_t;
 
   typedef struct {
@@ -1390,6 +1429,7 @@ module kdir_tb_fabric
     line_t         line;
     logic [7:0]    address;
     logic [31:0]   value;
+    header_t       fields;
     int unsigned   id;
   } command_t;
 
@@ -1407,8 +1447,9 @@ module kdir_tb_fabric
   event        command_posted;
 
   task automatic run(command_kind_t kind, node_t node, line_t line, logic [7:0] address, logic [31:0] value,
-                     output result_t result);
+                     output result_t result, input header_t fields = '0);
     command_t command;
+    command.fields = fields;
     command.kind = kind;
     command.node = node;
     command.line = line;
@@ -1442,9 +1483,10 @@ module kdir_tb_fabric
         DO_REMOTE_OWN:    edit_remote_own(command.node, command.line, result.ok);
         DO_REMOTE_EVICT:  edit_remote_evict(command.node, command.line, result.ok);
         DO_REMOTE_RECALL: edit_remote_recall(command.line, result.ok);
-        DO_CONFIG:        edit_config_write(command.address, command.value, result.value, result.ok);
+        DO_CONFIG:        edit_config_write(command.node, command.address, command.value, result.value, result.ok);
         default: begin
-          exchange(command.node, F_PURGE, command.line, VC_FWD, '0, reply, sent, result.ok);
+          exchange(command.node, command.address == 0 ? F_PURGE : 5'(command.address), command.line, VC_FWD,
+                   command.fields, reply, sent, result.ok);
           result.header = reply.header;
         end
       endcase
@@ -1514,10 +1556,32 @@ module kdir_tb_fabric
     ok = result.ok;
   endtask
 
+  task automatic config_write_from(node_t node, logic [7:0] address, logic [31:0] value, output logic [31:0] answer,
+                                   output bit ok);
+    result_t result;
+    run(DO_CONFIG, node, '0, address, value, result);
+    answer = result.value;
+    ok = result.ok;
+  endtask
+
   // F_PURGE from a node, answered with the reply header.
   task automatic purge_probe(node_t node, line_t line, output header_t header, output bit ok);
     result_t result;
-    run(DO_PURGE_PROBE, node, line, 0, 0, result);
+    run(DO_FORWARD_PROBE, node, line, 0, 0, result);
+    header = result.header;
+    ok = result.ok;
+  endtask
+
+  // Any forward from a node with the given fields, answered with the reply header.
+  task automatic forward_probe(node_t node, logic [4:0] opcode, line_t line, logic [1:0] state, node_t pointer,
+                               bit last, output header_t header, output bit ok);
+    result_t result;
+    header_t fields;
+    fields = '0;
+    fields.state = state;
+    fields.ptr = pointer;
+    fields.last = last;
+    run(DO_FORWARD_PROBE, node, line, 8'(opcode), 0, result, fields);
     header = result.header;
     ok = result.ok;
   endtask

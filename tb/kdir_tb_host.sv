@@ -25,6 +25,7 @@ module kdir_tb_host
   bit          tx_hold = 0;              // withhold host_tx_ready
   int unsigned rx_gap_percent = 0;       // idle cycles before a message
   int unsigned write_percent = 60;       // a socket given E writes at once
+  bit          snoop_hold[line_t];       // snoop responses for these lines wait for release_snoops()
   bit          trace = 0;                // print every message
 
   // STATISTICS
@@ -43,6 +44,7 @@ module kdir_tb_host
   int unsigned writeback_refusals = 0;
   int unsigned probes_checked = 0;
   header_t     last_report;
+  realtime     error_time[line_t];       // last error reply for a line
 
   // REQUESTS
   typedef struct {
@@ -65,6 +67,7 @@ module kdir_tb_host
 
   message_t    request_queue[$];
   message_t    response_queue[$];
+  message_t    held_responses[$];
   logic [FLIT_BITS-1:0] send_flits[$];   // message being sent
   bit          send_is_response = 0;
   bit          send_started = 0;
@@ -247,6 +250,7 @@ module kdir_tb_host
     foreach (response_queue[i])
       model.mark_unknown(model.get(response_queue[i].header.line), reason);
     response_queue.delete();
+    held_responses.delete();
     snoops_open = 0;
   endfunction
 
@@ -319,7 +323,16 @@ module kdir_tb_host
     end
     entry.socket_state[socket] = ST_I;
     model.touch(entry);
-    response_queue.push_back(response);
+    if (snoop_hold.exists(header.line))
+      held_responses.push_back(response);
+    else
+      response_queue.push_back(response);
+  endfunction
+
+  function automatic void release_snoops();
+    snoop_hold.delete();
+    while (held_responses.size() > 0)
+      response_queue.push_back(held_responses.pop_front());
   endfunction
 
   function automatic void check_reply(message_t message);
@@ -391,6 +404,7 @@ module kdir_tb_host
 
     if (header.opcode == H_ERR) begin
       error_replies[header.status]++;
+      error_time[request.line] = $realtime;
       if (header.status == STATUS_REFUSED) begin
         if (!refuse_possible && !entry.unknown && !entry.allowed_status[STATUS_REFUSED])
           fail("host reply", $sformatf("%s line %010h is refused", label, request.line));
@@ -563,6 +577,8 @@ module kdir_tb_host
         automatic header_t header;
         header = send_flits[0];
         if (!send_started) begin
+          if (trace)
+            $display("TRACE %0.3f ns host taken %s", $realtime, describe(header));
           if (!send_is_response && is_request_opcode(header.opcode) && counting)
             requests_accepted++;
           if (send_is_response)

@@ -179,6 +179,10 @@ module kdir_tb_memory
       if (mem_req_valid === 1'bx || mem_req_valid === 1'bz)
         fail("memory port", "mem_req_valid is unknown after reset");
       if (mem_req_valid === 1'b1 && mem_req_ready) begin
+        // home lines, home entries and the remote cache are all there is
+        if (mem_req_addr[MEM_ADDR_BITS-1:35] != 0 && !in_dir_region(mem_req_addr) && !in_rc_region(mem_req_addr))
+          fail("memory port", $sformatf("%s of beat %h, outside the home lines, DIR_BASE and RC_BASE regions",
+                                        mem_req_write ? "write" : "read", mem_req_addr));
         if (mem_req_write) begin
           writes++;
           if (in_dir_region(mem_req_addr)) begin

@@ -199,6 +199,9 @@
     start_traffic(6, 12, 45, 4);
     wait_cycles(2500 + random_below(1500));
 
+    // a core reset comes twice, so that the registers meet it in two
+    // different states
+    for (int round = 0; round < (which == 0 ? 2 : 1); round++) begin
     probes = u_host.probes_checked;
 
     // cut a message: one of this node's messages, or one to it for a link reset
@@ -222,7 +225,7 @@
 
     if (which == 0) begin
       // the node restarts: the sockets and other nodes stop, then software rebuilds
-      probe = make_line(THIS_NODE, 1, 9, 777);
+      probe = make_line(THIS_NODE, 1, 9, 777 + 2 * round);
       fork
         pulse_reset(0);
         begin
@@ -262,6 +265,7 @@
     wait_cycles(3000);
     if (which != 2 && u_host.probes_checked == probes)
       fail("bench", "no request was offered in the first cycle after the reset");
+    end
 
     // two more link resets at random points of the traffic
     if (which != 0)
@@ -370,6 +374,31 @@
     // node 2 now serves this node's requests
     u_fabric.home_hold.delete();
     wait_host_idle();
+
+    // fabric reads that hold every general entry until their F_DONE, so
+    // that later requests wait in the request window and on the link
+    finished = 0;
+    for (int i = 0; i < 20; i++) begin
+      automatic line_t line = make_line(THIS_NODE, i % 8, 8'hd0 + i, 3300 + i);
+      automatic node_t node = node_t'(2 + i % 3);
+      u_fabric.done_hold[line] = 500;
+      fork
+        begin
+          bit ok;
+          u_fabric.home_read(node, line, ok);
+          finished++;
+        end
+      join_none
+    end
+    waited = 0;
+    while (finished < 20 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (finished < 20)
+      fail("deadlock", $sformatf("%0d of 20 reads from other nodes were not served while the general entries were full",
+                                 20 - finished));
+    u_fabric.done_hold.delete();
   endtask
 
   // CREDITS WITHHELD AND ONE BANK HAMMERED
@@ -435,6 +464,9 @@
     int unsigned timeouts_before;
     int unsigned late_dones_before;
     header_t dropped;
+    line_t node_slow;
+    int unsigned fabric_timeouts;
+    real waited_cycles;
 
 
     // 32 line reads from the sockets and 8 from other nodes, answered back to
@@ -486,6 +518,34 @@
     u_memory.extra_latency[{6'd0, slow[33:0], 1'b1}] = 1500;
     u_memory.extra_latency[u_memory.home_entry_address(slow)] = 1500;
     u_host.issue(0, H_RD_SHARED, slow);
+
+    // six more, so that the slots kept for late replies push new reads into
+    // the upper staging slots
+    for (int i = 0; i < 6; i++) begin
+      line_t line;
+      line = make_line(THIS_NODE, i, 205 + i, 7110 + i);
+      load_home_line(line);
+      allow_status(line, STATUS_TIMEOUT);
+      u_memory.extra_latency[{6'd0, line[33:0], 1'b0}] = 1500;
+      u_memory.extra_latency[{6'd0, line[33:0], 1'b1}] = 1500;
+      u_memory.extra_latency[u_memory.home_entry_address(line)] = 1500;
+      u_host.issue(1 - i % 2, H_RD_SHARED, line);
+    end
+
+    // the same for a node's read of another home line
+    node_slow = make_line(THIS_NODE, 3, 201, 7101);
+    load_home_line(node_slow);
+    allow_status(node_slow, STATUS_TIMEOUT);
+    u_memory.extra_latency[{6'd0, node_slow[33:0], 1'b0}] = 1500;
+    u_memory.extra_latency[{6'd0, node_slow[33:0], 1'b1}] = 1500;
+    u_memory.extra_latency[u_memory.home_entry_address(node_slow)] = 1500;
+    fabric_timeouts = u_fabric.error_replies[STATUS_TIMEOUT];
+    fork
+      begin
+        bit ok;
+        u_fabric.home_read(3, node_slow, ok);
+      end
+    join_none
     lines.delete();
     for (int i = 0; i < 40; i++) begin
       lines.push_back(make_line(THIS_NODE, i % 8, 210 + i, 7200 + i));
@@ -504,10 +564,13 @@
       u_host.issue(i % 2, H_RD_SHARED, lines[i]);
     end
     wait_host_idle();
-    if (u_host.error_replies[STATUS_TIMEOUT] != 1)
-      fail("timeout", $sformatf("a read whose memory reply comes after the edit timeout ended with %0d TIMEOUT errors",
+    if (u_host.error_replies[STATUS_TIMEOUT] != 7)
+      fail("timeout", $sformatf("7 reads whose memory replies come after the edit timeout ended with %0d TIMEOUT errors",
                                 u_host.error_replies[STATUS_TIMEOUT]));
     expect_report(slow, STATUS_TIMEOUT);
+    if (u_fabric.error_replies[STATUS_TIMEOUT] != fabric_timeouts + 1)
+      fail("timeout", "a node's read whose memory reply comes after the edit timeout did not end with F_ERR TIMEOUT");
+    expect_report(node_slow, STATUS_TIMEOUT);
 
     // a fabric reply that comes after the edit timeout
     remote = make_line(2, 4, 230, 7400);
@@ -519,6 +582,16 @@
     if (u_host.error_replies[STATUS_TIMEOUT] != timeouts_before + 1)
       fail("timeout", $sformatf("a read miss whose home never answers did not end with TIMEOUT"));
     expect_report(remote, STATUS_TIMEOUT);
+
+    // between one and two EDIT_TIMEOUT periods of 128 cycles, with a few
+    // cycles each way for the request and the error reply to cross the links
+    if (u_fabric.request_seen.exists(remote) && u_host.error_time.exists(remote)) begin
+      waited_cycles = (u_host.error_time[remote] - u_fabric.request_seen[remote]) / core_period;
+      note($sformatf("the read miss timed out %0.1f core_clk cycles after its request left", waited_cycles));
+      if (waited_cycles < 128.0 - 20.0 || waited_cycles > 256.0 + 40.0)
+        fail("timeout", $sformatf("a read miss timed out %0.1f core_clk cycles after its request left, EDIT_TIMEOUT 2 allows 128 to 256",
+                                  waited_cycles));
+    end
     late_dones_before = u_fabric.late_dones;
     if (u_fabric.dropped_requests.size() > 0) begin
       message_t late;
@@ -539,6 +612,90 @@
     wait_host_idle();
     if (u_fabric.late_dones != late_dones_before)
       fail("timeout", "the late reply after a timeout was taken: an F_DONE followed it");
+
+    snoop_timeout();
+    done_timeout();
+    home_cache_conflicts();
+  endtask
+
+  // Home lines that share one set of the home-entry cache, from the sockets
+  // and from other nodes at once, so that entries are evicted while in use.
+  task automatic home_cache_conflicts();
+    line_t lines[$];
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(make_line(THIS_NODE, 0, 8'h10, 8200 + 8 * i));
+      load_home_line(lines[i]);
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (lines[i]) begin
+        automatic line_t line = lines[i];
+        automatic node_t node = node_t'(2 + (i + round) % 3);
+        automatic bit own = round == 1;
+        fork
+          begin
+            bit ok;
+            if (own)
+              u_fabric.home_own(node, line, ok);
+            else
+              u_fabric.home_read(node, line, ok);
+          end
+        join_none
+        u_host.issue(i % 2, round == 2 ? H_RD_OWN : H_RD_SHARED, line);
+      end
+      wait_host_idle();
+      wait_cycles(300);
+    end
+  endtask
+
+  // A socket that holds its snoop response past the edit timeout: the
+  // node's request ends with F_ERR TIMEOUT and a report, and the late
+  // response changes nothing.
+  task automatic snoop_timeout();
+    line_t line;
+    line_t other;
+    int unsigned timeouts_before;
+    bit ok;
+    line = make_line(THIS_NODE, 5, 202, 7102);
+    other = make_line(THIS_NODE, 6, 203, 7103);
+    load_home_line(line);
+    load_home_line(other);
+    u_host.issue(0, H_RD_OWN, line);
+    u_host.issue(1, H_RD_OWN, other);
+    wait_host_idle();
+    allow_status(line, STATUS_TIMEOUT);
+    u_host.snoop_hold[line] = 1;
+    timeouts_before = u_fabric.error_replies[STATUS_TIMEOUT];
+    u_fabric.home_own(2, line, ok);
+    if (u_fabric.error_replies[STATUS_TIMEOUT] != timeouts_before + 1)
+      fail("timeout", "F_RD_OWN whose snoop response never comes did not end with F_ERR TIMEOUT");
+    expect_report(line, STATUS_TIMEOUT);
+    u_host.release_snoops();
+    wait_host_idle();
+
+    // the home still serves both lines
+    u_fabric.home_read(4, line, ok);
+    u_fabric.home_own(3, other, ok);
+    u_host.issue(1, H_RD_SHARED, line);
+    u_host.issue(0, H_RD_SHARED, other);
+    wait_host_idle();
+  endtask
+
+  // A node that sends its F_DONE after the home's edit timed out: the home
+  // reports the timeout, drops the late F_DONE and serves the line again.
+  task automatic done_timeout();
+    line_t line;
+    bit ok;
+    line = make_line(THIS_NODE, 7, 204, 7104);
+    load_home_line(line);
+    allow_status(line, STATUS_TIMEOUT);
+    u_fabric.done_hold[line] = 800;
+    u_fabric.home_read(2, line, ok);
+    expect_report(line, STATUS_TIMEOUT);
+    u_fabric.done_hold.delete();
+    wait_cycles(600);
+    u_fabric.home_read(3, line, ok);
+    u_host.issue(0, H_RD_SHARED, line);
+    wait_host_idle();
   endtask
 
   // EVICTIONS: RE-READ DURING AN UNLINK, FIVE MISSES TO ONE SET, WAITERS
@@ -707,7 +864,110 @@
     u_host.issue(1, H_RD_OWN, neighbour);
     wait_host_idle();
 
+    single_error_walk();
+    double_error_walk();
     stuck_bit();
+  endtask
+
+  // A single error in every way of every bank, at the tag bits and the
+  // state. Each is corrected with no visible effect, so every lookup still
+  // hits and no fabric request leaves.
+  task automatic single_error_walk();
+    line_t lines[8][4];
+    int unsigned errors_before;
+    int unsigned requests_before;
+    int unsigned states[3];
+
+    // clean sockets only, so that H_EVICT never drops a written line
+    u_host.write_percent = 0;
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 4; way++) begin
+        lines[bank][way] = make_line(node_t'(2 + (bank + way) % 3), bank, 8'h50 + bank, 9600 + 64 * way + bank);
+        u_host.issue(0, H_RD_SHARED, lines[bank][way]);
+      end
+    wait_host_idle();
+    states = '{29, 30, 46};
+    errors_before = u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] +
+                    u_host.error_replies[STATUS_REFUSED] + u_fabric.reports.size();
+    requests_before = u_fabric.requests_received;
+
+    // one error a bank is written, then read back by a lookup of the set
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        int unsigned step;
+        int unsigned position;
+        step = 8 * way + bank;
+        position = step < 29 ? (7 * step + 3) % 29 : states[step - 29];
+        configure(REG_ECC_INJECT, 32'h8000_0000 | (bank << 8) | position);
+        if (u_fabric.trace)
+          note($sformatf("single error at bit %0d of bank %0d, line %010h", position, bank, lines[bank][way]));
+        if (step % 3 == 2) begin
+          u_fabric.neighbour_noop(node_t'(1 + step % BENCH_NODE_COUNT), lines[bank][way]);
+          while (u_fabric.noops_open > 0)
+            wait_cycles(1);
+        end else
+          u_host.issue(1, model.get(lines[bank][way]).socket_state[1] == ST_I ? H_RD_SHARED : H_EVICT,
+                       lines[bank][way]);
+        wait_host_idle();
+      end
+      configure(REG_ECC_INJECT, 32'h0);
+      for (int bank = 0; bank < 8; bank++)
+        u_host.issue(0, H_RD_SHARED, lines[bank][way]);
+      wait_host_idle();
+    end
+
+    // a badly corrected word would have lost its line by now
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 4; way++)
+        u_host.issue(way % 2, H_RD_SHARED, lines[bank][way]);
+    wait_host_idle();
+    u_host.write_percent = 60;
+    if (u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] + u_host.error_replies[STATUS_REFUSED] +
+        u_fabric.reports.size() != errors_before)
+      fail("ecc", "a single error ended a request with an error or sent a report");
+    if (u_fabric.requests_received != requests_before)
+      fail("ecc", $sformatf("%0d fabric requests left for lookups of lines the node holds, with single errors",
+                            u_fabric.requests_received - requests_before));
+  endtask
+
+  // A double error on every bank, at the edges of the way word, with the
+  // reports going to another management node.
+  task automatic double_error_walk();
+    int unsigned positions[8];
+    line_t lines[8];
+
+    positions = '{63, 56, 0, 28, 29, 44, 47, 12};
+    configure(REG_MGMT_NODE, 32'h2c);
+    // both sockets share each line, so that the H_EVICT below commits one
+    // write and snoops nothing
+    u_host.write_percent = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      lines[bank] = make_line(node_t'(2 + bank % 3), bank, 8'h60 + bank, 9700 + bank);
+      u_host.issue(0, H_RD_SHARED, lines[bank]);
+      u_host.issue(1, H_RD_SHARED, lines[bank]);
+    end
+    wait_host_idle();
+    for (int bank = 0; bank < 8; bank++)
+      if (model.get(lines[bank]).socket_state[0] == ST_I)
+        u_host.issue(0, H_RD_SHARED, lines[bank]);
+    wait_host_idle();
+    u_host.write_percent = 60;
+    for (int bank = 0; bank < 8; bank++) begin
+      int unsigned ecc_before;
+      allow_status(lines[bank], STATUS_ECC);
+      configure(REG_ECC_INJECT, 32'h8000_0040 | (bank << 8) | positions[bank]);
+      u_host.issue(1, H_EVICT, lines[bank]);
+      wait_host_idle();
+      ecc_before = u_host.error_replies[STATUS_ECC];
+      u_host.issue(0, H_RD_SHARED, lines[bank]);
+      wait_host_idle();
+      if (u_host.error_replies[STATUS_ECC] != ecc_before + 1)
+        fail("ecc", $sformatf("a double error at bits %0d and %0d of bank %0d did not end the lookup with status ECC",
+                              positions[bank], (positions[bank] + 1) % 64, bank));
+      expect_report(lines[bank], STATUS_ECC);
+    end
+    configure(REG_ECC_INJECT, 32'h0);
+    configure(REG_MGMT_NODE, MGMT_NODE);
   endtask
 
   // STUCK BIT
@@ -798,30 +1058,211 @@
   endtask
 
   // CONFIGURATION PACKETS, ERROR REPORTS, BANK DISABLE UNDER TRAFFIC
+  // Every register bit is written 1 and 0 and read back in F_CFG_ACK.
+  task automatic register_walk();
+    logic [7:0] unmapped[$];
+    logic [31:0] answer;
+    bit ok;
+
+    configure(REG_NODE_ID, 32'hffff_ffff);
+    configure(REG_NODE_ID, 32'h0000_0000);
+    configure(REG_NODE_ID, 32'hffff_ffc5);
+    configure(REG_NODE_ID, THIS_NODE);
+    configure(REG_BANK_ENABLE, 32'hffff_ff00);
+    configure(REG_BANK_ENABLE, 32'hffff_ff5a);
+    configure(REG_BANK_ENABLE, 32'h0000_00a5);
+    configure(REG_BANK_ENABLE, 32'h0000_00ff);
+    configure(REG_EDIT_TIMEOUT, 32'hffff_ffff);
+    configure(REG_EDIT_TIMEOUT, 32'h0000_0000);
+    configure(REG_EDIT_TIMEOUT, 32'hffff_1234);
+    configure(REG_EDIT_TIMEOUT, 32'h0000_0100);
+    configure(REG_MGMT_NODE, 32'hffff_ffff);
+    configure(REG_MGMT_NODE, 32'h0000_0000);
+    configure(REG_MGMT_NODE, 32'hffff_ffc0 | MGMT_NODE);
+    configure(REG_RC_BASE, 32'hffff_ffff);
+    configure(REG_RC_BASE, 32'h0000_0000);
+    configure(REG_RC_BASE, 32'hf000_0000 | RC_BASE_VALUE);
+    configure(REG_DIR_BASE, 32'hffff_ffff);
+    configure(REG_DIR_BASE, 32'h0000_0000);
+    configure(REG_DIR_BASE, 32'hf000_0000 | DIR_BASE_VALUE);
+    configure(REG_ECC_INJECT, 32'h7fff_ffff);
+    configure(REG_ECC_INJECT, 32'h7fff_f8ff);
+    configure(REG_ECC_INJECT, 32'h0);
+
+    // armed with nothing written in the bank, so the value holds bit 31
+    u_fabric.config_write(REG_ECC_INJECT, 32'hffff_f86d, answer, ok);
+    if (ok && answer != 32'h8000_006d)
+      fail("configuration", $sformatf("ECC_INJECT armed for idle bank 0 reads back %08h, expected 8000006d", answer));
+    u_fabric.config_write(REG_ECC_INJECT, 32'h8000_0552, answer, ok);
+    if (ok && answer != 32'h8000_0552)
+      fail("configuration", $sformatf("ECC_INJECT armed for idle bank 5 reads back %08h, expected 80000552", answer));
+    configure(REG_ECC_INJECT, 32'h0);
+
+    configure(REG_HOME_READY, 32'hffff_ffff);
+    configure(REG_HOME_READY, 32'hffff_fffe);
+    probe_home_ready();
+    configure(REG_HOME_READY, 32'h1);
+
+    // writes elsewhere in the map change nothing: the values alternate so
+    // that an alias of any register shows in later traffic
+    unmapped = '{8'h08, 8'h09, 8'h0f, 8'h10, 8'h17, 8'h20, 8'h27, 8'h40, 8'h47, 8'h80, 8'h81, 8'h87, 8'hc7, 8'hff};
+    foreach (unmapped[i])
+      configure(unmapped[i], i % 2 == 0 ? 32'hffff_ffff : 32'h0000_0000);
+
+    // from other nodes, with every field the packet does not use set
+    u_fabric.config_junk = 1;
+    u_fabric.config_write_from(6'h2a, REG_NODE_ID, THIS_NODE, answer, ok);
+    u_fabric.config_write_from(6'h15, REG_MGMT_NODE, MGMT_NODE, answer, ok);
+    u_fabric.config_write_from(6'h3f, REG_BANK_ENABLE, 32'hff, answer, ok);
+    u_fabric.config_write_from(6'h01, REG_HOME_READY, 32'h1, answer, ok);
+    u_fabric.config_junk = 0;
+  endtask
+
+  // Forwards for lines the node does not hold are refused without a report.
+  task automatic forward_refusals();
+    logic [4:0] opcodes[4];
+    int unsigned reports_before;
+    opcodes = '{F_INSERT, F_PURGE, F_NEIGHBOUR, F_RECALL};
+    reports_before = u_fabric.reports.size();
+    for (int i = 0; i < 8; i++) begin
+      line_t line;
+      header_t reply;
+      bit ok;
+      line = make_line(node_t'(1 + i % BENCH_NODE_COUNT), i, 8'h33, 9400 + i);
+      u_fabric.forward_probe(node_t'(1 + (i + 1) % BENCH_NODE_COUNT), opcodes[i % 4], line, 2'(i), node_t'(i + 1),
+                             i % 2 == 1, reply, ok);
+      if (!ok || reply.opcode != F_ERR || reply.status != STATUS_REFUSED || reply.state != 2'd0 || reply.line != line ||
+          reply.has_data)
+        fail("forward refusal", $sformatf("forward %02h for line %010h that the node does not hold is answered %s",
+                                          opcodes[i % 4], line, describe(reply)));
+    end
+    wait_cycles(200);
+    if (u_fabric.reports.size() != reports_before)
+      fail("error report", "a refused forward sent an error report");
+  endtask
+
+  // Each bank disabled alone: its misses are refused, its hits and forwards
+  // are served, and the next bank is not affected.
+  task automatic bank_walk();
+    line_t held[8];
+    int unsigned refusals_before;
+    bit ok;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      held[bank] = make_line(node_t'(2 + bank % 3), bank, 8'h90 + bank, 9500 + bank);
+      u_host.issue(0, H_RD_SHARED, held[bank]);
+    end
+    wait_host_idle();
+    refusals_before = u_host.error_replies[STATUS_REFUSED];
+    for (int bank = 0; bank < 8; bank++) begin
+      configure(REG_BANK_ENABLE, 32'hff & ~(32'd1 << bank));
+      u_host.issue(1, bank % 2 == 0 ? H_RD_SHARED : H_RD_OWN, make_line(node_t'(2 + bank % 3), bank, 8'h98, 9510 + bank));
+      u_host.issue(0, H_RD_SHARED, make_line(node_t'(2 + bank % 3), (bank + 1) % 8, 8'h99, 9520 + bank));
+      u_host.issue(1, H_RD_SHARED, held[bank]);
+      wait_host_idle();
+      if (bank % 3 == 0)
+        u_fabric.remote_read(1, held[bank], ok);
+    end
+    configure(REG_BANK_ENABLE, 32'hff);
+    if (u_host.error_replies[STATUS_REFUSED] != refusals_before + 8)
+      fail("bank enable", $sformatf("%0d of 8 misses in a disabled bank were refused",
+                                    u_host.error_replies[STATUS_REFUSED] - refusals_before));
+  endtask
+
+  // A bench home that refuses the node's fetch: the socket gets H_ERR, no
+  // F_DONE follows, and a later request starts a new miss.
+  task automatic home_refusals();
+    line_t lines[2];
+    int unsigned errors_before;
+    errors_before = u_host.error_replies[STATUS_REFUSED] + u_host.error_replies[STATUS_TIMEOUT] +
+                    u_host.error_replies[STATUS_ECC];
+    for (int i = 0; i < 2; i++) begin
+      lines[i] = make_line(node_t'(3 + i), 4 + i, 8'h9a, 9530 + i);
+      u_fabric.home_refuse[lines[i]] = 1;
+      allow_status(lines[i], STATUS_REFUSED);
+      u_host.issue(i, i == 0 ? H_RD_SHARED : H_RD_OWN, lines[i]);
+    end
+    wait_host_idle();
+    if (u_host.error_replies[STATUS_REFUSED] + u_host.error_replies[STATUS_TIMEOUT] + u_host.error_replies[STATUS_ECC] !=
+        errors_before + 2)
+      fail("error reply", "a fetch that the home answered with F_ERR did not end the socket's request with H_ERR");
+    u_fabric.home_refuse.delete();
+    wait_cycles(200);
+    foreach (lines[i]) begin
+      model.get(lines[i]).allowed_status[STATUS_REFUSED] = 0;
+      u_host.issue(1 - i, H_RD_SHARED, lines[i]);
+    end
+    wait_host_idle();
+  endtask
+
+  // Other nodes answer the node's forwards and requests with F_ERR REFUSED:
+  // the socket's request ends with H_ERR.
+  task automatic partner_refusals();
+    line_t lines[$];
+    line_t set_lines[$];
+    line_t miss;
+    int unsigned errors_before;
+    int unsigned expected;
+    bit ok;
+
+    errors_before = u_host.error_replies[STATUS_REFUSED] + u_host.error_replies[STATUS_TIMEOUT] +
+                    u_host.error_replies[STATUS_ECC];
+    expected = 0;
+
+    // F_INSERT to the old head, F_PURGE to a member, F_RECALL and F_PURGE to
+    // the head of a home line
+    lines.push_back(make_line(2, 1, 8'ha0, 9800));
+    lines.push_back(make_line(2, 2, 8'ha1, 9801));
+    lines.push_back(make_line(THIS_NODE, 3, 8'ha2, 9802));
+    lines.push_back(make_line(THIS_NODE, 4, 8'ha3, 9803));
+    load_home_line(lines[2]);
+    load_home_line(lines[3]);
+    u_fabric.remote_read(3, lines[0], ok);
+    u_fabric.remote_read(3, lines[1], ok);
+    u_fabric.home_read(2, lines[2], ok);
+    u_fabric.home_read(3, lines[3], ok);
+    foreach (lines[i]) begin
+      u_fabric.forward_refuse[lines[i]] = 1;
+      u_host.issue(i % 2, i % 2 == 0 ? H_RD_SHARED : H_RD_OWN, lines[i]);
+      expected++;
+    end
+    wait_host_idle();
+
+    // a victim's F_UNLINK refused by its home, then its F_NEIGHBOUR refused
+    for (int i = 0; i < 4; i++)
+      set_lines.push_back(make_line(2, 5, 8'ha4, 9810 + 8 * i));
+    three_member_lists(set_lines);
+    foreach (set_lines[i])
+      u_fabric.home_refuse[set_lines[i]] = 1;
+    miss = make_line(3, 5, 8'ha4, 9850);
+    allow_status(miss, STATUS_REFUSED);
+    u_host.issue(1, H_RD_SHARED, miss);
+    wait_host_idle();
+    expected++;
+    u_fabric.home_refuse.delete();
+    foreach (set_lines[i])
+      u_fabric.forward_refuse[set_lines[i]] = 1;
+    miss = make_line(3, 5, 8'ha4, 9858);
+    allow_status(miss, STATUS_REFUSED);
+    u_host.issue(1, H_RD_SHARED, miss);
+    wait_host_idle();
+    expected++;
+    u_fabric.forward_refuse.delete();
+
+    if (u_host.error_replies[STATUS_REFUSED] + u_host.error_replies[STATUS_TIMEOUT] + u_host.error_replies[STATUS_ECC] !=
+        errors_before + expected)
+      fail("error reply", $sformatf("%0d of %0d socket requests whose edit met an F_ERR from another node ended with H_ERR",
+                                    u_host.error_replies[STATUS_REFUSED] + u_host.error_replies[STATUS_TIMEOUT] +
+                                    u_host.error_replies[STATUS_ECC] - errors_before, expected));
+  endtask
+
   task automatic test_config();
     int unsigned refusals_before;
     line_t reported;
 
+    register_walk();
 
-    configure(REG_NODE_ID, 32'hffff_ffc5);
-    configure(REG_NODE_ID, THIS_NODE);
-    configure(REG_BANK_ENABLE, 32'hffff_ff5a);
-    configure(REG_BANK_ENABLE, 32'h0000_00ff);
-    configure(REG_EDIT_TIMEOUT, 32'hffff_1234);
-    configure(REG_EDIT_TIMEOUT, 32'h0000_0100);
-    configure(REG_MGMT_NODE, 32'hffff_ffc0 | MGMT_NODE);
-    configure(REG_RC_BASE, 32'hf000_0000 | RC_BASE_VALUE);
-    configure(REG_DIR_BASE, 32'hf000_0000 | DIR_BASE_VALUE);
-    configure(REG_ECC_INJECT, 32'h7fff_f8ff & ~32'h8000_0000);
-    configure(REG_ECC_INJECT, 32'h0);
-    configure(REG_HOME_READY, 32'hffff_fffe);
-    probe_home_ready();
-    configure(REG_HOME_READY, 32'h1);
-    configure(8'h08, 32'hffff_ffff);
-    configure(8'h80, 32'h1234_5678);
-    configure(8'hff, 32'hffff_ffff);
-
-    // an error report from another node reaches socket 0
+    // error reports from other nodes reach socket 0
     reported = make_line(3, 0, 1, 9100);
     u_fabric.send_report(3, reported, STATUS_TIMEOUT);
     wait_cycles(300);
@@ -829,6 +1270,18 @@
         u_host.last_report.status != STATUS_TIMEOUT)
       fail("error report", $sformatf("report from node 3 not passed to socket 0 (%0d reports, last %s)", u_host.reports,
                                      describe(u_host.last_report)));
+    reported = make_line(4, 5, 8'hc3, 9101);
+    u_fabric.send_report(6'h2d, reported, STATUS_ECC);
+    wait_cycles(300);
+    if (u_host.reports != 2 || u_host.last_report.line != reported || u_host.last_report.ptr != 6'h2d ||
+        u_host.last_report.status != STATUS_ECC)
+      fail("error report", $sformatf("report from node 45 not passed to socket 0 (%0d reports, last %s)", u_host.reports,
+                                     describe(u_host.last_report)));
+
+    forward_refusals();
+    bank_walk();
+    home_refusals();
+    partner_refusals();
 
     // bank 3 disabled under traffic
     make_pools(4, 24, 3);
@@ -888,6 +1341,54 @@
     wait_host_idle();
     foreach (lines[i])
       u_fabric.remote_read(1, lines[i], ok);
+  endtask
+
+  // Twelve lines owned by the sockets are taken by other nodes at once while
+  // the sockets sit on their snoop responses: at most eight snoops may be
+  // outstanding, and every request completes once the responses go.
+  task automatic snoop_limit();
+    line_t lines[$];
+    line_t crossing[$];
+    int unsigned snoops_before;
+    int unsigned finished;
+    for (int i = 0; i < 12; i++) begin
+      lines.push_back(make_line(THIS_NODE, i % 8, 8'hb0 + i, 12800 + i));
+      load_home_line(lines[i]);
+      u_host.issue(i % 2, H_RD_OWN, lines[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      crossing.push_back(make_line(THIS_NODE, i, 8'hc0 + i, 12820 + i));
+      load_home_line(crossing[i]);
+      u_host.issue(0, H_RD_OWN, crossing[i]);
+    end
+    wait_host_idle();
+    foreach (lines[i])
+      u_host.snoop_hold[lines[i]] = 1;
+    foreach (crossing[i])
+      u_host.snoop_hold[crossing[i]] = 1;
+    snoops_before = u_host.snoops;
+    foreach (crossing[i])
+      u_host.issue(1, H_RD_OWN, crossing[i]);
+    finished = 0;
+    foreach (lines[i]) begin
+      automatic line_t line = lines[i];
+      automatic node_t node = node_t'(2 + i % 3);
+      fork
+        begin
+          bit ok;
+          u_fabric.home_own(node, line, ok);
+          finished++;
+        end
+      join_none
+    end
+    wait_cycles(400);
+    note($sformatf("%0d snoops sent while the sockets hold their responses", u_host.snoops - snoops_before));
+    if (u_host.snoops == snoops_before)
+      fail("snoop limit", "no snoop was sent for twelve F_RD_OWN of lines the sockets own");
+    u_host.release_snoops();
+    while (finished < 12)
+      wait_cycles(1);
+    wait_host_idle();
   endtask
 
   task automatic test_cases();
@@ -1077,6 +1578,8 @@
       u_fabric.home_read(2, line, ok);
       u_fabric.home_read(3, line, ok);
     end
+
+    snoop_limit();
 
     // socket requests crossing snoops of a node's request for a home line
     for (int k = 0; k < 12; k++) begin
