@@ -405,8 +405,12 @@ module kdir_msg_out
   end
 
   always_ff @(posedge clk) begin
-    if (gather_pending) begin
-      gather_data[128 * gather_index +: 128] <= stage_rd_data;
+    // Constant slices, because Yosys reads a write to a variable
+    // part-select here as a shift by a negative amount.
+    for (int row = 0; row < 4; row++) begin
+      if (gather_pending && gather_index == 2'(row)) begin
+        gather_data[128 * row +: 128] <= stage_rd_data;
+      end
     end
     if (pick_any) begin
       offer_fields <= out_fields[pick_entry];

@@ -745,8 +745,10 @@ module kdir_tag_bank
       final_pair = old_pair ^ {flip[1], flip[0]};
     end else begin
       final_pair = old_pair;
-      if (replace) begin
-        final_pair[57 * slot +: 57] = final_word;
+      if (replace && slot) begin
+        final_pair[113:57] = final_word;
+      end else if (replace) begin
+        final_pair[56:0] = final_word;
       end
     end
   end
