@@ -600,8 +600,10 @@ write, because the other homes may still list this node.
 Floorplan
 ---------
 
-The outline is an L: a bounding box of about 300 x 250 um with the fabric
-link layer's notch at x 200-300, y 125-250. The L holds 62,500 um2.
+The outline is an L: a bounding box of 302 x 275.4 um with the fabric link
+layer's notch at x 202-302, y 137.7-275.4, outside the die. The L holds
+69,401 um2 and its core (1.08 um inside the die edge) 68,158 um2. The size
+comes from the synthesis at RTL freeze (see "RTL freeze" below).
 
 .. list-table::
    :header-rows: 1
@@ -610,28 +612,28 @@ link layer's notch at x 200-300, y 125-250. The L holds 62,500 um2.
      - place
      - contents
    * - north bank row
-     - y 166-250, x 0-200
+     - y 190-274, x 1-201
      - banks 0 to 3, each a facing pair (MY macro, 16.5 um channel, R0 macro)
        with its pipeline in the channel. Pairs abut back to back,
        4 x 49.94 = 199.8 um.
    * - south bank row
-     - y 16-100, x 100-300
+     - y 17-101, x 101-301
      - banks 4 to 7 the same way. Banks 6 and 7 lie under the notch.
    * - memory row
-     - y 16-60, x 0-100
+     - y 17-60, x 1-101
      - home cache macros face to face across a 16.5 um channel, staging
        macros likewise
    * - south band
-     - y 0-16
+     - y 0-17
      - memory port registers next to their pins
    * - west strip
-     - x 0-40, y 60-166
+     - x 0-40, y 60-190
      - host adapter
    * - centre band
-     - y 100-166, x 40-200
+     - y 101-190, x 40-201
      - transaction table and dispatcher
    * - inside corner
-     - x 170-300, y 100-125
+     - x 170-301, y 101-137
      - fabric adapter core side, next to the notch pins
 
 Macro pins are on the west edge on M4 and face a channel, never the die edge.
@@ -840,6 +842,38 @@ and one write for it. With eight banks drawn at random each bank sees 0.25
 lookups a cycle and its port is half used. The link windows of four let S1
 go around a bank that is busy, so the target of 2000 requests per 1000 cycles
 is an estimate that the workload run must confirm.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7bc689a``. Changes after it need a reason from a
+report, a review or a failing test, and are listed here.
+
+The outline is derived from the synthesis of the frozen RTL at TXN_DEPTH 16
+(126,535 cells, 25,408 registers):
+
+- Standard cells: 17,791 um2. Macros: 16 x 1,404.5 + 2 x 702.2 + 2 x 280.9 =
+  24,438 um2. Together 42,229 um2.
+- At 62% starting utilization the L's core must hold 42,229 / 0.62 =
+  68,112 um2.
+- The width stays at 302 um, which the four bank pairs of the north row
+  (199.8 um) and the notch (100 um) need. The notch is 100 um wide and half
+  the height H, and the core lies 1.08 um inside the die, so the core's area
+  is 299.84 (H/2 - 2.16) + 199.84 H/2 = 249.84 H - 647.6 um2.
+- That gives H = 275.2 um, rounded up to whole rows of 0.27 um: 1,020 rows,
+  H = 275.4 um, notch from y 137.7. The core then holds 68,158 um2 and the
+  starting utilization is 62.0%.
+
+The bounding box is 302 x 275.4 um. The north bank row lies at y 190.3 to
+274.3 and the south row at y 17.3 to 101.3, which leaves a centre band of
+89 um for the transaction table and the dispatcher.
+
+Changes after freeze:
+
+- Two writes to a variable part-select (the message builder's gather buffer
+  and the tag bank's updated pair) are written as constant slices. Yosys
+  read them as shifts by a negative amount, so every testbench run failed on
+  the RTL as the mutant check builds it. The behaviour is unchanged.
 
 Timing is flat
 --------------

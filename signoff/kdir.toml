@@ -61,12 +61,6 @@ modes = ["shift"]
 from = ["core_rst_n", "host_rst_n", "fab_rst_n"]
 reason = "in shift mode scan_mode holds every reset synchronizer released and the tester keeps the reset pins high, so no reset reaches a flop"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out follows the last flop of each chain and is read only by the tester in shift mode, where scan_clk clocks the whole chain"
-
 # Raw reset pins that gate link and memory handshakes
 [[crossing]]
 scheme = "other"
