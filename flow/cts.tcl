@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/skew_schedule.tcl
 load_stage 3_3_place $timing_corners
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules $platform_dir/rcx_patterns.rules
 
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -15,7 +15,7 @@ foreach {pattern offset reason} $skew_schedule {
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
-      set pin [sta::db_to_sta_pin $iterm]
+      set pin [timer_pin $iterm]
       if {$pin eq "NULL" || [get_property $pin direction] ne "input" || ![get_property $pin is_clock]} continue
       set_clock_latency -clock [get_property $pin clocks] $offset $pin
       incr count
@@ -32,11 +32,7 @@ foreach mux [get_cells $clock_muxes] {
   replace_cell $mux $clock_mux_cell
 }
 set_dont_touch [get_cells $clock_muxes]
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -max_skew $clock_max_skew \
-  -latency_as_skew
+build_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
@@ -62,10 +58,10 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 # The shift constraints replace the functional ones for the rest of the session. Shift mode clocks
 # every flop from scan_clk through the three trees, so the chains and the crossings get hold checks.
 # This repair cannot see functional setup, so it mends misses only and pads no end that meets hold.
-read_sdc -mode shift constraints/kdir_shift.sdc
+read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
 report_slacks $timing_corners scan_clk
-repair_timing -hold {*}$shift_hold_options
+repair_shift_hold $shift_hold_margin
 
 # LEGALIZATION
 detailed_placement

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # Every port that switches gets its own buffer. scan_en is held constant in both timed modes, so the
 # repair is told to buffer it too, which gives the scan enable its tree.
 buffer_ports
-repair_design -case_ports
+repair_design_rules
 
 # TIMING REPAIR
 # Pin swaps and rebuilt cones are allowed, because keeping the logic as synthesized costs about 80 ps here.

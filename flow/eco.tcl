@@ -46,14 +46,14 @@ if {$setup < 0 || $hold < 0} {
 
 # SHIFT MODE
 # The shift constraints replace the functional ones from here on.
-read_sdc -mode shift constraints/kdir_shift.sdc
+read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
 report_slacks $timing_corners scan_clk
 set shift_hold [sta::worst_slack_cmd min]
 puts [format "eco: shift hold %.1f ps" [expr {$shift_hold * 1e12}]]
 if {$shift_hold < 0} {
   open_round
-  repair_timing -hold {*}$shift_hold_options
+  repair_shift_hold $shift_hold_margin
 }
 
 if {!$repaired} {

@@ -25,6 +25,6 @@ foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/5_4_eco.spef
 }
 report_slacks $timing_corners
-read_sdc -mode shift constraints/kdir_shift.sdc
+read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
 report_slacks $timing_corners scan_clk

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts $timing_corners
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules $platform_dir/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 file mkdir $build_dir/reports
@@ -26,9 +26,9 @@ repair_timing -hold -hold_margin $hold_margin
 # SHIFT MODE HOLD
 # As after the tree, the shift constraints replace the functional ones from here on. The next
 # stage reports the functional timing of this global route.
-read_sdc -mode shift constraints/kdir_shift.sdc
+read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold {*}$shift_hold_options
+repair_shift_hold $shift_hold_margin
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt

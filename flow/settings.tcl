@@ -10,6 +10,9 @@ set build_dir $::env(FLOW_BUILD)
 set netlist $::env(FLOW_NETLIST)
 set_thread_count $::env(FLOW_THREADS)
 
+# TOOL HOOKS
+source tools/layout_hooks.tcl
+
 # FLOORPLAN
 # The die is an L. The notch at the northeast corner, outside the die, holds the fabric link layer.
 # The height gives 62% starting utilization of the L's core for the synthesis at RTL freeze
@@ -82,7 +85,7 @@ set clock_max_skew 40
 set hold_margin 5
 set clock_muxes {u_clock_reset.u_*_clock_mux.u_select}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
-set shift_hold_options {-hold_margin 2 -hold_missed_only}
+set shift_hold_margin 2
 
 # TIMING CORNERS
 # From the clock tree on, every stage times SS and FF together, so that hold repair sees the fast

@@ -45,9 +45,9 @@ read_sdc constraints/kdir_func.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Estimates then follow the extraction rules, where the tool can read them for that.
-if {$parasitics ne "extract" && [info commands set_extraction_rules_file] ne ""} {
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# Estimates then follow the extraction rules.
+if {$parasitics ne "extract"} {
+  set_extraction_rules $platform_dir/rcx_patterns.rules
 }
 switch $parasitics {
   placement { estimate_parasitics -placement }
@@ -72,7 +72,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach {pattern offset reason} $skew_schedule {
     if {![string match $pattern $name]} continue
     foreach iterm [$inst getITerms] {
-      set pin [sta::db_to_sta_pin $iterm]
+      set pin [timer_pin $iterm]
       if {$pin ne "NULL" && [get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
         lappend scheduled_pins $pin
       }
