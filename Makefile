@@ -102,17 +102,17 @@ image: $(FLOW_BUILD)/3_3_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place.png LAYOUT_IMAGE_WIDTH=1600 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
 
-# The picture in the documents shows the placed cells, which the viewer draws only at about 8 pixels
-# per micron, so it is drawn at 2400 pixels and scaled down to 600.
-PICTURE := doc/images/kdir_placed.png
+# The picture in the documents shows the routed layout, which the viewer draws legibly only at
+# about 8 pixels per micron, so it is drawn at 2400 pixels and scaled down to 600.
+PICTURE := doc/images/kdir_routed.png
 
-picture: $(FLOW_BUILD)/3_3_place.odb
+picture: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(dir $(PICTURE))
-	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place_cells.png LAYOUT_IMAGE_WIDTH=2400 \
-	  LAYOUT_IMAGE_VIEW=cells LAYOUT_OUTLINES=$(FLOW_BUILD)/3_3_place_outlines.mvg \
+	LAYOUT_DEF=$(FLOW_BUILD)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/6_final_cells.png LAYOUT_IMAGE_WIDTH=2400 \
+	  LAYOUT_IMAGE_VIEW=cells LAYOUT_OUTLINES=$(FLOW_BUILD)/6_final_outlines.mvg \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
-	convert $(FLOW_BUILD)/3_3_place_cells.png -fill none -strokewidth 6 \
-	  -draw "$$(cat $(FLOW_BUILD)/3_3_place_outlines.mvg)" -resize 600x -colors 64 -strip $(PICTURE)
+	convert $(FLOW_BUILD)/6_final_cells.png -fill none -strokewidth 6 \
+	  -draw "$$(cat $(FLOW_BUILD)/6_final_outlines.mvg)" -resize 600x -colors 64 -strip $(PICTURE)
 
 # CONTINUOUS INTEGRATION
 test ci:
