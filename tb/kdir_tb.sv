@@ -578,7 +578,8 @@ module kdir_tb;
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
       "evict": watchdog_ns = 21000.0;
-      "ecc", "config", "memory": watchdog_ns = 18000.0;
+      "ecc": watchdog_ns = 75000.0;
+      "config", "memory": watchdog_ns = 18000.0;
       default: watchdog_ns = 10000.0;
     endcase
     bring_up(first_timeout());

@@ -68,6 +68,7 @@ module kdir_tb_fabric
   logic [1:0]  send_vc = 0;
   bit          send_counted = 0;
   int          credits[3];               // credits toward the block's receive slots
+  int unsigned credit_pulses[3];         // every credit the block has returned
   int          block_credits[3];         // credits the block holds toward ours
   int          returns_pending[3];
   typedef struct {
@@ -1652,6 +1653,7 @@ module kdir_tb_fabric
       for (int v = 0; v < 3; v++)
         if (fab_rx_credit[v] === 1'b1) begin
           credits[v]++;
+          credit_pulses[v]++;
           if (credits[v] > receive_depth(v))
             fail("fabric credit", $sformatf("the block returns more than %0d credits on VC %0d", receive_depth(v), v));
         end else if (fab_rx_credit[v] !== 1'b0 && core_rst_n)

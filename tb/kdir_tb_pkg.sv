@@ -16,6 +16,7 @@ package kdir_tb_pkg;
   localparam longint unsigned RC_REGION_BEATS  = 64'd16384;
 
   localparam int LOCAL_ENTRY_LIMIT = 7;  // table entries local requests may hold at TXN_DEPTH 16
+  localparam int REQUEST_WINDOW = 4;     // dispatcher window of each link
 
   // Receive slots of the block per VC (request, forward, response)
   function automatic int receive_depth(int vc);

@@ -283,7 +283,8 @@
     int unsigned finished;
     int unsigned started;
     int unsigned waited;
-
+    int unsigned pulses_before;
+    int unsigned answered;
 
     // lines that the node holds alone, for forwards; the last four only
     // get F_NEIGHBOUR that leave the pointers as they are
@@ -376,12 +377,14 @@
     wait_host_idle();
 
     // fabric reads that hold every general entry until their F_DONE, so
-    // that later requests wait in the request window and on the link
+    // that later requests fill the request window and the receive slots,
+    // and two more wait at the bench for credits
     finished = 0;
-    for (int i = 0; i < 20; i++) begin
+    pulses_before = u_fabric.credit_pulses[0];
+    for (int i = 0; i < 26; i++) begin
       automatic line_t line = make_line(THIS_NODE, i % 8, 8'hd0 + i, 3300 + i);
       automatic node_t node = node_t'(2 + i % 3);
-      u_fabric.done_hold[line] = 500;
+      u_fabric.done_hold[line] = 800;
       fork
         begin
           bit ok;
@@ -390,14 +393,22 @@
         end
       join_none
     end
+    wait_cycles(300);
+    answered = 0;
+    foreach (u_fabric.done_hold[line])
+      if (u_fabric.bench_edit_active.exists(line) && u_fabric.bench_edit_active[line] > 0)
+        answered++;
+    if (u_fabric.credit_pulses[0] - pulses_before < answered + REQUEST_WINDOW)
+      fail("table full", $sformatf("with every general entry held, the block took %0d fabric requests off the link and answered %0d, so its request window holds fewer than %0d",
+                                   u_fabric.credit_pulses[0] - pulses_before, answered, REQUEST_WINDOW));
     waited = 0;
-    while (finished < 20 && waited < 6000) begin
+    while (finished < 26 && waited < 6000) begin
       @(posedge core_clk);
       waited++;
     end
-    if (finished < 20)
-      fail("deadlock", $sformatf("%0d of 20 reads from other nodes were not served while the general entries were full",
-                                 20 - finished));
+    if (finished < 26)
+      fail("deadlock", $sformatf("%0d of 26 reads from other nodes were not served while the general entries were full",
+                                 26 - finished));
     u_fabric.done_hold.delete();
   endtask
 
@@ -869,14 +880,16 @@
     stuck_bit();
   endtask
 
-  // A single error in every way of every bank, at the tag bits and the
-  // state. Each is corrected with no visible effect, so every lookup still
-  // hits and no fabric request leaves.
+  // A single error at every data bit of every way of every bank. Socket 1
+  // or a neighbour update of another node makes the write that carries the
+  // error, and the next lookup of the set corrects it. The next arm waits
+  // only until that lookup has had time to write, so the walk stays short.
+  // A wrongly corrected word shows later as a miss, an error reply or a
+  // wrong reply.
   task automatic single_error_walk();
     line_t lines[8][4];
     int unsigned errors_before;
     int unsigned requests_before;
-    int unsigned states[3];
 
     // clean sockets only, so that H_EVICT never drops a written line
     u_host.write_percent = 0;
@@ -886,41 +899,36 @@
         u_host.issue(0, H_RD_SHARED, lines[bank][way]);
       end
     wait_host_idle();
-    states = '{29, 30, 46};
     errors_before = u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] +
                     u_host.error_replies[STATUS_REFUSED] + u_fabric.reports.size();
     requests_before = u_fabric.requests_received;
 
-    // one error a bank is written, then read back by a lookup of the set
-    for (int way = 0; way < 4; way++) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        int unsigned step;
-        int unsigned position;
-        step = 8 * way + bank;
-        position = step < 29 ? (7 * step + 3) % 29 : states[step - 29];
-        configure(REG_ECC_INJECT, 32'h8000_0000 | (bank << 8) | position);
-        if (u_fabric.trace)
-          note($sformatf("single error at bit %0d of bank %0d, line %010h", position, bank, lines[bank][way]));
-        if (step % 3 == 2) begin
-          u_fabric.neighbour_noop(node_t'(1 + step % BENCH_NODE_COUNT), lines[bank][way]);
-          while (u_fabric.noops_open > 0)
-            wait_cycles(1);
-        end else
-          u_host.issue(1, model.get(lines[bank][way]).socket_state[1] == ST_I ? H_RD_SHARED : H_EVICT,
-                       lines[bank][way]);
-        wait_host_idle();
-      end
-      configure(REG_ECC_INJECT, 32'h0);
+    for (int position = 0; position < 57; position++)
+      for (int way = 0; way < 4; way++)
+        for (int bank = 0; bank < 8; bank++) begin
+          configure(REG_ECC_INJECT, 32'h8000_0000 | (bank << 8) | position);
+          if ((position + way + bank) % 4 == 3) begin
+            u_fabric.neighbour_noop(node_t'(1 + (position + bank) % BENCH_NODE_COUNT), lines[bank][way]);
+            while (u_fabric.noops_open > 0)
+              wait_cycles(1);
+          end else begin
+            u_host.issue(1, model.get(lines[bank][way]).socket_state[1] == ST_I ? H_RD_SHARED : H_EVICT,
+                         lines[bank][way]);
+            while (u_host.request_queue.size() > 0 || u_host.send_flits.size() > 0)
+              @(posedge host_clk);
+            wait_cycles(12);
+          end
+        end
+    configure(REG_ECC_INJECT, 32'h0);
+    wait_host_idle();
+
+    // two passes: the first corrects what the walk left, the second must hit
+    for (int pass = 0; pass < 2; pass++) begin
       for (int bank = 0; bank < 8; bank++)
-        u_host.issue(0, H_RD_SHARED, lines[bank][way]);
+        for (int way = 0; way < 4; way++)
+          u_host.issue(way % 2, H_RD_SHARED, lines[bank][way]);
       wait_host_idle();
     end
-
-    // a badly corrected word would have lost its line by now
-    for (int bank = 0; bank < 8; bank++)
-      for (int way = 0; way < 4; way++)
-        u_host.issue(way % 2, H_RD_SHARED, lines[bank][way]);
-    wait_host_idle();
     u_host.write_percent = 60;
     if (u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] + u_host.error_replies[STATUS_REFUSED] +
         u_fabric.reports.size() != errors_before)
