@@ -6,8 +6,8 @@ through it: budgets, floorplan and pin counts, clocking, and the design's own
 hazards. Every fault below was shown with its failing case. The first table is
 the first review of the architecture plan, the second the later review of the
 plan with its fixes. The result column gives the outcome of the covering runs: the protocol
-models (``make model``) and the sign-off testbench runs on the RTL of commit
-``9cf9243``.
+models (``make model``), the testbench runs, and the flow and whole sign-off run of commit
+``3446539`` (``runs/full_pass.rst``).
 
 First review
 ------------
@@ -92,7 +92,7 @@ First review
      - A window of four requests per link, the oldest whose bank is free
        issues, and the links alternate on a conflict.
      - bench throughput run (at least 2000)
-     - fails: 1984 requests per 1000 cycles (listed open)
+     - passes: 2000 requests per 1000 cycles
    * - DR-8
      - A link reset drops data flits 2 to 4 of a reply, and the core side
        takes the next header as data.
@@ -110,7 +110,7 @@ First review
        discarded flits return after the reset, and ready and credit outputs
        are forced low by the asynchronous reset.
      - bench case "each reset alone", four-state reset simulation
-     - reset_core, reset_host and reset_fab pass; four-state reset simulation not run yet
+     - reset_core, reset_host and reset_fab pass; four-state reset simulation passes on the RTL and the routed netlist
    * - DR-10
      - A single-bit error that no write clears makes the raw compare replay
        the lookup for ever, and a double error has no corrected word.
@@ -127,7 +127,7 @@ First review
      - No fault. Budgets count from the mean clock arrival at the port
        registers, which carry no offset.
      - sign-off timing and the offset table
-     - not run yet (no clock tree)
+     - port budgets met at every corner with the tree built; no port register is offset
    * - DR-12
      - 14 um channels give rows under 14 um with no taps, and the memory row
        leaves 12.5 um channels.
@@ -135,7 +135,8 @@ First review
      - Channels of at least 16.5 um, bank pairs back to back (199.8 um a row),
        memory macros face to face, bounding width of 300 um or more.
      - early sign-off tap rule, floorplan check
-     - early sign-off tap rule and floorplan check pass on the placed layout
+     - early sign-off tap rule and floorplan check pass on the placed layout; the
+       sign-off placement check (taps) passes on the routed layout
    * - DR-13
      - Each request holds an entry from S2 to S5, so at 16 entries only eight
        edits stay open at full rate.
@@ -143,7 +144,7 @@ First review
      - Stated in the plan. The block is signed off at 16 with a forward pool
        of four, and the throughput figure is measured at 16.
      - bench throughput run, synthesis at 16 and 64 in the run records
-     - synthesis at 16, 48 and 64 recorded; workload at 16 reads 1984
+     - synthesis at 16, 48 and 64 recorded; workload at 16 reads 2000
    * - DR-14
      - A reply after a timeout can land in a reused entry or staging slot.
      - minor
@@ -219,7 +220,7 @@ Second review
        domain, the minimum reset pulse is 8 ns, and both sides stop FIFO
        transfers before either clears its pointers.
      - bench case "each reset alone", four-state reset simulation
-     - reset runs pass; four-state reset simulation not run yet
+     - reset runs pass; four-state reset simulation passes on the RTL and the routed netlist
    * - R2-6
      - After a core reset the block serves requests from stale home entries
        and other nodes still list it.
