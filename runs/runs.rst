@@ -73,3 +73,31 @@ The last row is the CI run on a clean clone of commit ``3c87861`` (five steps
 passed in 17 minutes at 8 threads). Its 13 failing endpoints lie within the
 stage target of -48 ps. The placed netlist was proved equal to the RTL in
 84 seconds.
+
+Routed runs
+-----------
+
+From the frozen RTL on, the flow runs through routing. Slack is core_clk setup at SS by the flow's
+own extraction, hold the worst at FF, the area that of cells, taps and macros in the L's core.
+
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+Run (2026-12-21, commit)             Stage           WNS ps   TNS ns   Hold  Overflow  DRC  Area um2
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+20:22, RTL of 20:07, outline         final           +30.7    0.0      +6.0  0         536  n/a
+302 x 290.25 um
+21:50, 19776ab, outline 302 x        final           -2.8     -0.003   +5.8  0         536  n/a
+275.4 um (trial of the new outline)
+22:41, 3446539, clean clone,         global route    -106.2   -3.34    +3.6  0         -    n/a
+eight threads                        detailed route  -44.0    -0.196   +5.8  -         536  n/a
+                                     final           -3.5     -0.004   +7.5  -         536  47,331 (69.4%)
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+
+The DRC column counts the router's markers, all of them fabric pins on the notch edges against the
+notch (see ``runs/full_pass.rst``). The 20:22 run showed a shift-mode hold miss of -140 ps at SS,
+because the tree builder had copied the fabric scan mux 16 times with unbalanced scan_clk branches.
+The scan muxes are kept single since, and every stage repairs shift-mode hold. The 21:50 run
+checked that the L sized for 62% at freeze still routes before the outline was committed.
+
+A whole sign-off run of the 21:50 layout ended after 12 minutes, when the system stopped it for
+lack of memory while two flows and a mutant run shared the machine. The run of 3446539 shared it
+only with a CI run and a mutant run, whose processes were marked to be stopped first.
