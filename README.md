@@ -22,8 +22,8 @@ macros) has been taken through every stage at full size: synthesis, the L
 floorplan, scan, placement, clock trees with the skew schedule, routing on
 M2 to M7, fill, an ECO stage, the GDS and the hand-off views (abstract LEF,
 Liberty at SS, TT and FF). The whole sign-off run has been made on that
-layout (`runs/full_pass.rst`); what it failed is listed in `signoff/pending`
-and below. Unless a row names another run, the figures come from the flow
+layout (`runs/full_pass.rst`): 26 checks passed, and it failed electrical
+(listed in `signoff/pending`) and mutants (passed since by a better testbench). Unless a row names another run, the figures come from the flow
 and the whole sign-off run of commit `3446539` on a clean clone.
 
 RTL freeze is declared at commit `7bc689a`. The outline that 62% starting
@@ -36,8 +36,8 @@ one change made since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +91.4 ps in func mode at SS | whole sign-off, slack |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: +21.3 ps at SS and +7.4 ps at FF in func mode; shift mode met | whole sign-off, slack |
+| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +4.5 ps (func mode, SS) | whole sign-off, slack |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: func +21.3 ps at SS, +7.4 ps at FF; shift +0.8 ps at FF | whole sign-off, slack |
 | routed setup by the flow's own extraction | slack >= 0 | -3.5 ps on two core_clk endpoints (listed) | flow, final stage |
 | port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree | whole sign-off, slack |
 | insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 354, host 310, fab 332 ps; skew 15.4, 9.9, 13.7 ps | `make clocks_routed` |
@@ -48,7 +48,7 @@ one change made since.
 | cells | about 80,000 placed | 129,196 synthesized, about 155,000 placed standard cells | synthesis, `make figures` |
 | router violations | 0 | 0 off the notch; 536 markers of notch-edge pins against the notch, which the sign-off routing check does not report | flow, route check |
 | slew, port buffers | Liberty and SDC limits, a buffer at each port | 73 scan-enable pins over 320 ps (worst 411 ps); fab_rx_vc[1] and scan_clk unbuffered (listed) | whole sign-off, electrical |
-| static IR drop | <= 3% per rail | passes | whole sign-off, ir |
+| static IR drop | <= 3% per rail | 1.70% (11.9 mV) at 155.3 mW on the workload | whole sign-off, ir and power |
 | throughput, both links | >= 2000 requests per 1000 cycles | 2000 | testbench workload run |
 | coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | CI run |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | CI run |
@@ -62,7 +62,7 @@ What is open:
 - The sign-off failures listed in `signoff/pending`: slew on the scan-enable
   tree at the fabric transmit register and two ports without a buffer.
 - The flow's own extraction reads -3.5 ps on two core_clk endpoints after
-  the ECO stage, where sign-off reads +91.4 ps. The ECO stage makes one
+  the ECO stage, where sign-off reads +4.5 ps. The ECO stage makes one
   repair round.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
@@ -70,8 +70,10 @@ What is open:
   machine's 47 GB; one run ended out of memory while other jobs ran.
 - Core_clk insertion reads 380.1 ps with the 5% late derate, against the
   380 ps limit that the clock report applies without derates.
-- Three mutants of all modules and four of control logic survive
-  (`runs/full_pass.rst`).
+- The whole run of `3446539` failed the mutant check with 25 of 30; the
+  testbench of `27e25d5` catches 27 of 30 (16 of 20 in control logic) and
+  passes it in CI. Three mutants of all modules and four of control logic
+  survive (`runs/full_pass.rst`).
 
 ## Repository
 
