@@ -99,8 +99,8 @@ Netlist checks
 Whole sign-off run
 ------------------
 
-``signoff run signoff/kdir.toml -j 4 --record`` on the build above took 2 hours
-36 minutes (most of it the DRC deck on 174 windows and the routing check) and
+``signoff run signoff/kdir.toml -j 4 --record`` on the build above took about 2 hours
+40 minutes (most of it the DRC deck on 174 windows and the routing check) and
 wrote ``runs/signoff.csv``. The verdict was SIGNOFF FAIL: 26 checks passed,
 electrical and mutants failed, and frozen, antenna, rebuilt, levels, faults
 and record had nothing to judge. Excerpt of its summary::
