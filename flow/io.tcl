@@ -104,7 +104,11 @@ proc place_edge {ports edge fixed start step} {
     dict lappend ::placed_along $edge,$layer $placed
     set width [expr {[[$::tech findLayer $layer] getWidth] / double($::dbu)}]
     set along [expr {$placed / double($::dbu)}]
-    set inward [expr {$fixed + ($edge in {west south} ? 0.5 : -0.5) * $pin_length}]
+    if {$edge in {west south}} {
+      set inward [expr {$fixed + 0.5 * $pin_length}]
+    } else {
+      set inward [expr {$fixed - $::notch_pin_inset - 0.5 * $pin_length}]
+    }
     if {$edge in {west notch_west}} {
       place_pin -pin_name $port -layer $layer -location [list $inward $along] -pin_size [list $pin_length $width]
     } else {

@@ -34,6 +34,10 @@ set pin_spacing 0.45
 set pin_layer_spacing 0.45
 set pin_length 0.25
 set pin_corner_keepout 1.5
+# The router takes the notch, which lies outside the die, as a wide obstruction on every layer. A
+# pin that ends on a notch edge touches it, and one set back less than the wide-metal spacing
+# (72 nm on M4 to M7) breaks that rule, so the notch pins stop two M4 pitches inside the edge.
+set notch_pin_inset 0.096
 
 # POWER GRID
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -82,10 +86,23 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 40
+# Hold margin in ps, in both modes. Sign-off read shift hold at FF 3 ps below the flow's own figure.
 set hold_margin 5
 set clock_muxes {u_clock_reset.u_*_clock_mux.u_select}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
-set shift_hold_margin 2
+
+# TEST NETS
+# scan_en and scan_mode are held by case analysis in both timed modes, and the repair leaves every
+# net behind a constant as it stands. Their trees are therefore repaired with the case analysis
+# lifted, which is how sign-off judges their slew. Values are those of each mode's constraints.
+set test_ports {scan_en scan_mode}
+set test_port_values {func 0 shift 1}
+# Slew limit kept in hand, in percent, against the wire that routing adds after placement.
+set design_rule_slew_margin 10
+set scan_enable_tile 40.0
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set port_buffer BUFx8_ASAP7_75t_R
+set scan_clock_buffer BUFx8_ASAP7_75t_SL
 
 # TIMING CORNERS
 # From the clock tree on, every stage times SS and FF together, so that hold repair sees the fast
@@ -157,6 +174,45 @@ proc clock_arrival {pin {corner ""}} {
   return {}
 }
 
+proc lift_test_ports {} {
+  foreach port $::test_ports { unset_case_analysis [get_ports $port] }
+}
+
+proc hold_test_ports {mode} {
+  set value [dict get $::test_port_values $mode]
+  foreach port $::test_ports { set_case_analysis $value [get_ports $port] }
+}
+
+proc repair_test_nets {mode slew_margin} {
+  lift_test_ports
+  repair_design -slew_margin $slew_margin
+  hold_test_ports $mode
+}
+
+# Slew, capacitance and fanout violations with the test ports free.
+proc design_rule_violations {mode} {
+  lift_test_ports
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  hold_test_ports $mode
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Signal ports whose net meets anything but one buffer, or is driven by anything but a buffer.
+proc unbuffered_ports {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set iterms [$net getITerms]
+    set buffered [expr {[llength $iterms] == 1}]
+    foreach iterm $iterms {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {!$buffered} { lappend missing [$bterm getName] }
+  }
+  return $missing
+}
+
 # Setup and hold by clock at each corner, in ps.
 proc report_slacks {corners {groups {}}} {
   global functional_clocks
@@ -191,35 +247,18 @@ proc extract_for_timing {name corners} {
   }
 }
 
-# Router violations from its report, and the routed wire length. The router counts the area
-# outside the die at the notch as an obstruction, so every pin on a notch edge touches it. Those
-# violations are counted apart, because no shape is drawn there.
+# Router violations from its report, and the routed wire length.
 proc report_route_results {drc_report} {
-  global notch_x notch_y
-  set violations 0
-  set at_notch 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set sources ""
-    foreach line [split [read $file] "\n"] {
-      set line [string trim $line]
-      if {[string match "violation type:*" $line]} { incr violations }
-      if {[string match "srcs:*" $line]} { set sources $line }
-      if {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        set on_edge [expr {(abs($x0 - $notch_x) < 0.01 && abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y)
-          || (abs($y0 - $notch_y) < 0.01 && abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x)}]
-        if {$on_edge && [string match "*obstruction*" $sources]} { incr at_notch }
-      }
-    }
-    close $file
-  }
+  if {![file exists $drc_report]} { error "router report $drc_report is missing" }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
   set length 0
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { incr length [$wire getLength] }
   }
-  if {![file exists $drc_report]} { puts "router violations: no report at $drc_report" }
-  puts [format "router violations: %d, of them %d between notch-edge pins and the notch" $violations $at_notch]
+  puts "router violations: $violations"
   puts [format "wire length: %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 

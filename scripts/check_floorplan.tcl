@@ -256,8 +256,9 @@ proc pin_edge {box} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[$box xMin] == 0} { return west }
   if {[$box yMin] == 0} { return south }
-  if {[$box xMax] == [um $::notch_x] && $y >= [um $::notch_y]} { return notch_west }
-  if {[$box yMax] == [um $::notch_y] && $x >= [um $::notch_x]} { return notch_south }
+  set inset [um $::notch_pin_inset]
+  if {[$box xMax] == [um $::notch_x] - $inset && $y >= [um $::notch_y]} { return notch_west }
+  if {[$box yMax] == [um $::notch_y] - $inset && $x >= [um $::notch_x]} { return notch_south }
   return none
 }
 

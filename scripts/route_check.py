@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds the routed layout to zero router violations and non-negative slack.
 
-Reads the detailed-routing log and the final stage's log. A miss passes only
+Reads the final stage's log and the logs of the routing stages in their order; the
+last router count found is that of the final route. A miss passes only
 where signoff/pending lists it under route:violations or
 route:KIND/CORNER/GROUP (for example route:setup/ss/core_clk).
 """
@@ -10,7 +11,7 @@ import sys
 from pathlib import Path
 
 SLACK = re.compile(r"^(setup|hold) (ss|ff) (.+): worst (-?[0-9.]+) ps, tns (-?[0-9.]+) ps, (\d+) failing endpoints$")
-ROUTER = re.compile(r"^router violations: (\d+), of them (\d+) between notch-edge pins and the notch$")
+ROUTER = re.compile(r"^router violations: (\d+)$")
 GROUPS = ("core_clk", "host_clk", "fab_clk", "scan_clk", "path delay")
 
 
@@ -24,28 +25,24 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: route_check.py DETAIL_ROUTE_LOG FINAL_LOG PENDING")
-    route_log, final_log, pending = (Path(name) for name in sys.argv[1:])
-    for log in (route_log, final_log):
+    if len(sys.argv) < 4:
+        sys.exit("usage: route_check.py FINAL_LOG PENDING ROUTE_LOG...")
+    final_log, pending, *route_logs = (Path(name) for name in sys.argv[1:])
+    for log in (final_log, *route_logs):
         if not log.is_file():
             sys.exit(f"route check: {log} is missing")
     listed = pending_keys(pending)
     misses = []
 
     # ROUTER VIOLATIONS
-    # Pins on the notch edges touch the area outside the die, which the router counts as an
-    # obstruction. No shape is drawn there and the sign-off routing check finds none, so those
-    # markers are counted apart and the rest must be zero.
-    counts = [ROUTER.match(line) for line in route_log.read_text().splitlines()]
+    counts = [ROUTER.match(line) for log in route_logs for line in log.read_text().splitlines()]
     counts = [match for match in counts if match]
     if not counts:
-        sys.exit(f"route check: no router violation count in {route_log}")
-    total, at_notch = (int(value) for value in counts[-1].groups())
-    other = total - at_notch
-    print(f"router violations: {total}, {at_notch} of them notch-edge pins against the notch, {other} others")
-    if other > 0:
-        misses.append(("route:violations", f"{other} router violations"))
+        sys.exit(f"route check: no router violation count in {', '.join(map(str, route_logs))}")
+    total = int(counts[-1].group(1))
+    print(f"router violations: {total}")
+    if total > 0:
+        misses.append(("route:violations", f"{total} router violations"))
 
     # SLACK
     seen = {}
