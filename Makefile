@@ -18,15 +18,17 @@ endif
 CONSTRAINTS := constraints/kdir_func.sdc constraints/kdir_shift.sdc constraints/kdir_common.sdc
 FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl
 
-.PHONY: all synth floorplan place cts route clocks clocks_routed gds views figures model test ci early check_floorplan equiv image picture clean_flow FORCE
+.PHONY: signoff all synth floorplan place cts route clocks clocks_routed gds views figures model test ci early check_floorplan equiv image picture clean_flow FORCE
 
 # HASHED INPUTS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps the
 # checksums of its inputs in a .hash file, which is rewritten only when they differ.
+# The new checksums go to a file of the shell's own, because CI runs several make calls at once
+# on one build.
 define hashed
 	@mkdir -p $(@D)
-	@(md5sum $(1); echo "$(TOOL_VERSIONS) $(2)") > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; (md5sum $(1); echo "$(TOOL_VERSIONS) $(2)") > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
@@ -59,12 +61,13 @@ $(eval $(call stage,2_4_scan,flow/scan_swap.tcl,,$(FLOW_BUILD)/2_3_io.odb))
 $(eval $(call stage,3_1_global,flow/global_place.tcl,,$(FLOW_BUILD)/2_4_scan.odb))
 $(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,,$(FLOW_BUILD)/3_1_global.odb))
 $(eval $(call stage,3_3_place,flow/detail_place.tcl,flow/report.tcl,$(FLOW_BUILD)/3_2_stitch.odb))
-$(eval $(call stage,4_1_cts,flow/cts.tcl,flow/skew_schedule.tcl,$(FLOW_BUILD)/3_3_place.odb))
-$(eval $(call stage,5_1_groute,flow/global_route.tcl,,$(FLOW_BUILD)/4_1_cts.odb))
+$(eval $(call stage,4_1_cts,flow/cts.tcl,flow/skew_schedule.tcl flow/crossing_hold.tcl,$(FLOW_BUILD)/3_3_place.odb))
+$(eval $(call stage,5_1_groute,flow/global_route.tcl,flow/crossing_hold.tcl,$(FLOW_BUILD)/4_1_cts.odb))
 $(eval $(call stage,5_2_droute,flow/detail_route.tcl,,$(FLOW_BUILD)/5_1_groute.odb))
 $(eval $(call stage,5_3_fill,flow/fill.tcl,,$(FLOW_BUILD)/5_2_droute.odb))
-$(eval $(call stage,5_4_eco,flow/eco.tcl,,$(FLOW_BUILD)/5_3_fill.odb))
-$(eval $(call stage,6_final,flow/final.tcl,,$(FLOW_BUILD)/5_4_eco.odb))
+$(eval $(call stage,5_4_shift,flow/eco_shift.tcl,flow/eco_round.tcl flow/crossing_hold.tcl,$(FLOW_BUILD)/5_3_fill.odb))
+$(eval $(call stage,5_5_eco,flow/eco.tcl,flow/eco_round.tcl,$(FLOW_BUILD)/5_4_shift.odb))
+$(eval $(call stage,6_final,flow/final.tcl,,$(FLOW_BUILD)/5_5_eco.odb))
 
 floorplan: $(FLOW_BUILD)/2_4_scan.odb
 place: $(FLOW_BUILD)/3_3_place.odb
@@ -74,7 +77,7 @@ cts: $(FLOW_BUILD)/4_1_cts.odb
 	@grep -E "^hold ff " $(FLOW_BUILD)/logs/4_1_cts.log
 route: $(FLOW_BUILD)/6_final.odb
 	@grep -E "^(router violations|wire length)" $(FLOW_BUILD)/logs/5_2_droute.log
-	@grep -E "^(eco|router violations)" $(FLOW_BUILD)/logs/5_4_eco.log
+	@grep -E "^(eco|router violations)" $(FLOW_BUILD)/logs/5_4_shift.log $(FLOW_BUILD)/logs/5_5_eco.log
 	@grep -E "^(setup ss|hold)" $(FLOW_BUILD)/logs/6_final.log
 
 # CLOCK TREE CHECK
@@ -87,6 +90,7 @@ clocks_routed: $(FLOW_BUILD)/6_final.odb
 
 # HAND-OFF
 include flow/handoff.mk
+include scripts/handoff_reports.mk
 
 # CHECKS
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
@@ -113,6 +117,11 @@ picture: $(FLOW_BUILD)/6_final.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
 	convert $(FLOW_BUILD)/6_final_cells.png -fill none -strokewidth 6 \
 	  -draw "$$(cat $(FLOW_BUILD)/6_final_outlines.mvg)" -resize 600x -colors 64 -strip $(PICTURE)
+
+# SIGN-OFF
+# Every stage from a clean checkout, the whole sign-off run and the project's own scripts.
+signoff:
+	scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION
 test ci:

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/skew_schedule.tcl
+source flow/crossing_hold.tcl
 load_stage 3_3_place $timing_corners
 set_extraction_rules $platform_dir/rcx_patterns.rules
 
@@ -32,9 +33,10 @@ foreach mux [get_cells $clock_muxes] {
   replace_cell $mux $clock_mux_cell
 }
 set_dont_touch [get_cells $clock_muxes]
+# The tree builder buffers long clock wires itself. A separate long-wire repair after it put an
+# RVT buffer on the core_clk trunk, which every core_clk sink then paid for.
 build_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
 set_propagated_clock [all_clocks]
-repair_clock_nets
 
 # PORT BUDGETS
 # Port delays count from the mean arrival at the port registers once the tree stands.
@@ -42,6 +44,10 @@ set ::clock_tree_built 1
 read_sdc constraints/kdir_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# DESIGN RULES
+# Legalizing the tree moves the scan-enable loads, so the test nets are repaired again.
+repair_test_nets func $design_rule_slew_margin
 
 # TIMING REPAIR
 repair_timing -setup
@@ -58,10 +64,12 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 # The shift constraints replace the functional ones for the rest of the session. Shift mode clocks
 # every flop from scan_clk through the three trees, so the chains and the crossings get hold checks.
 # This repair cannot see functional setup, so it mends misses only and pads no end that meets hold.
+set domains [functional_domains]
 read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
 report_slacks $timing_corners scan_clk
-repair_shift_hold $shift_hold_margin
+repair_crossing_hold $domains $hold_margin $crossing_hold_cell 4
+repair_shift_hold $hold_margin
 
 # LEGALIZATION
 detailed_placement
@@ -69,6 +77,7 @@ check_placement
 
 estimate_parasitics -placement
 report_slacks $timing_corners scan_clk
+puts "design rules: [design_rule_violations shift] violations with the test ports free"
 report_design_area
 
 save_stage 4_1_cts

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/crossing_hold.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts $timing_corners
 set_extraction_rules $platform_dir/rcx_patterns.rules
@@ -19,21 +20,24 @@ report_slacks $timing_corners
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_design
+repair_test_nets func $design_rule_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT MODE HOLD
 # As after the tree, the shift constraints replace the functional ones from here on. The next
 # stage reports the functional timing of this global route.
+set domains [functional_domains]
 read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
-repair_shift_hold $shift_hold_margin
+repair_crossing_hold $domains $hold_margin $crossing_hold_cell 4
+repair_shift_hold $hold_margin
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slacks $timing_corners scan_clk
+puts "design rules: [design_rule_violations shift] violations with the test ports free"
 report_design_area
 
 write_guides $build_dir/5_1_groute.guide

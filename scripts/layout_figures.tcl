@@ -76,7 +76,8 @@ proc outside_core {box} {
 
 # CELL CENSUS
 # Standard cells are the logic cells (LEF class CORE, ties included). Taps, fill and decap cells
-# are counted apart. Hold buffers are the cells that the timing repair names hold<N>.
+# are counted apart. Hold buffers are the cells that the timing repair names hold<N>, and the
+# shift-mode crossing hold cells named crossing_hold<N>.
 set cell_count 0
 set cell_area 0.0
 set slvt_count 0
@@ -94,7 +95,7 @@ foreach inst [$block getInsts] {
     incr cell_count
     set cell_area [expr {$cell_area + [area $box]}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_count }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(crossing_)?hold\d+$} [$inst getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + [area $box]}]
     }
