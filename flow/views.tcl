@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/handoff_common.tcl
 
 set view $::env(VIEWS_VIEW)
 if {$view ni {abstract SS TT FF}} {
@@ -11,25 +12,9 @@ file mkdir $view_dir
 # LIBRARIES
 # One corner a session. With several corners loaded, the fast view takes the slow clock-to-output,
 # which hides hold misses in the parent.
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor $threshold_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_cell_lefs
 if {$view ne "abstract"} {
-  # Each corner's files are found by the SS names, because the fast SIMPLE RVT set ships in two releases.
-  foreach flavor $threshold_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set slow [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
-      read_liberty [string map [list _SS_ _${view}_] $slow]
-    }
-  }
-  # The macros have a typical view only, which the constraints derate.
-  foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-  }
+  read_corner_liberty $view
 }
 read_def $def_file
 
@@ -41,11 +26,14 @@ if {[llength [$block getInsts]] == 0} {
 # ABSTRACT
 # The tool's abstract covers the bounding box, notch included. Its obstructions are redrawn as the
 # L on the block's own layers, so the parent can place and route in the notch and above the block.
+# They stop short of the notch edges by the pins' inset, where the parent's wires reach the pins.
 if {$view eq "abstract"} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
+  set lower_top [expr {$notch_y - $notch_pin_inset}]
+  set upper_right [expr {$notch_x - $notch_pin_inset}]
   set outline [format "     RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" [expr {[$die xMax] / double($dbu)}] \
-    $notch_y $notch_y $notch_x [expr {[$die yMax] / double($dbu)}]]
+    $lower_top $lower_top $upper_right [expr {[$die yMax] / double($dbu)}]]
   set tech [ord::get_db_tech]
   set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
 
@@ -73,47 +61,40 @@ if {$view eq "abstract"} {
 }
 
 # CONSTRAINTS
-# write_timing_model adds the clock port's driving cell to every arc, and no command removes a
-# driving cell once set. The functional constraints are therefore read from copies that leave out
-# the set_driving_cell lines, so the views follow every other change in them.
-set work_dir $view_dir/work/$view
+# The view follows the hand-off constraints of its corner, less every set_driving_cell. The timing
+# model counts a port's driving cell into the arcs of that port (25 ps on a clock port), and the
+# parent then adds its own driver a second time.
+set sdc_file $::env(VIEWS_SDC)
+set work_dir [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$view_dir/work"}]/$view
 file mkdir $work_dir
-foreach name {kdir_func.sdc kdir_common.sdc} {
-  set input [open constraints/$name]
-  set lines [split [read $input] "\n"]
-  close $input
-  set output [open $work_dir/$name w]
-  puts -nonewline $output [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
-  close $output
-}
-
+set input [open $sdc_file]
+regsub -all {\\\n\s*} [read $input] " " text
+close $input
+set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\s}]
+set output [open $work_dir/kdir_func.sdc w]
+puts $output [join $kept "\n"]
+close $output
 read_sdc $work_dir/kdir_func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The final database is extracted. A placed one, read before routing exists, is estimated.
-# The technology LEF has no resistances, so the platform's layer values stand in for both.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+# The routed database takes the extraction of its corner. A placed one, read before routing exists,
+# is estimated from the platform's layer values.
 source $platform_dir/setRC.tcl
-# The router's timer takes extracted parasitics only from a SPEF, so they pass through one.
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $work_dir/kdir.spef
-  read_spef $work_dir/kdir.spef
-  file delete $work_dir/kdir.spef
+set spef_file [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
+if {$spef_file ne ""} {
+  read_spef $spef_file
   report_parasitic_annotation
 } else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      error "$def_file is routed, and VIEWS_SPEF names no extraction"
+    }
+  }
   estimate_parasitics -placement
 }
 
 # TIMING MODEL
-write_timing_model -library_name kdir_$view -cell_name kdir $view_dir/kdir_$view.lib
-puts "views: wrote $view_dir/kdir_$view.lib ([expr {$routed ? "extracted" : "placement estimate"}])"
+write_timing_model -library_name kdir_$view -cell_name kdir $view_dir/kdir_$view.lib.new
+file rename -force $view_dir/kdir_$view.lib.new $view_dir/kdir_$view.lib
+puts "views: wrote $view_dir/kdir_$view.lib ([expr {$spef_file ne "" ? "extracted" : "placement estimate"}])"
