@@ -1,7 +1,8 @@
 include = "signoff/kdir.limits.toml"
 design = "design.json"
-# Each check of this size runs several times longer than on a small block.
-patience = 2
+# Each check of this size runs several times longer than on a small block. The functional timing
+# audit at SS took 110 minutes on the layout of 3446539 and was stopped at 120 on that of 85ffc95.
+patience = 3
 
 # The crossing check reads the netlist of the layout, so a placed DEF can stand in for the routed one
 # before routing (-D layout=build/flow/3_3_place.def). A release run reads a copy of the flow's
