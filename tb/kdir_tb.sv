@@ -573,11 +573,12 @@ module kdir_tb;
     case (test_name)
       "workload": watchdog_ns = 20000.0;
       "protocol": watchdog_ns = 24000.0;
-      "credits", "cases": watchdog_ns = 17000.0;
+      "credits": watchdog_ns = 17000.0;
+      "cases": watchdog_ns = 30000.0;
       "reset_core": watchdog_ns = 20000.0;
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
-      "evict": watchdog_ns = 21000.0;
+      "evict": watchdog_ns = 30000.0;
       "ecc": watchdog_ns = 75000.0;
       "config", "memory": watchdog_ns = 18000.0;
       default: watchdog_ns = 10000.0;

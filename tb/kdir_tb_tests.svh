@@ -627,6 +627,87 @@
     snoop_timeout();
     done_timeout();
     home_cache_conflicts();
+    fabric_data_burst();
+  endtask
+
+  // DATA REPLIES BACK TO BACK ON THE FABRIC
+  // Reads of home lines from four nodes at once, with fast memory, and
+  // forwards to lines the node holds, so that F_DATA and F_ACK together
+  // offer the fabric link more flits than it carries.
+  task automatic fabric_data_burst();
+    line_t lines[$];
+    line_t held[$];
+    int unsigned finished;
+    int unsigned busy;
+    int unsigned cycles;
+    int unsigned waited;
+    bit started;
+
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(make_line(node_t'(1 + i % BENCH_NODE_COUNT), i, 8'hea, 13050 + i));
+      u_host.issue(i % 2, H_RD_SHARED, held[i]);
+    end
+    wait_host_idle();
+    for (int i = 0; i < 32; i++) begin
+      lines.push_back(make_line(THIS_NODE, i % 8, 8'he0 + i % 8, 13000 + i));
+      load_home_line(lines[i]);
+    end
+    u_memory.latency_min = 0;
+    u_memory.latency_max = 2;
+    u_memory.ready_percent = 100;
+    u_fabric.slot_hold_max = 0;
+    u_fabric.done_delay_max = 0;
+    finished = 0;
+    foreach (lines[i]) begin
+      automatic line_t line = lines[i];
+      automatic node_t node = node_t'(1 + i % BENCH_NODE_COUNT);
+      fork
+        begin
+          bit ok;
+          u_fabric.home_read(node, line, ok);
+          finished++;
+        end
+      join_none
+    end
+
+    busy = 0;
+    cycles = 0;
+    waited = 0;
+    started = 0;
+    while (finished < lines.size() && waited < 6000) begin
+      header_t header;
+      @(posedge fab_clk);
+      waited++;
+      if (u_fabric.queued(VC_FWD) < 1 && u_fabric.noops_open < 10)
+        u_fabric.neighbour_noop(node_t'(1 + random_below(BENCH_NODE_COUNT)), held[random_below(8)]);
+      header = fab_tx_flit;
+      if (fab_tx_valid === 1'b1 && fab_tx_vc == VC_RSP && header.opcode == F_DATA)
+        started = 1;
+      if (started && finished + 4 < lines.size()) begin
+        cycles++;
+        if (fab_tx_valid === 1'b1)
+          busy++;
+      end
+    end
+    while (u_fabric.noops_open > 0 && waited < 8000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (finished < lines.size())
+      fail("fabric data", $sformatf("%0d of %0d reads from other nodes were not served", lines.size() - finished,
+                                    lines.size()));
+    $display("STATS fabric data: fab_tx busy in %0d of %0d fab_clk cycles", busy, cycles);
+
+    // The link runs at about 82% here. A send queue that takes two flits
+    // longer to admit a message runs it at 75%.
+    if (cycles < 100 || busy * 100 < cycles * 78)
+      fail("fabric data", $sformatf("fab_tx busy in %0d of %0d fab_clk cycles while replies wait, expected at least 78%%",
+                                    busy, cycles));
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 40;
+    u_memory.ready_percent = 85;
+    u_fabric.slot_hold_max = 3;
+    u_fabric.done_delay_max = 6;
   endtask
 
   // Home lines that share one set of the home-entry cache, from the sockets
@@ -791,6 +872,81 @@
       busy_set_waiters(set_lines, 3 * (round + 1));
     end
     u_host.tx_ready_percent = 100;
+
+    least_recent_victims();
+  endtask
+
+  // LEAST RECENTLY USED VICTIM
+  // A set of every bank is filled, then other sets of the bank are looked up
+  // about 130 times before three of the four lines are read again. The way
+  // ages count coarse steps of the bank's updates, so the gap must be long
+  // against a step and short against four. A fifth miss in the set must then
+  // evict the line left alone. Each round leaves a different line alone.
+  task automatic least_recent_victims();
+    line_t others[8][4];
+    line_t set_lines[8][4];
+    line_t miss[8];
+    realtime started;
+    int unsigned noops;
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 4; i++) begin
+        others[bank][i] = make_line(node_t'(1 + i), bank, 8'hb8 + i, 13600 + 8 * bank + i);
+        u_host.issue(i % 2, H_RD_SHARED, others[bank][i]);
+      end
+    wait_host_idle();
+
+    for (int round = 0; round < 3; round++) begin
+      int unsigned alone;
+      alone = 3 - round;
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int i = 0; i < 4; i++)
+          set_lines[bank][i] = make_line(node_t'(2 + i % 3), bank, 8'hbc + round, 13700 + 100 * round + 8 * bank + i);
+        miss[bank] = make_line(node_t'(2 + bank % 3), bank, 8'hbc + round, 13790 + 100 * round + bank);
+      end
+      for (int i = 0; i < 4; i++) begin
+        for (int bank = 0; bank < 8; bank++)
+          u_host.issue(0, H_RD_SHARED, set_lines[bank][i]);
+        wait_host_idle();
+      end
+
+      noops = 0;
+      while (noops < 8 * 130) begin
+        if (u_fabric.queued(VC_FWD) < 4 && u_fabric.noops_open < 16) begin
+          u_fabric.neighbour_noop(node_t'(1 + random_below(BENCH_NODE_COUNT)), others[noops % 8][random_below(4)]);
+          noops++;
+        end else
+          @(posedge fab_clk);
+      end
+      while (u_fabric.noops_open > 0)
+        @(posedge fab_clk);
+
+      for (int bank = 0; bank < 8; bank++)
+        for (int i = 0; i < 4; i++)
+          if (i != alone)
+            u_host.issue(1, H_RD_SHARED, set_lines[bank][i]);
+      wait_host_idle();
+      started = $realtime;
+      for (int bank = 0; bank < 8; bank++)
+        u_host.issue(1, H_RD_SHARED, miss[bank]);
+      wait_host_idle();
+
+      for (int bank = 0; bank < 8; bank++) begin
+        string evicted;
+        bit right;
+        evicted = "";
+        right = 1;
+        for (int i = 0; i < 4; i++)
+          if (u_fabric.request_seen.exists(set_lines[bank][i]) && u_fabric.request_seen[set_lines[bank][i]] > started) begin
+            evicted = {evicted, $sformatf(" %010h", set_lines[bank][i])};
+            right = right && i == alone;
+          end else if (i == alone)
+            right = 0;
+        if (!right)
+          fail("replacement", $sformatf("a miss in a full set of bank %0d evicted%s, the least recently used line is %010h",
+                                        bank, evicted == "" ? " nothing" : evicted, set_lines[bank][alone]));
+      end
+    end
   endtask
 
   task automatic busy_set_waiters(line_t set_lines[$], int unsigned delay);
@@ -877,7 +1033,10 @@
 
     single_error_walk();
     double_error_walk();
-    stuck_bit();
+    stuck_bit(2, 29, 1000);
+    for (int bank = 0; bank < 8; bank++)
+      if (bank != 2)
+        stuck_bit(bank, 7 * bank + 3, 300);
   endtask
 
   // A single error at every data bit of every way of every bank. Socket 1
@@ -993,8 +1152,7 @@
     end
   endtask
 
-  task automatic stuck_bit();
-    localparam int STUCK_BANK = 2;
+  task automatic stuck_bit(int unsigned bank, int unsigned position, int unsigned window);
     localparam int STUCK_SET = 8'h4c;
     int unsigned errors_before;
     int unsigned reports_before;
@@ -1007,7 +1165,7 @@
 
     // the sockets own two ways, the node holds the other two alone
     for (int i = 0; i < 4; i++)
-      set_lines[i] = make_line(node_t'(2 + i % 2), STUCK_BANK, STUCK_SET, 9300 + 8 * i);
+      set_lines[i] = make_line(node_t'(2 + i % 2), bank, STUCK_SET, 9300 + 8 * i);
     u_host.issue(0, H_RD_OWN, set_lines[0]);
     u_host.issue(1, H_RD_OWN, set_lines[1]);
     u_host.issue(0, H_RD_SHARED, set_lines[2]);
@@ -1033,31 +1191,36 @@
     wait_cycles(200);
     host_before = u_host.replies;
     fabric_before = u_fabric.noop_replies;
-    wait_cycles(1000);
+    wait_cycles(window);
     clean_count = u_host.replies - host_before + u_fabric.noop_replies - fabric_before;
 
     stuck_on = 1;
     for (int i = 0; i < 4; i++)
       fork
-        keep_armed(32'h8000_0000 | (STUCK_BANK << 8) | 32'd29);
+        keep_armed(32'h8000_0000 | (bank << 8) | position);
       join_none
     wait_cycles(200);
     host_before = u_host.replies;
     fabric_before = u_fabric.noop_replies;
-    wait_cycles(1000);
+    wait_cycles(window);
     stuck_count = u_host.replies - host_before + u_fabric.noop_replies - fabric_before;
     stuck_on = 0;
     stop_traffic();
     wait_host_idle();
     configure(REG_ECC_INJECT, 32'h0);
 
-    $display("STATS stuck bit: %0d lookups in 1000 cycles without errors, %0d with the bit stuck (%0d arms)",
-             clean_count, stuck_count, stuck_arms);
+    $display("STATS stuck bit %0d of bank %0d: %0d lookups in %0d cycles without errors, %0d with the bit stuck (%0d arms)",
+             position, bank, clean_count, window, stuck_count, stuck_arms);
     if (u_host.error_replies[STATUS_ECC] + u_host.error_replies[STATUS_TIMEOUT] + u_host.error_replies[STATUS_REFUSED] +
         u_fabric.forward_refusals != errors_before || u_fabric.reports.size() != reports_before)
       fail("ecc", "lookups of a set with a stuck bit ended in an error reply or a report");
     if (stuck_count == 0)
       fail("ecc", "no lookup of a set with a stuck bit was answered");
+
+    // One replay a lookup about halves the rate. A second replay would cut it further.
+    if (stuck_count * 4 < clean_count)
+      fail("ecc", $sformatf("%0d lookups with bit %0d of bank %0d stuck against %0d without errors",
+                            stuck_count, position, bank, clean_count));
 
     // every lookup hits, so the block sends no request or forward
     if (u_fabric.requests_received + u_fabric.forwards_served != requests_before)
@@ -1399,6 +1562,177 @@
     wait_host_idle();
   endtask
 
+  // A victim dirty in socket 0 is purged while its F_UNLINK waits at the
+  // home, so the purge must return the data of the victim's snoop. Other
+  // misses hold table entries while the victim's edit starts and end before
+  // the purge comes, so that the edit sits at a different entry each round
+  // with free entries beside it.
+  task automatic purged_victim_rounds();
+    for (int round = 0; round < 6; round++) begin
+      line_t lines[$];
+      line_t blockers[$];
+      line_t victim;
+      bit found;
+      int unsigned finished;
+      int unsigned waited;
+      for (int i = 0; i < 4; i++)
+        lines.push_back(make_line(2, 7, 8'h58 + round, 13400 + 100 * round + 8 * i));
+      foreach (lines[i])
+        u_host.issue(0, i % 2 == 0 ? H_RD_OWN : H_RD_SHARED, lines[i]);
+      wait_host_idle();
+      for (int i = 0; i < round; i++) begin
+        blockers.push_back(make_line(3, i, 8'h68 + round, 13450 + 100 * round + i));
+        u_fabric.home_hold[blockers[i]] = 1;
+        u_host.issue(1, H_RD_SHARED, blockers[i]);
+      end
+      wait_cycles(40);
+      finished = 0;
+      foreach (lines[i]) begin
+        automatic line_t line = lines[i];
+        u_fabric.edit_pause[line] = 1;
+        fork
+          begin
+            bit done_ok;
+            u_fabric.remote_own(3, line, done_ok);
+            finished++;
+          end
+        join_none
+      end
+      wait_cycles(20);
+      u_host.issue(1, H_RD_SHARED, make_line(4, 7, 8'h58 + round, 13490 + 100 * round));
+      wait_home_request(lines, "F_UNLINK of a victim", victim, found);
+      foreach (blockers[i])
+        u_fabric.home_hold.delete(blockers[i]);
+      waited = 0;
+      while (waited < 2000) begin
+        bit open;
+        open = 0;
+        foreach (blockers[i])
+          if (u_host.is_open(1, blockers[i]))
+            open = 1;
+        if (!open)
+          break;
+        wait_cycles(1);
+        waited++;
+      end
+      u_fabric.edit_pause.delete();
+      wait_host_idle();
+      while (finished < 4)
+        wait_cycles(1);
+    end
+  endtask
+
+  // A forward that meets a local edit's snoop of its line is served at once
+  // and must still return the newest data. Socket 0 holds a remote line
+  // dirty, socket 1 asks to own it and the snoop response is held, then
+  // node 3 reads the line, which sends F_INSERT to this node as head. The
+  // F_DATA must carry socket 0's data. Other misses hold entries while the
+  // local edit starts, as above, and the forward comes at three delays.
+  task automatic forward_meets_snoop_rounds();
+    for (int round = 0; round < 6; round++) begin
+      line_t line;
+      line_t blockers[$];
+      int unsigned finished;
+      int unsigned waited;
+      line = make_line(2, round, 8'h78 + round, 13500 + round);
+      u_host.issue(0, H_RD_OWN, line);
+      wait_host_idle();
+      for (int i = 0; i < round; i++) begin
+        blockers.push_back(make_line(4, i, 8'h88 + round, 13520 + 10 * round + i));
+        u_fabric.home_hold[blockers[i]] = 1;
+        u_host.issue(0, H_RD_SHARED, blockers[i]);
+      end
+      wait_cycles(40);
+      u_host.snoop_hold[line] = 1;
+      u_host.issue(1, H_RD_OWN, line);
+      waited = 0;
+      while (u_host.held_responses.size() == 0 && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (u_host.held_responses.size() == 0)
+        fail("bench", $sformatf("no snoop of socket 0 for an H_RD_OWN of line %010h", line));
+      foreach (blockers[i])
+        u_fabric.home_hold.delete(blockers[i]);
+      waited = 0;
+      while (waited < 2000) begin
+        bit open;
+        open = 0;
+        foreach (blockers[i])
+          if (u_host.is_open(0, blockers[i]))
+            open = 1;
+        if (!open)
+          break;
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(30 * (round % 3));
+      finished = 0;
+      fork
+        begin
+          bit ok;
+          u_fabric.remote_read(3, line, ok);
+          finished++;
+        end
+      join_none
+      wait_cycles(60);
+      u_host.release_snoops();
+      wait_host_idle();
+      while (finished < 1)
+        wait_cycles(1);
+    end
+  endtask
+
+  // Socket 0 owns remote lines whose forwards from other nodes snoop it and
+  // sit on the response. Socket 1 reads the same lines meanwhile, and must
+  // get the data that socket 0 wrote, not the node's older copy.
+  task automatic forward_snoop_reads();
+    line_t lines[$];
+    int unsigned finished;
+    int unsigned waited;
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(make_line(node_t'(2 + i % 2), i, 8'hd8 + i, 13100 + i));
+      u_host.issue(0, H_RD_OWN, lines[i]);
+    end
+    wait_host_idle();
+    for (int round = 0; round < 2; round++) begin
+      foreach (lines[i])
+        u_host.snoop_hold[lines[i]] = 1;
+      finished = 0;
+      foreach (lines[i]) begin
+        automatic line_t line = lines[i];
+        automatic node_t node = node_t'(round == 0 ? 4 : 1);
+        fork
+          begin
+            bit ok;
+            u_fabric.remote_read(node, line, ok);
+            finished++;
+          end
+        join_none
+      end
+      // the forward pool has four entries, so at most four snoops are held
+      waited = 0;
+      while (u_host.held_responses.size() < 4 && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (u_host.held_responses.size() < 4)
+        fail("bench", $sformatf("only %0d forwards snooped socket 0", u_host.held_responses.size()));
+      foreach (lines[i])
+        u_host.issue(1, H_RD_SHARED, lines[i]);
+      wait_cycles(80);
+      u_host.release_snoops();
+      while (finished < lines.size())
+        wait_cycles(1);
+      wait_host_idle();
+
+      // socket 0 takes the lines back for the next round
+      foreach (lines[i])
+        u_host.issue(0, H_RD_OWN, lines[i]);
+      wait_host_idle();
+    end
+  endtask
+
   task automatic test_cases();
     line_t lines[$];
     line_t victim;
@@ -1588,6 +1922,9 @@
     end
 
     snoop_limit();
+    forward_snoop_reads();
+    purged_victim_rounds();
+    forward_meets_snoop_rounds();
 
     // socket requests crossing snoops of a node's request for a home line
     for (int k = 0; k < 12; k++) begin
