@@ -93,3 +93,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_requests_per_kcycle"   # both links, data-less requests spread over the banks
 min = 2000
+
+[[goal]]
+figure = "die_area_um2"                # 302 x 275.4 um bounding box of the L, from 62% starting utilization at RTL freeze
+max = 83171
