@@ -7,7 +7,9 @@ hazards. Every fault below was shown with its failing case. The first table is
 the first review of the architecture plan, the second the later review of the
 plan with its fixes. The result column gives the outcome of the covering runs: the protocol
 models (``make model``), the testbench runs, and the flow and whole sign-off run of commit
-``3446539`` (``runs/full_pass.rst``).
+``3446539`` (``runs/full_pass.rst``). The ``make signoff`` run of ``85ffc95``
+(``runs/closure.rst``) passed them on the layout of the closure round, but for clocks, sdc,
+constrained and exceptions, which it did not judge because their timing audit ran out of time.
 
 First review
 ------------

@@ -25,7 +25,7 @@ revision between 14:21 and 16:12     placement    -22.0    n/a      -     -     
 revision of 140,111 cells            placement    -4.5     -0.012   -     -         -    48,450 (67.4%)
 16:37, revision of 138,991 cells     placement    -62.1    -9.9     -     -         -    47,729 (66.4%)
 17:24, revision of 125,738 cells     placement    +12.9    0.0      -     -         -    45,668 (63.5%)
-18:27, commit 3c87861, 124,541      placement    -13.6    -0.108   -     -         -    45,699 (63.6%)
+18:27, commit 3c87861, 124,541       placement    -13.6    -0.108   -     -         -    45,699 (63.6%)
 cells, CI run on a clean clone
 ===================================  ===========  =======  =======  ====  ========  ===  ===============
 
@@ -90,10 +90,28 @@ Run (2026-12-21, commit)             Stage           WNS ps   TNS ns   Hold  Ove
 22:41, 3446539, clean clone,         global route    -106.2   -3.34    +3.6  0         -    n/a
 eight threads                        detailed route  -44.0    -0.196   +5.8  -         536  n/a
                                      final           -3.5     -0.004   +7.5  -         536  47,331 (69.4%)
+2026-12-22 02:29, trial ``flow``:    ECO             +8.5     0.0      +7.4  -         268  n/a
+test nets, ports, 64 nm pin inset
+02:38, trial ``flow2``: 96 nm        detailed route  -121.9   n/a      +2.6  -         0    n/a
+inset, every port buffered           final           -23.2    -0.043   +7.9  -         0    n/a
+02:55, ``flow2``, shift ECO stage    final           +5.8     0.0      +7.9  -         0    n/a
+first (shift hold -9.7 ps)
+03:08, trial ``flow4``: crossing     global route    -143.8   -12.2    n/a   1 edge    -    n/a
+hold cells after the launching       detailed route  -93.9    -5.83    +6.0  -         0    n/a
+register                             final           +3.6     0.0      +7.5  -         0    n/a
+03:18, ``flow4``, ECO to 5 ps        final           +8.6     0.0      +7.5  -         0    n/a
+03:38, ``make signoff`` of 85ffc95,  final           +8.6     0.0      +7.5  -         0    47,687 (69.97%)
+clean clone (same as ``flow4``)
+06:50, trial ``flow6``: no           detailed route  -63.1    -2.29    n/a   -         0    n/a
+long-wire repair after the tree      final           +9.8     0.0      +7.7  -         0    n/a
 ===================================  ==============  =======  =======  ====  ========  ===  ===============
 
-The DRC column counts the router's markers, all of them fabric pins on the notch edges against the
-notch (see ``runs/full_pass.rst``). The 20:22 run showed a shift-mode hold miss of -140 ps at SS,
+The DRC column counts the router's markers. Up to ``3446539`` all of them were fabric pins on the
+notch edges against the notch (see ``runs/full_pass.rst``), and the trials of 2026-12-22 that took
+them to zero are in ``runs/closure.rst``. Global-route slack there is that of the next stage's
+estimate, after the shift-mode hold repair of the global-route stage.
+
+The 20:22 run showed a shift-mode hold miss of -140 ps at SS,
 because the tree builder had copied the fabric scan mux 16 times with unbalanced scan_clk branches.
 The scan muxes are kept single since, and every stage repairs shift-mode hold. The 21:50 run
 checked that the L sized for 62% at freeze still routes before the outline was committed.

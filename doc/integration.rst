@@ -1,0 +1,1023 @@
+Integration notes
+=================
+
+``kdir`` goes into the node controller as one hard block. Its outline is an L
+with a bounding box of 302 x 275.4 um. The notch at the northeast corner
+(x 202 to 302, y 137.7 to 275.4) lies outside the die and takes the fabric
+link layer. The host link leaves on the west edge, the fabric link on the two
+inner edges of the notch, and the memory port, clocks, resets and scan on the
+south edge. Supply enters on M7, and the block draws nothing above M7. The
+views we hand over are listed under "Hand-off".
+
+Figures come from the build of commit ``85ffc95`` that ``make signoff`` made
+on a clean clone, and each table of figures names its run. The flow of that
+build gives the layout figures. The whole sign-off run of the same build, and
+the checks that ``make signoff`` runs after it, give the timing, power and
+simulation figures. Two clock tables keep the figures of the first full pass
+(commit ``3446539``), because sign-off did not measure them for ``85ffc95``
+(see "Open items at hand-off"). The changes since the first full pass are
+recorded in the run record "Closure of the first full pass". The SRAM macros
+have a typical view only, which stands for every corner. Figures that rest on
+it (macro timing, power, IR drop) are estimates and are marked as such.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 302 x 275.4 um
+   * - notch
+     - x 202 to 302, y 137.7 to 275.4, outside the die
+   * - core
+     - 1.08 um inside the die edge, along the notch as well
+   * - signal routing
+     - M2 to M7, clock nets M4 to M7
+   * - abstract view
+     - pins, M7 supply straps, and obstructions over the L on M1 to M7 and the
+       base layers, stopping 0.096 um short of the two notch edges
+
+The parent can therefore place in the notch and route over the block on M8
+and above.
+
+Pins
+----
+
+The pins are placed at the floorplan and fixed from then on. Each pin is
+0.25 um deep, measured into the block, and as wide as its layer's default
+line (24 nm on M4 and M5, 32 nm on M6 and M7). On the west and south edges a
+pin starts at the die edge. On the two notch edges it starts 0.096 um inside
+the edge (see "Fabric link layer at the notch"). Each edge uses two layers,
+M4 and M6 on the vertical edges and M5 and M7 on the horizontal ones, and the
+pins alternate between them where the free tracks allow. Pins of one layer on
+one edge stay at least 0.45 um apart.
+
+The bits of a bus follow in order. They rise from west to east on the south
+edge, from south to north on the west edge and the notch's vertical edge, and
+from east to west on the notch's horizontal edge. The position of each bit is
+in the abstract view.
+
+.. list-table:: Pins by edge (flow of 85ffc95)
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - span along the edge (um)
+     - mean pitch (um)
+   * - west, x 0
+     - host link
+     - 260
+     - y 66.30 to 182.86
+     - 0.45
+   * - notch, horizontal edge, y 137.7
+     - fabric link
+     - 215
+     - x 204.20 to 300.49
+     - 0.45
+   * - notch, vertical edge, x 202
+     - fabric link
+     - 53
+     - y 139.21 to 162.59
+     - 0.45
+   * - south, y 0
+     - memory port, clocks, resets, scan
+     - 643
+     - x 1.49 to 300.01
+     - 0.47
+
+West edge
+~~~~~~~~~
+
+The host pins are centred on the west strip, where the host adapter sits
+between the memory row and the north bank row.
+
+.. list-table:: West edge, y in um (flow of 85ffc95)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - layers
+     - span
+   * - ``host_rx_valid``
+     - in
+     - M4
+     - 66.30
+   * - ``host_rx_ready``
+     - out
+     - M4
+     - 66.78
+   * - ``host_rx_flit[0:127]``
+     - in
+     - M4, M6
+     - 67.26 to 124.37
+   * - ``host_tx_valid``
+     - out
+     - M4
+     - 124.81
+   * - ``host_tx_ready``
+     - in
+     - M6
+     - 125.26
+   * - ``host_tx_flit[0:127]``
+     - out
+     - M4, M6
+     - 125.68 to 182.86
+
+Notch edges
+~~~~~~~~~~~
+
+The fabric pins start 1.5 um from the east die edge, fill the horizontal edge
+westward and continue up the vertical edge from 1.5 um above the inner corner.
+The vertical edge carries no pin above y 162.59. The pins on the horizontal
+edge span y 137.354 to 137.604, and those on the vertical edge x 201.654 to
+201.904.
+
+.. list-table:: Notch edges, position in um (flow of 85ffc95)
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - layers
+     - span
+   * - horizontal, x
+     - ``fab_rx_valid``
+     - in
+     - M5
+     - 300.49
+   * - horizontal, x
+     - ``fab_rx_vc[0:1]``
+     - in
+     - M5, M7
+     - 299.58 to 300.05
+   * - horizontal, x
+     - ``fab_rx_flit[0:127]``
+     - in
+     - M5, M7
+     - 241.98 to 299.15
+   * - horizontal, x
+     - ``fab_rx_credit[0:2]``
+     - out
+     - M5, M7
+     - 240.66 to 241.50
+   * - horizontal, x
+     - ``fab_tx_valid``
+     - out
+     - M5
+     - 240.20
+   * - horizontal, x
+     - ``fab_tx_vc[0:1]``
+     - out
+     - M7
+     - 239.25 to 239.76
+   * - horizontal, x
+     - ``fab_tx_flit[0:77]``
+     - out
+     - M5, M7
+     - 204.20 to 238.74
+   * - vertical, y
+     - ``fab_tx_flit[78:127]``
+     - out
+     - M4, M6
+     - 139.21 to 161.23
+   * - vertical, y
+     - ``fab_tx_credit[0:2]``
+     - in
+     - M4, M6
+     - 161.68 to 162.59
+
+South edge
+~~~~~~~~~~
+
+Clocks and resets sit near their domains, host at the west end, core in the
+middle and fabric at the east end. The write and read data bits of the memory
+port alternate (``mem_req_wdata[i]`` then ``mem_rsp_rdata[i]``), because line
+staging both sends and receives them. The core clock group splits them in two
+halves.
+
+.. list-table:: South edge, x in um (flow of 85ffc95)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - layers
+     - span
+   * - ``host_clk``
+     - in
+     - M7
+     - 1.49
+   * - ``host_rst_n``
+     - in
+     - M7
+     - 2.00
+   * - ``scan_in[0:15]``
+     - in
+     - M5, M7
+     - 2.46 to 9.42
+   * - ``mem_req_valid``
+     - out
+     - M5
+     - 9.85
+   * - ``mem_req_ready``
+     - in
+     - M7
+     - 10.32
+   * - ``mem_req_write``
+     - out
+     - M5
+     - 10.81
+   * - ``mem_req_addr[0:40]``
+     - out
+     - M5, M7
+     - 11.28 to 29.84
+   * - ``mem_req_tag[0:5]``
+     - out
+     - M5, M7
+     - 30.35 to 32.66
+   * - ``mem_req_wmask[0:31]``
+     - out
+     - M5, M7
+     - 33.13 to 47.68
+   * - ``mem_rsp_valid``
+     - in
+     - M5
+     - 48.16
+   * - ``mem_rsp_ready``
+     - out
+     - M7
+     - 48.46
+   * - ``mem_rsp_tag[0:5]``
+     - in
+     - M5, M7
+     - 48.92 to 51.28
+   * - ``mem_req_wdata[0:127]``, ``mem_rsp_rdata[0:127]``
+     - out, in
+     - M5, M7
+     - 51.71 to 170.32
+   * - ``core_clk``
+     - in
+     - M5
+     - 170.75
+   * - ``core_rst_n``
+     - in
+     - M7
+     - 171.22
+   * - ``scan_clk``
+     - in
+     - M5
+     - 171.71
+   * - ``scan_mode``
+     - in
+     - M7
+     - 172.18
+   * - ``scan_en``
+     - in
+     - M5
+     - 172.62
+   * - ``mem_req_wdata[128:255]``, ``mem_rsp_rdata[128:255]``
+     - out, in
+     - M5, M7
+     - 173.07 to 291.66
+   * - ``scan_out[0:15]``
+     - out
+     - M5, M7
+     - 292.11 to 299.10
+   * - ``fab_clk``
+     - in
+     - M7
+     - 299.54
+   * - ``fab_rst_n``
+     - in
+     - M5
+     - 300.01
+
+Port buffers
+~~~~~~~~~~~~
+
+Every signal pin meets exactly one buffer inside the block, which drives the
+pin for an output and is its only load for an input. The final stage of the
+flow checks this and found no pin without a buffer of its own. The port nets
+are fixed after placement, so timing repair hangs no logic on them.
+
+.. list-table:: First cell behind each pin (flow of 85ffc95)
+   :header-rows: 1
+
+   * - pins
+     - cell
+   * - data and control inputs, ``scan_in``, ``scan_mode``, resets
+     - one buffer, ``BUFx2`` to ``BUFx8``
+   * - outputs
+     - one buffer, ``BUFx2`` to ``BUFx6f``
+   * - ``core_clk``, ``host_clk``, ``fab_clk``
+     - the root buffer of the clock's tree, ``BUFx24_ASAP7_75t_SL``
+   * - ``scan_clk``
+     - one ``BUFx8_ASAP7_75t_SL``, the root of the shift clock
+   * - ``scan_en``
+     - one buffer, which feeds the scan-enable tree
+
+The pin capacitances are in the Liberty views.
+
+Clocks
+------
+
+Each functional clock pin drives the root buffer of its tree, which feeds the
+clock's scan mux (``kdir_clock_mux``), and the tree fans out behind the mux.
+The ``scan_clk`` pin drives one buffer that feeds all three muxes, so in shift
+mode ``scan_clk`` runs through the three functional trees. The chip delivers
+each of the four clocks to its pin on the south edge. The three functional
+clocks are asynchronous to each other.
+Their crossings lie inside the block, on Gray-coded FIFO pointers and two-flop
+synchronizers, and need no phase relation or balance between the three clocks
+at chip level.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is held to 380 ps in each domain, the mux included, and
+the unscheduled skew to 60 ps (Design plan, section "Clocking"). The clock
+report reads the routed trees on extracted wires at SS. It takes the midpoint
+between early and late arrival, which leaves the derates out, and counts only
+registers without a scheduled offset.
+
+.. list-table:: Clock trees after routing, ps (clock report of make signoff, 85ffc95)
+   :header-rows: 1
+
+   * - clock
+     - clock pins
+     - insertion max
+     - insertion mean
+     - unscheduled skew
+     - insertion max, 5% late derate
+   * - ``core_clk``
+     - 19,073
+     - 397.5
+     - 383.2
+     - 22.0
+     - 425.6
+   * - ``host_clk``
+     - 3,446
+     - 325.0
+     - 316.0
+     - 16.1
+     - 348.6
+   * - ``fab_clk``
+     - 2,889
+     - 322.7
+     - 313.5
+     - 13.7
+     - 346.2
+
+The limit applies without derates. The ``core_clk`` tree of ``85ffc95``
+exceeds it by 17.5 ps, and the clock report fails on it (see "Open items at
+hand-off"). Against the first full pass the ``core_clk`` mean is 37.4 ps
+later, the ``host_clk`` mean 10.4 ps later and the ``fab_clk`` mean 12.5 ps
+earlier.
+
+The port budgets count from the mean clock arrival at the registers of the
+domain, as sign-off timing reads it at each corner. The clocks check of the
+whole sign-off run of ``85ffc95`` did not finish, because its timer was
+stopped after 120 minutes, so the two tables below still hold the figures of
+``3446539``. They do not apply to ``85ffc95``, whose trees moved by the
+amounts above. The hand-off constraints carry the mean arrivals of the
+delivered layout at each corner, read by the same procedure as sign-off.
+
+.. list-table:: Mean arrival at the registers, ps (whole sign-off run of 3446539)
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - func
+     - 352.8
+     - 275.0
+     - 234.2
+   * - ``host_clk``
+     - func
+     - 308.6
+     - 236.3
+     - 198.1
+   * - ``fab_clk``
+     - func
+     - 333.9
+     - 259.9
+     - 221.2
+   * - ``scan_clk``
+     - shift
+     - 329.2
+     - 253.6
+     - 214.3
+
+.. list-table:: Clock figures of sign-off, ps (whole sign-off run of 3446539)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock skew, macro offsets included
+     - 64.9
+   * - port skew
+     - 42.2
+   * - clock slew
+     - 40.1
+
+What the chip must match
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host link, the fabric link and the memory port are synchronous across the
+block edge. Their partners are the socket link layer on ``host_clk``, the
+fabric link layer in the notch on ``fab_clk`` and the DRAM controller on
+``core_clk``. We expect the chip to do the following:
+
+- Clock each partner from the same chip tree that feeds the clock pin of the
+  block.
+- Balance that tree with the block clock pin as a sink whose insertion delay
+  is the mean arrival of the delivered layout at the corner being timed, as
+  the hand-off constraints give it. A partner register then sees its edge
+  when the port registers of the block do.
+- Count the partner's share of each path from that edge, within the port
+  budgets below.
+
+A partner register clocked early or late against that edge loses the
+difference from the budget in one direction of the interface and from hold in
+the other. The port registers carry no scheduled offset, and the clocks check
+of the whole run of ``3446539`` passed with the port skew above. The mean
+therefore stands for the edge at each port register. The sign-off run of
+``85ffc95`` did not measure the port skew.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Inside the block the SRAM macros are clocked early against the mean arrival of
+``core_clk``. The offsets do not reach the pins, but they are part of the
+clock skew figure of the block.
+
+.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, 85ffc95)
+   :header-rows: 1
+
+   * - group
+     - macros
+     - clock pins
+     - intended (ps)
+     - routed, early by (ps)
+     - largest deviation (ps)
+     - reason
+   * - tag banks (``g_bank*.u_bank.g_ram*.u_ram.u_macro``)
+     - 16
+     - 16
+     - -70
+     - 56.7 to 69.8
+     - 13.3
+     - the tag read into the way compare (240 ps from clock to output,
+       derated, an estimate) has less setup slack than the macro inputs
+   * - home cache (``u_home_cache.g_way*.u_ram.u_macro``)
+     - 2
+     - 2
+     - -60
+     - 52.5 to 52.6
+     - 7.5
+     - clocked with the tag macros, and gives the macro inputs the 50 ps of
+       hold they need at FF
+   * - line staging (``u_line_stage.u_*.u_macro``)
+     - 2
+     - 4
+     - -60
+     - 51.1 to 52.5
+     - 8.9
+     - as for the home cache
+
+The clock report allows 25 ps from intent after routing and 120 ps from the
+mean at any stage.
+
+Port budgets
+------------
+
+A budget is the chip's share of the cycle outside the block, counted from the
+mean clock arrival at the registers given under "Insertion delay".
+
+- Input. Data from the partner reaches the pin at most the budget after that
+  arrival, and does not change before it (minimum 0).
+- Output. The chip's path from the pin to the partner, with the partner's
+  setup, takes at most the budget before the next edge, and its shortest
+  delay covers the partner's hold (minimum 0).
+
+.. list-table:: Port budgets, ps
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - inputs
+     - outputs
+     - max
+     - min
+   * - host link
+     - ``host_clk``
+     - ``host_rx_valid``, ``host_rx_flit``, ``host_tx_ready``
+     - ``host_rx_ready``, ``host_tx_valid``, ``host_tx_flit``
+     - 330
+     - 0
+   * - fabric link
+     - ``fab_clk``
+     - ``fab_rx_valid``, ``fab_rx_vc``, ``fab_rx_flit``, ``fab_tx_credit``
+     - ``fab_rx_credit``, ``fab_tx_valid``, ``fab_tx_vc``, ``fab_tx_flit``
+     - 280
+     - 0
+   * - memory port
+     - ``core_clk``
+     - ``mem_req_ready``, ``mem_rsp_valid``, ``mem_rsp_tag``,
+       ``mem_rsp_rdata``
+     - ``mem_req_valid``, ``mem_req_write``, ``mem_req_addr``,
+       ``mem_req_tag``, ``mem_req_wdata``, ``mem_req_wmask``,
+       ``mem_rsp_ready``
+     - 450
+     - 0
+   * - scan ports, func mode
+     - clock of the chain
+     - ``scan_in``
+     - ``scan_out``
+     - 450
+     - 0
+   * - all ports, shift mode
+     - ``scan_clk``
+     - all inputs but ``scan_clk``
+     - all outputs
+     - 3000
+     - 0
+
+The scan ports carry no data in func mode. They take the budget of the memory
+port because they share the south edge with it.
+
+Inside the block these paths are timed with 30 ps of setup and 8 ps of hold
+uncertainty on all clocks, 5% derates on cells and nets, and 10% on the SRAM
+macros. Inputs are driven by ``BUFx2_ASAP7_75t_R``, the clock inputs by
+``BUFx8_ASAP7_75t_R``, and each output drives 5 fF. A weaker driver or a
+heavier load on the chip side must be timed again with the Liberty views. The
+whole sign-off run of ``85ffc95`` meets all budgets at SS, TT and FF with the
+trees built. Its worst slacks include the port paths.
+
+.. list-table:: Worst slack, ps (whole sign-off run of 85ffc95, paths at the SRAM macros are estimates)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - 9.1
+     - 21.9
+   * - func
+     - TT
+     - 147.3
+     - 12.8
+   * - func
+     - FF
+     - 182.7
+     - 7.4
+   * - shift
+     - SS
+     - 3567.4
+     - 21.9
+   * - shift
+     - TT
+     - 3688.4
+     - 12.8
+   * - shift
+     - FF
+     - 3758.4
+     - 1.1
+
+The worst func setup path at SS ends at a write data pin of the line staging
+macro (``u_line_stage.u_high.u_macro``), so it rests on the typical-only
+macro view.
+
+The reset pins have no budget against a clock. Inside the block their
+assertion must reach the synchronizers and the ready and credit gates within
+800 ps, one ``fab_clk`` period.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released synchronously
+to the clock of its domain (Interface specification, section "Resets"). A
+reset that enters another domain passes two flops of the clock there at
+assertion and at release, and a link FIFO clears by a handshake between its
+two sides (Design plan, section "Resets"). The minimum pulse is 8 ns with all
+clocks running. It covers the two-flop synchronizers of the slowest clock and
+the handshake.
+
+The specification sets no order between the three resets. We use this
+sequence at power-up:
+
+1. Start ``core_clk``, ``host_clk`` and ``fab_clk`` with ``scan_mode`` and
+   ``scan_en`` low.
+2. Assert ``core_rst_n``, ``host_rst_n`` and ``fab_rst_n`` for at least 8 ns,
+   and reset the DRAM controller with ``core_rst_n``, so that no reply to a
+   read issued before the reset arrives after it.
+3. Release the three resets. The reset simulation releases them together.
+4. Wait for ``host_rx_ready`` and the fabric credits, then have software
+   rebuild the node's home entries in DRAM, remove other nodes' links to this
+   node and write HOME_READY. Until then coherent requests are refused.
+
+Step 4 applies after any core reset. In shift mode the tester holds the
+three reset pins high.
+
+What one reset does alone is given in the Interface specification, section
+"Resets", table "One reset alone". In short:
+
+.. list-table:: One reset alone at the ports
+   :header-rows: 1
+
+   * - reset
+     - forced to 0 by the pin
+     - on the clock
+     - after the release
+   * - ``core_rst_n``
+     - ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid``,
+       ``mem_rsp_ready``
+     - a message begun on ``host_tx`` or ``fab_tx`` finishes, and none
+       starts after the fourth edge of that link's clock
+     - tag banks and home cache swept in 256 cycles, HOME_READY 0, credits
+       of discarded fabric flits returned, ``host_rx_ready`` high within 320
+       core_clk cycles
+   * - ``host_rst_n``
+     - ``host_rx_ready``
+     - ``host_tx_valid`` low within three ``host_clk`` edges
+     - replies to earlier requests discarded, ``host_rx_ready`` high within
+       8 host_clk cycles
+   * - ``fab_rst_n``
+     - ``fab_rx_credit``
+     - ``fab_tx_valid`` low within three ``fab_clk`` edges
+     - 8, 16 and 8 credits returned on VC 0, 1 and 2, cut messages lost
+
+No port accepts a transfer while the logic behind it is in reset, and an
+access in the first cycle after a release is not accepted and must be held by
+its sender.
+
+.. list-table:: Reset simulation of the routed netlist (make signoff of 85ffc95)
+   :header-rows: 1
+
+   * - case
+     - result
+   * - forced outputs, at assertion and at the end of the pulse
+     - 0 after power-up and after each reset alone
+   * - ``host_rx_ready`` high after the power-up release
+     - 248.5 ns (320 core_clk cycles are 304.6 ns)
+   * - ``host_rx_ready`` high after ``core_rst_n`` alone
+     - 249.5 ns
+   * - ``host_rx_ready`` high after ``host_rst_n`` alone
+     - 4.1 ns (8 host_clk cycles are 6.7 ns)
+   * - fabric credits after power-up and after ``fab_rst_n`` alone
+     - 8, 16 and 8 on VC 0, 1 and 2
+
+The simulation applies pulses of 8 ns.
+
+Scan
+----
+
+Two modes are constrained and signed off. In shift mode each clock mux
+selects ``scan_clk``, clock gates are transparent and the reset synchronizers
+are held released. ``scan_mode`` is static.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``scan_clk``
+     - functional clocks
+     - reset pins
+   * - func
+     - 0
+     - 0
+     - held low
+     - running
+     - in use
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - not used (the shift test holds them low)
+     - held high
+
+The ``scan_en`` pin drives one buffer, and that buffer drives the scan-enable
+tree. Placement splits the 25,319 scan-enable pins of the block (scan flops
+and clock gates) into tiles of 40 um, 47 tiles in this build, and gives each
+tile a buffer at the centre of its loads. Design-rule repair then builds the
+trunk from the port buffer to the tiles. The tree is repaired with
+``scan_en`` and ``scan_mode`` free, because both modes hold them constant and
+the timer computes no slew on a constant net. The flow's final stage counts
+no slew, capacitance or fanout violation that way in either mode.
+
+The 16 chains are cut by clock domain. Ports ``scan_in[0:1]`` and
+``scan_out[0:1]`` serve host_clk, ``[2:13]`` core_clk and ``[14:15]``
+fab_clk, which gives the shortest longest chain. Both stages of each
+synchronizer (``kdir_sync``, ``kdir_reset_sync``) stay plain flops outside
+the chains. A chain starts at the end nearer its ``scan_in`` pin and leaves
+through a buffer to its ``scan_out`` pin.
+
+The scan flops have only an inverting output, and the bit inverts at each
+flop. Whether a chain inverts from end to end follows from the number of
+flops and of inverters on it in the routed netlist. The lengths come from the
+stitch, and the polarity from the scan shift of the routed netlist.
+
+.. list-table:: Scan chains (flow of 85ffc95, polarity from the scan shift of make signoff)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - end to end
+   * - 0, 1
+     - host_clk
+     - 1,712
+     - not inverting
+   * - 2, 5, 12
+     - core_clk
+     - 1,579
+     - inverting
+   * - 3, 4, 6 to 11, 13
+     - core_clk
+     - 1,578
+     - not inverting
+   * - 14
+     - fab_clk
+     - 1,425
+     - inverting
+   * - 15
+     - fab_clk
+     - 1,424
+     - not inverting
+   * - 0 to 15
+     - all
+     - 25,212 in total
+     -
+
+A full load takes as many ``scan_clk`` cycles as the longest chain holds
+flops.
+
+Power grid
+----------
+
+The supply pins are the M7 straps of the grid. ``VDD`` and ``VSS`` have 28
+vertical straps each, 0.544 um wide at a pitch of 10.8 um, and each VSS strap
+lies 0.736 um west of its VDD strap. The 19 pairs of the west leg run the full
+height, and the 9 pairs of the east leg stop below the notch. The grid has no
+part in the notch, and nothing is drawn above M7. The chip grid lands on the
+M7 straps from M8.
+
+.. list-table:: Supply pins, um (flow of 85ffc95)
+   :header-rows: 1
+
+   * - net
+     - strap centres (k from 0 to 27)
+     - west leg, k 0 to 18
+     - east leg, k 19 to 27
+   * - ``VDD``
+     - x 4.516 + 10.8 k
+     - y 1.071 to 274.329
+     - y 1.071 to 137.628
+   * - ``VSS``
+     - x 3.780 + 10.8 k
+     - y 1.071 to 274.329
+     - y 1.071 to 137.628
+
+.. list-table:: Grid, um
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - spacing
+     - pitch
+     - offset from the core edge
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     -
+     -
+   * - M5
+     - straps
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - straps, the supply pins
+     - 0.544
+     - 0.192
+     - 10.8
+     - 2.7
+   * - M5 over the macros
+     - straps on the macros' M4 stripes, joined to M6
+     - 0.12
+     - 0.072
+     - 4.0
+     - 1.0
+
+The vias from M6 to M7 use a cut pitch of 0.078 um. The default array puts
+the cuts 34 nm apart, under the 45 nm spacing of the rules.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power is taken at the typical corner in func mode on the sign-off workload
+(13.9 us simulated), and the static IR drop at that power with each net fed at
+its M7 pins. The SRAM macros count by their Liberty plus a fixed power for
+each instance, and the figures below are estimates.
+
+.. list-table:: Power and IR drop, estimates (whole sign-off run of 85ffc95)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload
+     - 155.7 mW
+   * - of it SRAM macros
+     - 102.3 mW
+   * - of it sequential cells
+     - 25.3 mW
+   * - of it combinational cells
+     - 14.8 mW
+   * - of it clock network
+     - 13.4 mW
+   * - static IR drop on VDD
+     - 1.01% (7.1 mV of 0.70 V)
+   * - static IR drop on VSS
+     - 1.00% (7.0 mV)
+
+The limit is 3% a rail. The worst drop on both rails lies at the low line
+staging macro (``u_line_stage.u_low.u_macro``), so it depends on the fixed
+macro power below.
+
+.. list-table:: Macro power added to the Liberty power
+   :header-rows: 1
+
+   * - macro
+     - use
+     - instances
+     - each
+     - total
+   * - ``fakeram_256x128``
+     - tag banks
+     - 16
+     - 2.0 mW
+     - 32.0 mW
+   * - ``fakeram_256x64``
+     - home cache
+     - 2
+     - 1.0 mW
+     - 2.0 mW
+   * - ``fakeregfile_128x64``
+     - line staging
+     - 2
+     - 1.4 mW
+     - 2.8 mW
+
+Fabric link layer at the notch
+------------------------------
+
+The fabric link layer is placed in the notch, 100 x 137.7 um, and abuts the
+block on both inner edges. Its south edge lies on y 137.7, above the east leg
+of the block with banks 6 and 7, and its west edge on x 202, beside the north
+bank row. The block puts no cell, wire or grid in the notch. The notch is
+outside the die in the layout and outside the obstructions of the abstract
+view, so it belongs to the parent.
+
+- The fabric pins face the notch on the two edges in the pin tables, and each
+  stops 0.096 um inside the notch edge. The link layer's wires must reach
+  them on the same layer and at the same position along the edge, across that
+  gap.
+- The obstructions of the abstract view stop 0.096 um short of both notch
+  edges, at y 137.604 below the horizontal edge and x 201.904 beside the
+  vertical one. The strip between the pins and the notch edge holds no shape
+  of the block, so the parent's wires can reach the pins from the notch.
+- The core, and with it the nearest block cell, is 1.08 um inside each
+  notch edge. The M7 straps of the east leg end 0.072 um below the notch.
+- The core side of the fabric adapter is planned in the inside corner
+  (x 170 to 301, y 101 to 137), next to the notch pins (Design plan, section
+  "Floorplan").
+- ``fab_clk`` and ``fab_rst_n`` enter on the south edge at x 299.54 and
+  300.01. The link layer takes its clock from the same chip tree and is
+  balanced to the fab_clk mean arrival, as in "What the chip must match".
+
+The router takes the area outside the die at the notch as a wide obstruction
+on every layer. The wide-metal spacing is 72 nm on M4 to M7, so the pins are
+set back two M4 pitches (96 nm), and the router then reports no violation at
+the notch. The routing check of the whole sign-off run of ``85ffc95`` finds
+no violation and no short either. Spacing between the notch pins and the
+shapes of the link layer can only be checked on the abutted pair.
+
+.. list-table:: Notch edges (flow of 85ffc95)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - inset of the notch pins from the notch edge
+     - 0.096 um
+   * - inset of the abstract's obstructions from the notch edge
+     - 0.096 um
+   * - router violations after routing and after the ECO
+     - 0
+
+Hand-off
+--------
+
+``make handoff`` writes every view from the final database of the flow into
+one folder, with an MD5 manifest that lists exactly these files.
+
+.. list-table:: Hand-off folder
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``kdir.gds``
+     - layout, the SRAM macros as empty cells because the PDK ships no
+       layout for them
+   * - ``kdir.def``, ``kdir.v``, ``kdir.odb``
+     - routed layout, netlist and database
+   * - ``kdir.lef``
+     - abstract view
+   * - ``kdir_SS.lib``, ``kdir_TT.lib``, ``kdir_FF.lib``
+     - timing model of each corner, from the routed netlist with that corner's
+       parasitics and constraints
+   * - ``kdir_SS.spef``, ``kdir_TT.spef``, ``kdir_FF.spef``
+     - parasitics of the routed layout, one extraction per corner
+   * - ``kdir_func_SS.sdc`` to ``kdir_shift_FF.sdc``
+     - constraints of each mode and corner that read alone
+   * - ``kdir_skew_schedule.sdc``
+     - the scheduled offsets of the macro clock pins as clock latencies
+   * - ``kdir_liberty_vs_netlist.txt``
+     - slack at each port, Liberty model against the routed netlist with its
+       parasitics, setup and hold at each corner
+   * - ``kdir_handoff_summary.txt``
+     - read-back results, mean arrivals, routed offsets of the scheduled pins
+       and the worst port slack by group
+
+The constraints give each port delay as a plain number. An input delay is the
+budget plus that corner's routed mean arrival of the clock, and an output
+delay the budget less it, so the files need no reference pin inside the
+block. The mean arrivals used are written at the top of each file. The skew
+schedule is meant for timing with ideal clocks. With propagated clocks the
+routed trees carry the offsets and the timer ignores these latencies.
+
+Note the following when the views are used:
+
+- The Liberty models leave out the driving cells of the constraints, because
+  the parent adds its own driver on each pin. A model built with them would
+  count the driver twice (25 ps on a clock pin).
+- The extraction rules of the PDK hold a single model, so the three SPEF
+  files carry the same parasitics. The corners differ in their cell libraries
+  only.
+- Each view is read back once by the open timer, and a warning while a view
+  is read fails the hand-off.
+- The abstract view with the obstructions set back from the notch comes from
+  the hand-off. The views step of the flow at ``85ffc95`` still draws its
+  obstructions up to the notch edges, over the 0.096 um strip in front of the
+  notch pins, and is not to be used in the parent.
+
+Open items at hand-off
+----------------------
+
+The whole sign-off run of ``85ffc95`` failed, with 24 checks passed. The
+checks of clocks, constraints, constraint coverage and exceptions share one
+timing run in func mode at SS, which was stopped after 120 minutes, so these
+four checks were not judged. The misses of the first full pass are closed in
+this build:
+
+- The electrical check finds no slew over 320 ps in either mode. The worst
+  slew is 259.2 ps, at a scan-enable pin at SS.
+- The port buffer check finds no port that reaches logic without a buffer.
+- The flow's own extraction reads +8.6 ps of ``core_clk`` setup at SS after
+  the ECO, and sign-off reads +9.1 ps.
+
+.. list-table:: Open items (whole sign-off run and clock report of make signoff, 85ffc95)
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - ``core_clk`` insertion against 380 ps
+     - 397.5 ps, and 425.6 ps with the late derate
+     - clock report
+   * - clocks, constraints, constraint coverage and exceptions
+     - not judged, timing run stopped after 120 minutes
+     - whole sign-off
+   * - mean arrivals, clock skew, port skew and clock slew
+     - not measured, the tables hold the figures of ``3446539``
+     - whole sign-off
+
+Macro timing, power and IR drop rest on the typical-only SRAM views.

@@ -1,0 +1,259 @@
+Closure of the first full pass
+==============================
+
+The whole sign-off run of commit ``3446539`` ("First full pass") ended SIGNOFF FAIL on electrical
+and mutants, and the flow's own extraction read a setup miss after the ECO stage. We took the misses
+class by class. Each trial below is a full flow at eight threads from synthesis to the final stage,
+in a build folder of its own. The closing figures come from ``make signoff`` on a clean clone of
+commit ``85ffc95`` (section "Sign-off run").
+
+The commits named ``85ffc95``, ``85ea707``, ``5c3d947`` and ``73196ea`` in these records belong to
+an earlier line of this repository's history that was not kept. Their changes stand in the commits
+from ``de0a0b1`` on, with the records of the runs made on them; the figures below are those runs' and
+are renewed by the next ``make signoff`` run on a commit of the kept history.
+
+Scan-enable slew
+----------------
+
+Sign-off of ``3446539`` failed electrical in both modes::
+
+    fail slew/func/SS: 73 pins over; worst u_fab_link.u_tx_flit.u_gate.u_icg/SE 0.4108 ns (at most 0.32)
+    fail slew/shift/SS: 73 pins over; worst u_fab_link.u_tx_flit.u_gate.u_icg/SE 0.4108 ns (at most 0.32)
+
+The flow's timer reported no slew violation on that database, because scan_en is held by case
+analysis in both modes and the timer computes no slew on a constant net. With the case analysis on
+scan_en and scan_mode lifted it gave the same worst pin at 411.3 ps, all 73 pins in the fabric link
+and the banks next to the notch. The tree had been built by global placement (681 buffers and 747
+inverters) and buffered again at placement, where the repair reaches the port net only. Every later
+repair skipped the nets behind the constant, so the tree never saw the clock tree's legalization or
+the routed wire.
+
+The fix:
+
+- The placement stage takes that tree down, puts all 25,319 scan-enable pins back on the port net,
+  splits them into 40 um tiles (46 and 47 tiles in the trials), and drives each tile from a buffer
+  at the centre of its loads, behind one port buffer.
+- Design-rule repair runs with the case analysis on the test ports lifted, at placement (with 10%
+  of the slew limit in hand), after the clock tree and at global route. Both ECO stages count slew,
+  capacitance and fanout violations the same way and repair them when there are any.
+- The reset nets are not held by case analysis in either mode, so the ordinary repair reaches them.
+  scan_mode is held in both modes and is repaired with scan_en.
+
+Port buffers
+------------
+
+Sign-off of ``3446539`` failed ``port_buffers`` on fab_rx_vc[1] and scan_clk. A check of our own in
+the final stage (every signal port drives exactly one buffer or is driven by one) found 21 ports on
+that database. scan_clk, scan_mode and scan_en are held by case analysis, and the port buffering
+step leaves such ports out. The others had been buffered twice by global placement, and
+fab_rx_vc[1] then lost its buffer to timing repair, which rebuilt a cone onto the port net
+(``_132939_ C`` sits on the port net from the clock tree stage on).
+
+The placement stage now buffers every port that the buffering step left out, the scan_clk buffer
+being the root of the shift clock ahead of the three clock muxes, and then holds every port net
+except the functional clock ports, whose buffers are the roots of their trees. The first trial
+(``build/flow``) still failed the final stage's check on 11 ports, each with two buffers from
+global placement. Buffering every port that the check names, not only the test ports, cleared it.
+
+Router markers at the notch
+---------------------------
+
+The router reported 536 markers on ``3446539``, all of them fabric pins on the notch edges against
+the notch: 268 end-of-line spacing and 268 shorts, on M4 to M7::
+
+    violation type: Short
+        srcs: net:fab_tx_flit[78] obstruction:
+        bbox = (201.9990, 139.2000) - (202.0010, 139.2240) on Layer M4
+
+The router takes the area outside the L as an obstruction on every layer. The pins ended on the
+notch edge, and the router draws its wire to the pin's outer end, so every wire touched the
+obstruction. A trial with the pins set back 64 nm (one M6 pitch) left 268 markers of metal spacing,
+since the obstruction counts as wide metal and the spacing to wide metal is 72 nm on M4 to M7. At
+96 nm (two M4 pitches) the router reports none. The abstract view's obstructions stop short of the
+notch edges by the same 96 nm, so that the parent's wires reach the pins. The route check now fails
+on any router marker.
+
+Setup and hold after routing
+----------------------------
+
+``3446539`` made one ECO round and ended at -3.5 ps on two core_clk endpoints by the flow's own
+extraction. The ECO stage now repairs in rounds, up to four, until functional setup reaches 5 ps
+(aiming at 10 ps) and hold and the design rules are met, and stops early when a round gains
+nothing.
+
+Shift-mode hold at FF was +0.8 ps at sign-off of ``3446539``, where the flow read +4.1 ps. Its
+worst endpoints were the write data pins of the staging macros, launched by the host receive
+queue's word registers::
+
+    Startpoint: u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[0].u_lane.q[27]$_DFF_P_
+    Endpoint: u_line_stage.u_low.u_macro
+       183.09 ^ ...u_lane.q[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+       229.14 ^ u_line_stage.u_low.u_macro/wclk (fakeregfile_128x64)
+       -9.73   slack (VIOLATED)
+
+In shift mode scan_clk drives all three trees, so these host_clk to core_clk crossings get a hold
+check that functional mode does not make, with the host tree 46 ps ahead of the core macro's clock.
+Hold repair put its cells at the endpoint, on wire that the core_clk read path into the same macro
+shares. In the second trial a shift round after the functional rounds cost that path 29 ps of
+setup (-23.2 ps), and functional rounds after the shift round took shift hold back to -9.7 ps.
+
+The fix:
+
+- Shift-mode hold misses between registers of different functional clocks are repaired right after
+  the launching register, on the pin of the first gate, which only the crossing uses and which
+  functional mode bounds by a whole period. This runs after the clock tree, at global route and in
+  the ECO, ahead of the ordinary hold repair.
+- The ECO repairs shift-mode hold first, in a stage of its own, holds the cells it adds, and the
+  functional rounds follow in the next stage.
+- Every stage repairs shift-mode hold to the functional hold margin of 5 ps, up from 2 ps. A trial
+  that kept 2 ps before routing inserted about as many cells (2,104 and 859 against 2,146 and 964)
+  and ended no better, so the margin is the same throughout.
+
+Trials
+------
+
+==================  ===============================  =======  =====  =====  ======  ===========
+Run (build folder)  Change                           Setup    Hold   Shift  Router  Ports
+                                                     ss, ps   ff,ps  ff,ps  marks   unbuffered
+==================  ===============================  =======  =====  =====  ======  ===========
+3446539             first full pass                  -3.5     +7.5   +4.1   536     21
+flow                test nets, ports, 64 nm inset    +8.5     +7.4   +5.3   268     11
+flow2               96 nm, all ports, rounds         -23.2    +7.9   +5.5   0       0
+flow2, split ECO    shift stage first                +5.8     +7.9   -9.7   0       0
+flow4               crossing hold cells              +3.6     +7.5   +6.2   0       0
+flow4, target 5 ps  functional rounds to 5 ps        +8.6     +7.5   +6.1   0       0
+==================  ===============================  =======  =====  =====  ======  ===========
+
+Setup is core_clk at SS, hold the worst functional clock at FF, shift the worst scan_clk hold at
+FF, all by the flow's own extraction in the final stage. The first trial stopped in the final
+stage on its port check, so its row gives the figures of its ECO stage.
+
+Sign-off run
+------------
+
+``make signoff`` ran on a clean clone of ``85ffc95``: the flow at eight threads, the GDS, the views,
+``signoff run signoff/kdir.toml -j 4 --record``, and then the own scripts on the same build. It ended::
+
+    make signoff: SIGNOFF FAIL kdir (not signed off): 24 passed; failed: clocks, sdc, constrained,
+    exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record; own scripts:
+    6 passed, 1 failed (clocks)
+
+The four failed checks were not judged. They share a functional timing audit at SS, which was
+stopped at its time-out of 120 minutes (``openroad had not finished after 120 minutes``). On
+``3446539`` the same audit took 110 minutes and all four passed. Trial flows and testbench runs shared the
+machine this time. The configuration now allows 180 minutes (patience 3), and the four checks stand
+in ``signoff/pending`` until a run judges them. The own script that failed is the clock report
+(below). The flow repeated the last trial exactly (setup +8.6 ps, hold at FF +7.5 ps, shift hold at FF +6.1 ps,
+no router marker, no port without its buffer, no design-rule violation in either mode).
+
+==========================  ==========================  ==========================
+Item                        ``3446539``                 ``85ffc95``
+==========================  ==========================  ==========================
+electrical                  FAIL: 73 slew, 2 ports      PASS, 13 of 13
+func setup at SS            +4.5 ps                     +9.1 ps
+func hold at FF             +7.4 ps                     +7.4 ps
+shift hold at FF            +0.8 ps                     +1.1 ps
+router markers              536                         0
+core_clk insertion          354.2 ps                    397.5 ps (over 380)
+hold buffers                3.55%                       4.80%
+L utilization               69.4%                       69.97%
+mutants                     25 of 30                    27 of 30
+==========================  ==========================  ==========================
+
+The hold-buffer figure of ``85ffc95`` counts the crossing hold cells too (4,944 of the 14,025).
+The layout figures of that commit's own script count only ``hold<N>`` cells, so the 4.80% comes
+from the current script run on the same database.
+
+Correlation
+~~~~~~~~~~~
+
+The ten worst setup endpoints of each clock at SS, the flow's extraction of the final stage
+against the sign-off timer (``scripts/slack_correlation.py``)::
+
+    ========  =====================================================================================  =========  =============  ========  ==========
+    Clock     Endpoint                                                                               Flow (ps)  Sign-off (ps)  Gap (ps)  Note
+    ========  =====================================================================================  =========  =============  ========  ==========
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[54]                                                8.6        10.2           +1.6
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[56]                                                9.8        14.0           +4.2
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[58]                                               9.9        9.1            -0.8
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[11]                                                10.0       13.2           +3.2
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[44]                                                10.0       13.7           +3.7
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[55]                                               10.1       13.7           +3.6
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[14]                                               10.1       11.0           +0.9
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[53]                                               10.1       14.1           +4.0
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[15]                                                10.2       11.6           +1.4
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[42]                                                10.2       15.7           +5.5
+    host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[1].u_lane.u_gate.u_icg/ENA    55.9       56.3           +0.4
+    host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA    56.2       57.8           +1.6
+    host_clk  u_host_link.u_tx_flit.u_gate.u_icg/ENA                                                 57.4       56.3           -1.1
+    host_clk  u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[2].u_lane.u_gate.u_icg/ENA    59.2       60.1           +0.9
+    host_clk  u_host_link.u_tx_flit.q[83]$_DFF_P_/D                                                  60.2       104.9          +44.7     over 10 ps
+    host_clk  u_host_link.u_response_line_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA   62.3       61.4           -0.9
+    host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[2].u_lane.u_gate.u_icg/ENA    62.9       64.5           +1.6
+    host_clk  u_host_link.u_response_line_fifo.g_slot[0].g_lanes.g_lane[1].u_lane.u_gate.u_icg/ENA   63.5       62.5           -1.0
+    host_clk  u_host_link.u_request_header_fifo.g_slot[3].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  64.1       67.9           +3.8
+    host_clk  u_host_link.u_request_header_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  65.2       69.6           +4.4
+    fab_clk   u_fab_link.u_response_fifo.g_slot[6].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         54.3       52.6           -1.7
+    fab_clk   u_fab_link.u_request_fifo.g_slot[3].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          57.1       59.9           +2.8
+    fab_clk   u_fab_link.u_request_fifo.g_slot[1].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          59.1       61.0           +1.9
+    fab_clk   u_fab_link.u_request_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          59.9       62.2           +2.3
+    fab_clk   u_fab_link.u_request_fifo.g_slot[6].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          61.1       63.0           +1.9
+    fab_clk   u_fab_link.u_request_fifo.g_slot[5].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          61.7       63.7           +2.0
+    fab_clk   u_fab_link.u_request_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          61.8       64.4           +2.6
+    fab_clk   u_fab_link.u_response_fifo.g_slot[2].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         62.0       61.0           -1.0
+    fab_clk   u_fab_link.u_request_fifo.g_slot[2].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          63.7       65.5           +1.8
+    fab_clk   u_fab_link.u_response_fifo.g_slot[5].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         65.3       61.1           -4.2
+    ========  =====================================================================================  =========  =============  ========  ==========
+
+Every gap is under 6 ps but one. At ``u_host_link.u_tx_flit.q[83]`` sign-off reads 44.7 ps more.
+The flow's timer reads 103.0 ps there when it is given sign-off's SPEF, so 42.8 ps of the gap is
+extraction. The path runs through the host send queue's read select, whose nets are long (the OR2
+driver's load is 26.0 fF in the flow's extraction and 20.4 fF in sign-off's). The flow's extraction
+is the pessimistic one there, which costs margin but hides no miss.
+
+Shift-mode hold is the other way round. Sign-off reads +1.1 ps at FF where the flow reads +6.1 ps,
+on a fabric forward queue word into the core-side output register::
+
+    Startpoint: u_fab_link.u_forward_fifo.g_slot[11].g_lanes.g_lane[0].u_lane.q[29]$_DFF_P_
+    Endpoint: u_fab_link.u_forward_fifo.g_output_reg.u_output.q[29]$_DFF_P_
+        0.1814 ^ ...u_lane.q[29]$_DFF_P_/CLK
+        0.2346 ^ crossing_hold46655/Y (BUFx2_ASAP7_75t_R)
+        0.2690 ^ ...u_output.q[29]$_DFF_P_/CLK
+        0.0011   slack (MET)
+
+The crossing hold cell is there, but the fab_clk tree reaches the queue 88 ps before the core_clk
+tree reaches the output register, and the flow's margin of 5 ps leaves 1.1 ps at sign-off.
+
+Core clock insertion
+~~~~~~~~~~~~~~~~~~~~
+
+The clock report fails on core_clk: 397.5 ps of insertion against 380 ps, with a mean of 383.2 ps
+(345.8 ps in ``3446539``). host_clk and fab_clk read 325.0 and 322.7 ps, skew 22.0, 16.1 and
+13.7 ps. The report reads 397.0 ps on the database after detailed routing and after the shift
+stage as well, so neither ECO stage adds to it. The tree builder's own estimate after the tree was
+288 to 370 ps, as in ``3446539``, but it comes before the long-wire repair of the clock nets, which
+found one core_clk trunk wire over 153 um and put a BUFx6f (RVT) on it::
+
+    [INFO RSZ-0047] Found 1 long wires.
+    [INFO RSZ-0048] Inserted 1 buffers in 1 nets.
+
+Every core_clk sink lies behind that buffer. The tree builder buffers long clock wires while it
+builds the tree, so commit ``5c3d947`` drops the separate repair. A trial flow at eight threads
+(``flow6``) then read:
+
+==========================  ======================  ======================
+Item                        ``85ffc95``             without the repair
+==========================  ======================  ======================
+core_clk insertion, max     397.5 ps                374.1 ps
+core_clk mean, skew         383.2, 22.0 ps          360.0, 21.3 ps
+setup at SS (flow)          +8.6 ps                 +9.8 ps
+hold at FF (flow)           +7.5 ps                 +7.7 ps
+shift hold at FF (flow)     +6.1 ps                 +4.9 ps
+==========================  ======================  ======================
+
+The clock figures of the trial are from the clock report on the database after detailed routing,
+the rest from its final stage. No sign-off run has judged that layout yet, and its shift hold at
+FF leaves less than the 5 ps by which sign-off read the crossing paths below the flow. A CI trial
+of ``85ea707`` repeated the trial's layout, and its clock report passed with 374.3 ps on the final
+database, so the row for the clock report is taken off ``signoff/pending``. A ``make signoff`` run
+has still to judge that layout.

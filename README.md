@@ -17,14 +17,22 @@ outline.
 
 ![Routed kdir](doc/images/kdir_routed.png)
 
-The design is **not signed off**. The frozen RTL (TXN_DEPTH 16, all 20
-macros) has been taken through every stage at full size: synthesis, the L
-floorplan, scan, placement, clock trees with the skew schedule, routing on
-M2 to M7, fill, an ECO stage, the GDS and the hand-off views (abstract LEF,
-Liberty at SS, TT and FF). The whole sign-off run has been made on that
-layout (`runs/full_pass.rst`): 26 checks passed, and it failed electrical
-(listed in `signoff/pending`) and mutants (passed since by a better testbench). Unless a row names another run, the figures come from the flow
-and the whole sign-off run of commit `3446539` on a clean clone.
+Note: `85ffc95`, `85ea707`, `5c3d947` and `73196ea` below are commits of an earlier line of
+this history that was not kept; their changes stand in the commits from `de0a0b1` on (see
+runs/closure.rst). The figures are those runs' until the next `make signoff` renews them.
+
+The design is **not signed off**. `make signoff` on a clean clone of commit
+`85ffc95` rebuilt every stage to the GDS and the views and ran the whole
+sign-off: SIGNOFF FAIL, with 24 checks passed (electrical, slack, routing,
+drc, lvs, rtl, equiv, crossings, gatesim, bench, coverage, mutants, power and
+ir among them). Four checks were not judged: clocks, sdc, constrained and
+exceptions share a functional timing audit at SS that was stopped at its
+120-minute time-out (it took 110 minutes on `3446539`, where all four passed).
+Of the own scripts, the clock report failed: core_clk insertion reads
+397.5 ps on the routed layout, over the 380 ps of the specification. The
+other six passed. These misses are in `runs/closure.rst`; the four
+unjudged checks stand in `signoff/pending`. Unless a row names another run, the figures below come
+from that run. No release has been made yet.
 
 RTL freeze is declared at commit `7bc689a`. The outline that 62% starting
 utilization gives for its synthesis (17,791 um2 of standard cells and
@@ -34,46 +42,57 @@ one change made since.
 
 ## Targets and results
 
-| target | specification | measured | run |
+Run: `make signoff` on a clean clone of `85ffc95` (sign-off figures, and the own
+scripts on the same build).
+
+| target | specification | measured | source |
 |---|---|---|---|
-| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +4.5 ps (func mode, SS) | whole sign-off, slack |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: func +21.3 ps at SS, +7.4 ps at FF; shift +0.8 ps at FF | whole sign-off, slack |
-| routed setup by the flow's own extraction | slack >= 0 | -3.5 ps on two core_clk endpoints (listed) | flow, final stage |
-| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree | whole sign-off, slack |
-| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 354, host 310, fab 332 ps; skew 15.4, 9.9, 13.7 ps | `make clocks_routed` |
-| scheduled macro offsets | 60 to 100 ps early, routed within 25 ps of intent | banks 57.7 to 68.8 ps early (intent 70), home cache and staging 52.4 to 64.9 (intent 60), all within 12.3 ps | `make clocks_routed` |
-| hold buffers | < 7% of cell area | 3.55% (10,118 buffers) | `make figures` |
-| SLVT share | <= 32% of cells | 13.2% | `make figures` |
-| starting utilization | 62% | 62.0% at freeze (62.4% for the synthesis of `3446539`); 69.4% of the L's core after routing | `doc/plan.rst`, `make figures` |
-| cells | about 80,000 placed | 129,196 synthesized, about 155,000 placed standard cells | synthesis, `make figures` |
-| router violations | 0 | 0 off the notch; 536 markers of notch-edge pins against the notch, which the sign-off routing check does not report | flow, route check |
-| slew, port buffers | Liberty and SDC limits, a buffer at each port | 73 scan-enable pins over 320 ps (worst 411 ps); fab_rx_vc[1] and scan_clk unbuffered (listed) | whole sign-off, electrical |
-| static IR drop | <= 3% per rail | 1.70% (11.9 mV) at 155.3 mW on the workload | whole sign-off, ir and power |
-| throughput, both links | >= 2000 requests per 1000 cycles | 2000 | testbench workload run |
+| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +9.1 ps (func mode, SS) | sign-off, slack |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: func +21.9 ps at SS, +7.4 ps at FF; shift +1.1 ps at FF | sign-off, slack |
+| routed timing by the flow's own extraction | slack >= 0 | setup +8.6 ps, hold at FF +7.5 ps, shift hold at FF +6.1 ps | flow, final stage |
+| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree | sign-off, slack |
+| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | **core 397.5 ps (missed)**, host 325.0, fab 322.7 ps; skew 22.0, 16.1, 13.7 ps | clock report |
+| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 51.1 to 69.8 ps early, all within 13.3 ps of intent | offset table |
+| hold buffers | < 7% of cell area | 4.80% (14,025 buffers, 1,102.7 um2) | hold-buffer report |
+| SLVT share | <= 32% of cells | 14.2% | layout figures |
+| starting utilization | 62% | 62.0% at freeze; 69.97% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
+| cells | about 80,000 placed | 129,176 synthesized, 159,595 placed standard cells | sign-off, layout figures |
+| die area (goal) | <= 83,171 um2 | 83,171 um2 (302 x 275.4 um bounding box) | sign-off, goals |
+| router violations | 0 | 0 | flow, route check |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | met in both modes; every port buffered | sign-off, electrical |
+| static IR drop | <= 3% per rail | VDD 1.01% (7.1 mV), VSS 1.00% at 155.7 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
+| throughput, both links | >= 2000 requests per 1000 cycles | 2000 | sign-off, bench |
 | coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | CI run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | CI run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 in this run; 28 of 30, 17 of 20 with the testbench of `73196ea` | sign-off, mutants |
 | decision within six cycles, uncontended | <= 6 core_clk cycles | RTL assertion, holds in every testbench run | testbench |
-| equivalence, routed netlist to RTL | proved | proved in 79 s | `make equiv_routed` |
-| scan shift and four-state reset | every chain shifts, no control output unknown | 16 chains, 25,212 flops pass; reset passes on RTL and routed netlist | `make scan_shift`, `make reset_sim` |
+| equivalence | proved | routed netlist proved equal to the synthesized one; the RTL check passes | sign-off, equiv and rtl |
+| scan shift and four-state reset | every chain shifts, no control output unknown | 16 chains, 25,212 flops pass; reset passes on the routed netlist | own scripts |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples | `make model` |
 
 What is open:
 
-- The sign-off failures listed in `signoff/pending`: slew on the scan-enable
-  tree at the fabric transmit register and two ports without a buffer.
-- The flow's own extraction reads -3.5 ps on two core_clk endpoints after
-  the ECO stage, where sign-off reads +4.5 ps. The ECO stage makes one
-  repair round.
+- core_clk insertion of 397.5 ps against 380 ps. The long-wire repair after
+  the tree put an RVT buffer on the core_clk trunk. Commit `5c3d947` drops
+  that repair (the tree builder buffers long clock wires itself), and the
+  clock report on the routed layout of a CI trial of `85ea707` reads
+  374.3 ps. No sign-off run has judged that layout yet, and its shift hold
+  at FF by the flow's extraction is +4.9 ps, where sign-off has read about
+  5 ps less.
+- clocks, sdc, constrained and exceptions were not judged in that run (time-out
+  of the functional timing audit); the configuration now allows 180 minutes.
+- Shift-mode hold at FF is +1.1 ps at sign-off, where the flow reads +6.1 ps:
+  the fabric forward queue into the core output register, a crossing that
+  only shift mode times.
+- L utilization after routing is 69.97%, against the 70% that our own layout
+  figures allow.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
   `runs/size_cuts.rst`). A whole sign-off run at this size needs most of the
-  machine's 47 GB; one run ended out of memory while other jobs ran.
-- Core_clk insertion reads 380.1 ps with the 5% late derate, against the
-  380 ps limit that the clock report applies without derates.
-- The whole run of `3446539` failed the mutant check with 25 of 30; the
-  testbench of `27e25d5` catches 27 of 30 (16 of 20 in control logic) and
-  passes it in CI. Three mutants of all modules and four of control logic
-  survive (`runs/full_pass.rst`).
+  machine's 47 GB and about two hours and forty minutes.
+- Mutant 3 survives as a miss; 8, 93, 94 and 108 are argued equivalent at
+  the ports (`runs/mutants.rst`). Fabric requests can starve behind a full
+  forward channel, which the specification allows but which is a weakness.
+- Release 1.0 and its hand-off views from the signed-off database.
 
 ## Repository
 
@@ -87,7 +106,7 @@ What is open:
 | `tools/` | synthesis script, layout hooks, tool-specific make includes; see `tools/README.rst` |
 | `scripts/` | floorplan check, clock report, layout figures, route check, GDS merge, layout picture, CI driver |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | design plan, interface specification, design review |
+| `doc/` | design plan, interface specification, design review, integration notes for the chip (`doc/integration.rst`) |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -97,30 +116,45 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks, the four-state reset simulation of the RTL, the flow at full size
-from synthesis to the routed DEF, the route check (no router violation off
-the notch, no negative slack that `signoff/pending` does not list), the
-early sign-off run on the placed DEF, the floorplan and scan check, the clock
-report, the layout figures, the equivalence of the routed netlist with the
-RTL, and the scan shift, reset and gate-level self-tests on the routed
-netlist. It ends with a line `N passed, N failed` and takes about 70 minutes
-at eight threads.
+checks and the four-state reset simulation of the RTL beside the flow at
+full size from synthesis to the routed DEF. Once the flow has ended it runs
+the route check (no router violation at all, no negative slack that
+`signoff/pending` does not list), the early sign-off run on the placed DEF,
+the floorplan and scan check, the clock report, the layout figures, the
+offset table and the hold-buffer report, the equivalence of the routed
+netlist with the RTL, and the scan shift, reset and gate-level self-tests on
+the routed netlist, side by side. It ends with a line `N passed, N failed`.
+The steps use fixed thread counts within 15 cores.
+
+The sign-off of the design is one command, run outside CI on a clean
+checkout:
+
+    make signoff
+
+It rebuilds every stage to the GDS (both ECO stages included) and the views,
+runs the whole `signoff run signoff/kdir.toml -j 4 --record`, then the
+project's own scripts on the same build: scan shift and four-state reset on
+the routed netlist, the clock report with the offset check, the layout
+figures, the floorplan and scan check, the route check, the offset table,
+the hold-buffer report and the correlation of the ten worst setup endpoints
+per clock with the sign-off timer. Its last line names the verdict and the
+count of own scripts passed and failed. The sign-off run takes about two
+hours and forty minutes and most of the machine's 47 GB, so it runs alone.
+
+`make handoff` writes the hand-off folder (`build/flow/handoff`, or
+`HANDOFF_DIR`): the routed database, DEF, netlist and GDS, the abstract LEF,
+Liberty, SPEF and stand-alone SDC of each mode at SS, TT and FF, the skew
+schedule, the comparison of the Liberty views with the routed netlist, and a
+manifest of checksums. Every view is read back into the timer once.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make figures`, `make clocks`,
-`make clocks_routed`, `make equiv_routed`, `make scan_shift`,
-`make reset_sim`, `make early`, `make check_floorplan`, `make picture`, and
-`make model` (the Murphi protocol models, outside CI, which needs the Debian
-package `rumur`). Each flow stage keeps a checksum of its inputs and is
-redone only when their content changes. The whole sign-off run is
-`signoff run signoff/kdir.toml -j 4` after `make route gds`; it takes about
-an hour and a half and most of the machine's memory.
-
-The route check counts apart the router's markers between fabric pins on
-the notch edges and the notch itself. The router models the area outside
-the die at the notch as an obstruction; no shape is drawn there, and the
-sign-off routing check, which runs the checker afresh on the same layout,
-does not report them.
+`make clocks_routed`, `make offset_table`, `make hold_buffers`,
+`make equiv_routed`, `make scan_shift`, `make reset_sim`, `make early`,
+`make check_floorplan`, `make picture`, and `make model` (the Murphi protocol
+models, outside CI, which needs the Debian package `rumur`). Each flow stage
+keeps a checksum of its inputs and is redone only when their content
+changes.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), the synthesis, layout, simulation and
