@@ -11,7 +11,7 @@ set_dont_use $dont_use
 file mkdir $build_dir/reports
 
 # SHIFT MODE
-# Shift-mode hold is repaired first, in a session of its own, with the functional hold margin. Its
+# Shift-mode hold is repaired first, in a session of its own, to shift_eco_hold_margin. Its
 # hold cells are then held, so that the functional rounds of the next stage time them and cannot
 # take them out again. A hold cell on a path that both modes share can cost functional setup, which
 # that stage then repairs.
@@ -20,11 +20,11 @@ report_slacks $timing_corners scan_clk
 set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set shift_rules [design_rule_violations shift]
 puts [format "eco: shift hold %.1f ps, %d design-rule violations" $shift_hold $shift_rules]
-if {$shift_hold < $hold_margin || $shift_rules > 0} {
+if {$shift_hold < $shift_eco_hold_margin || $shift_rules > 0} {
   set added [eco_round 5_4_shift "shift round" {
     if {$shift_rules > 0} { repair_test_nets shift 0 }
-    repair_crossing_hold $domains $hold_margin $crossing_hold_cell 6
-    repair_shift_hold $hold_margin
+    repair_crossing_hold $domains $shift_eco_hold_margin $crossing_hold_cell 6
+    repair_shift_hold $shift_eco_hold_margin
   }]
   foreach inst $added { $inst setDoNotTouch 1 }
   puts "eco: [llength $added] shift-mode hold cells held"

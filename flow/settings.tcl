@@ -88,6 +88,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 set clock_max_skew 40
 # Hold margin in ps, in both modes. Sign-off read shift hold at FF 3 ps below the flow's own figure.
 set hold_margin 5
+# The routed shift stage repairs shift-mode hold to a larger margin: on the routed layout sign-off's
+# extraction read the worst shift hold at FF (a crossing between functional clocks) about 5 ps below
+# the flow's own, and left it at +1.1 ps (runs/closure.rst, section "Setup and hold after routing").
+set shift_eco_hold_margin 10
 set clock_muxes {u_clock_reset.u_*_clock_mux.u_select}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 
