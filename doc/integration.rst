@@ -9,13 +9,13 @@ inner edges of the notch, and the memory port, clocks, resets and scan on the
 south edge. Supply enters on M7, and the block draws nothing above M7. The
 views we hand over are listed under "Hand-off".
 
-Figures come from the build of commit ``85ffc95`` that ``make signoff`` made
-on a clean clone, and each table of figures names its run. The flow of that
-build gives the layout figures. The whole sign-off run of the same build, and
-the checks that ``make signoff`` runs after it, give the timing, power and
-simulation figures. Two clock tables keep the figures of the first full pass
-(commit ``3446539``), because sign-off did not measure them for ``85ffc95``
-(see "Open items at hand-off"). The changes since the first full pass are
+Figures come from ``make signoff`` on a clean clone, and each table of
+figures names its run. The clock, timing, power and open-item tables come
+from the build of commit ``9a9bfcb``: its flow, the whole sign-off run of it,
+and the checks that ``make signoff`` runs after it. The pin, supply, scan and
+reset tables still name the build of ``85ffc95``, a commit of an earlier line
+of this history that was not kept; the floorplan, pin and scan stages are the
+same at ``9a9bfcb``, but those tables were not regenerated from its build. The changes since the first full pass are
 recorded in the run record "Closure of the first full pass". The SRAM macros
 have a typical view only, which stands for every corner. Figures that rest on
 it (macro timing, power, IR drop) are estimates and are marked as such.
@@ -343,7 +343,7 @@ report reads the routed trees on extracted wires at SS. It takes the midpoint
 between early and late arrival, which leaves the derates out, and counts only
 registers without a scheduled offset.
 
-.. list-table:: Clock trees after routing, ps (clock report of make signoff, 85ffc95)
+.. list-table:: Clock trees after routing, ps (clock report of make signoff, 9a9bfcb)
    :header-rows: 1
 
    * - clock
@@ -354,38 +354,33 @@ registers without a scheduled offset.
      - insertion max, 5% late derate
    * - ``core_clk``
      - 19,073
-     - 397.5
-     - 383.2
-     - 22.0
-     - 425.6
+     - 374.0
+     - 360.0
+     - 21.2
+     - 400.6
    * - ``host_clk``
      - 3,446
-     - 325.0
-     - 316.0
-     - 16.1
-     - 348.6
+     - 320.3
+     - 313.8
+     - 17.2
+     - 343.7
    * - ``fab_clk``
      - 2,889
-     - 322.7
-     - 313.5
-     - 13.7
-     - 346.2
+     - 320.1
+     - 313.1
+     - 10.9
+     - 343.1
 
-The limit applies without derates. The ``core_clk`` tree of ``85ffc95``
-exceeds it by 17.5 ps, and the clock report fails on it (see "Open items at
-hand-off"). Against the first full pass the ``core_clk`` mean is 37.4 ps
-later, the ``host_clk`` mean 10.4 ps later and the ``fab_clk`` mean 12.5 ps
-earlier.
+The limit applies without derates, and every tree meets it. The tree step no
+longer repairs long clock wires after the tree, which had put an RVT buffer on
+the ``core_clk`` trunk of ``85ffc95`` (397.5 ps).
 
 The port budgets count from the mean clock arrival at the registers of the
-domain, as sign-off timing reads it at each corner. The clocks check of the
-whole sign-off run of ``85ffc95`` did not finish, because its timer was
-stopped after 120 minutes, so the two tables below still hold the figures of
-``3446539``. They do not apply to ``85ffc95``, whose trees moved by the
-amounts above. The hand-off constraints carry the mean arrivals of the
-delivered layout at each corner, read by the same procedure as sign-off.
+domain, as sign-off timing reads it at each corner. The hand-off constraints
+carry the mean arrivals of the delivered layout at each corner, read by the
+same procedure as sign-off.
 
-.. list-table:: Mean arrival at the registers, ps (whole sign-off run of 3446539)
+.. list-table:: Mean arrival at the registers, ps (whole sign-off run of 9a9bfcb)
    :header-rows: 1
 
    * - clock
@@ -395,36 +390,36 @@ delivered layout at each corner, read by the same procedure as sign-off.
      - FF
    * - ``core_clk``
      - func
-     - 352.8
-     - 275.0
-     - 234.2
+     - 367.3
+     - 291.4
+     - 251.5
    * - ``host_clk``
      - func
-     - 308.6
-     - 236.3
-     - 198.1
+     - 317.2
+     - 248.0
+     - 212.1
    * - ``fab_clk``
      - func
-     - 333.9
-     - 259.9
-     - 221.2
+     - 319.7
+     - 251.8
+     - 216.4
    * - ``scan_clk``
      - shift
-     - 329.2
-     - 253.6
-     - 214.3
+     - 353.6
+     - 277.8
+     - 238.0
 
-.. list-table:: Clock figures of sign-off, ps (whole sign-off run of 3446539)
+.. list-table:: Clock figures of sign-off, ps (whole sign-off run of 9a9bfcb)
    :header-rows: 1
 
    * - figure
      - value
    * - clock skew, macro offsets included
-     - 64.9
+     - 88.4
    * - port skew
-     - 42.2
+     - 58.5
    * - clock slew
-     - 40.1
+     - 38.2
 
 What the chip must match
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,9 +441,8 @@ fabric link layer in the notch on ``fab_clk`` and the DRAM controller on
 A partner register clocked early or late against that edge loses the
 difference from the budget in one direction of the interface and from hold in
 the other. The port registers carry no scheduled offset, and the clocks check
-of the whole run of ``3446539`` passed with the port skew above. The mean
-therefore stands for the edge at each port register. The sign-off run of
-``85ffc95`` did not measure the port skew.
+of the whole run of ``9a9bfcb`` passed with the port skew above. The mean
+therefore stands for the edge at each port register.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -457,7 +451,7 @@ Inside the block the SRAM macros are clocked early against the mean arrival of
 ``core_clk``. The offsets do not reach the pins, but they are part of the
 clock skew figure of the block.
 
-.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, 85ffc95)
+.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, 9a9bfcb)
    :header-rows: 1
 
    * - group
@@ -471,24 +465,24 @@ clock skew figure of the block.
      - 16
      - 16
      - -70
-     - 56.7 to 69.8
-     - 13.3
+     - 57.6 to 70.5
+     - 12.4
      - the tag read into the way compare (240 ps from clock to output,
        derated, an estimate) has less setup slack than the macro inputs
    * - home cache (``u_home_cache.g_way*.u_ram.u_macro``)
      - 2
      - 2
      - -60
-     - 52.5 to 52.6
-     - 7.5
+     - 51.9 to 52.0
+     - 8.1
      - clocked with the tag macros, and gives the macro inputs the 50 ps of
        hold they need at FF
    * - line staging (``u_line_stage.u_*.u_macro``)
      - 2
      - 4
      - -60
-     - 51.1 to 52.5
-     - 8.9
+     - 50.3 to 51.3
+     - 9.7
      - as for the home cache
 
 The clock report allows 25 ps from intent after routing and 120 ps from the
@@ -557,10 +551,10 @@ uncertainty on all clocks, 5% derates on cells and nets, and 10% on the SRAM
 macros. Inputs are driven by ``BUFx2_ASAP7_75t_R``, the clock inputs by
 ``BUFx8_ASAP7_75t_R``, and each output drives 5 fF. A weaker driver or a
 heavier load on the chip side must be timed again with the Liberty views. The
-whole sign-off run of ``85ffc95`` meets all budgets at SS, TT and FF with the
+whole sign-off run of ``9a9bfcb`` meets all budgets at SS, TT and FF with the
 trees built. Its worst slacks include the port paths.
 
-.. list-table:: Worst slack, ps (whole sign-off run of 85ffc95, paths at the SRAM macros are estimates)
+.. list-table:: Worst slack, ps (whole sign-off run of 9a9bfcb, paths at the SRAM macros are estimates)
    :header-rows: 1
 
    * - mode
@@ -569,31 +563,31 @@ trees built. Its worst slacks include the port paths.
      - hold
    * - func
      - SS
-     - 9.1
-     - 21.9
+     - 6.2
+     - 25.7
    * - func
      - TT
-     - 147.3
-     - 12.8
+     - 146.4
+     - 15.2
    * - func
      - FF
-     - 182.7
-     - 7.4
+     - 180.0
+     - 9.6
    * - shift
      - SS
-     - 3567.4
-     - 21.9
+     - 3539.0
+     - 25.7
    * - shift
      - TT
-     - 3688.4
-     - 12.8
+     - 3672.6
+     - 15.5
    * - shift
      - FF
-     - 3758.4
-     - 1.1
+     - 3749.1
+     - 3.0
 
 The worst func setup path at SS ends at a write data pin of the line staging
-macro (``u_line_stage.u_high.u_macro``), so it rests on the typical-only
+macro (``u_line_stage.u_low.u_macro``), so it rests on the typical-only
 macro view.
 
 The reset pins have no budget against a clock. Inside the block their
@@ -839,19 +833,19 @@ Power is taken at the typical corner in func mode on the sign-off workload
 its M7 pins. The SRAM macros count by their Liberty plus a fixed power for
 each instance, and the figures below are estimates.
 
-.. list-table:: Power and IR drop, estimates (whole sign-off run of 85ffc95)
+.. list-table:: Power and IR drop, estimates (whole sign-off run of 9a9bfcb)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload
-     - 155.7 mW
+     - 155.8 mW
    * - of it SRAM macros
      - 102.3 mW
    * - of it sequential cells
-     - 25.3 mW
+     - 25.2 mW
    * - of it combinational cells
-     - 14.8 mW
+     - 14.9 mW
    * - of it clock network
      - 13.4 mW
    * - static IR drop on VDD
@@ -917,7 +911,7 @@ view, so it belongs to the parent.
 The router takes the area outside the die at the notch as a wide obstruction
 on every layer. The wide-metal spacing is 72 nm on M4 to M7, so the pins are
 set back two M4 pitches (96 nm), and the router then reports no violation at
-the notch. The routing check of the whole sign-off run of ``85ffc95`` finds
+the notch. The routing check of the whole sign-off run of ``9a9bfcb`` finds
 no violation and no short either. Spacing between the notch pins and the
 shapes of the link layer can only be checked on the abutted pair.
 
@@ -992,32 +986,26 @@ Note the following when the views are used:
 Open items at hand-off
 ----------------------
 
-The whole sign-off run of ``85ffc95`` failed, with 24 checks passed. The
-checks of clocks, constraints, constraint coverage and exceptions share one
-timing run in func mode at SS, which was stopped after 120 minutes, so these
-four checks were not judged. The misses of the first full pass are closed in
-this build:
+Every item of every check of the whole sign-off run of ``9a9bfcb`` passed,
+and so did the project's own scripts. The run still ended SIGNOFF FAIL on the
+clocks, constraints, constraint coverage and exceptions checks, because the
+pending list held rows for them from an earlier run that had not judged them;
+the list is empty from commit ``e9c44b4`` on.
 
-- The electrical check finds no slew over 320 ps in either mode. The worst
-  slew is 259.2 ps, at a scan-enable pin at SS.
-- The port buffer check finds no port that reaches logic without a buffer.
-- The flow's own extraction reads +8.6 ps of ``core_clk`` setup at SS after
-  the ECO, and sign-off reads +9.1 ps.
-
-.. list-table:: Open items (whole sign-off run and clock report of make signoff, 85ffc95)
+.. list-table:: Open items (whole sign-off run of make signoff, 9a9bfcb)
    :header-rows: 1
 
    * - item
      - figure
      - run
-   * - ``core_clk`` insertion against 380 ps
-     - 397.5 ps, and 425.6 ps with the late derate
-     - clock report
-   * - clocks, constraints, constraint coverage and exceptions
-     - not judged, timing run stopped after 120 minutes
+   * - sign-off verdict
+     - SIGNOFF FAIL on the four stale pending rows only
      - whole sign-off
-   * - mean arrivals, clock skew, port skew and clock slew
-     - not measured, the tables hold the figures of ``3446539``
+   * - thin margins
+     - func setup +6.2 ps at SS, shift hold +3.0 ps at FF
      - whole sign-off
+   * - release 1.0 and the views from the signed-off database
+     - not made
+     - none
 
 Macro timing, power and IR drop rest on the typical-only SRAM views.

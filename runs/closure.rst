@@ -5,7 +5,8 @@ The whole sign-off run of commit ``3446539`` ("First full pass") ended SIGNOFF F
 and mutants, and the flow's own extraction read a setup miss after the ECO stage. We took the misses
 class by class. Each trial below is a full flow at eight threads from synthesis to the final stage,
 in a build folder of its own. The closing figures come from ``make signoff`` on a clean clone of
-commit ``85ffc95`` (section "Sign-off run").
+commit ``9a9bfcb`` (section "Sign-off run of 9a9bfcb"); section "Sign-off run" gives the earlier
+run of ``85ffc95``.
 
 The commits named ``85ffc95``, ``85ea707``, ``5c3d947`` and ``73196ea`` in these records belong to
 an earlier line of this repository's history that was not kept. Their changes stand in the commits
@@ -108,6 +109,13 @@ The fix:
 - Every stage repairs shift-mode hold to the functional hold margin of 5 ps, up from 2 ps. A trial
   that kept 2 ps before routing inserted about as many cells (2,104 and 859 against 2,146 and 964)
   and ended no better, so the margin is the same throughout.
+- The sign-off run of ``85ffc95`` read shift hold at FF +1.1 ps where the flow read +6.1 ps, on a
+  crossing from the fabric forward queue's storage into the core output register. The routed shift
+  stage now repairs shift-mode hold to 10 ps (``shift_eco_hold_margin`` in ``flow/settings.tcl``),
+  the earlier stages keep 5 ps. On ``9a9bfcb`` the shift stage read -3.2 ps on the routed database,
+  added 580 cells and reached +9.4 ps; the functional rounds after it then repaired the setup those
+  cells cost on shared paths (-63.3 ps before round 1, +7.1 ps after round 2), and shift hold at FF
+  ended at +7.1 ps in the final stage.
 
 Trials
 ------
@@ -122,6 +130,7 @@ flow2               96 nm, all ports, rounds         -23.2    +7.9   +5.5   0   
 flow2, split ECO    shift stage first                +5.8     +7.9   -9.7   0       0
 flow4               crossing hold cells              +3.6     +7.5   +6.2   0       0
 flow4, target 5 ps  functional rounds to 5 ps        +8.6     +7.5   +6.1   0       0
+9a9bfcb (build)     shift stage to 10 ps             +7.1     +9.8   +7.1   0       0
 ==================  ===============================  =======  =====  =====  ======  ===========
 
 Setup is core_clk at SS, hold the worst functional clock at FF, shift the worst scan_clk hold at
@@ -255,5 +264,93 @@ The clock figures of the trial are from the clock report on the database after d
 the rest from its final stage. No sign-off run has judged that layout yet, and its shift hold at
 FF leaves less than the 5 ps by which sign-off read the crossing paths below the flow. A CI trial
 of ``85ea707`` repeated the trial's layout, and its clock report passed with 374.3 ps on the final
-database, so the row for the clock report is taken off ``signoff/pending``. A ``make signoff`` run
-has still to judge that layout.
+database, so the row for the clock report is taken off ``signoff/pending``. The ``make signoff``
+run of ``9a9bfcb`` judged it: 374.0 ps, clock report passed (section "Sign-off run of 9a9bfcb").
+
+Sign-off run of 9a9bfcb
+-----------------------
+
+Commit ``9a9bfcb`` repairs shift-mode hold to 10 ps in the routed shift stage (section "Setup and
+hold after routing"); the clock tree stage no longer repairs long clock wires. ``make signoff``
+ran on a clean clone at 14:18 on 2026-12-22: the flow at eight threads (7 minutes), the GDS and
+the views, ``signoff run signoff/kdir.toml -j 4 --record`` (89 minutes, alone on the machine), and
+the own scripts. It ended::
+
+    make signoff: SIGNOFF FAIL kdir (not signed off): 24 passed; failed: clocks, sdc, constrained,
+    exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record; own scripts:
+    9 passed, 0 failed
+
+The functional audit at SS finished this time, and every item of clocks, sdc, constrained and
+exceptions passed. Each of the four failed on one item only::
+
+    fail pending/*: nothing fails under the pending row kdir:clocks: remove the row
+
+``signoff/pending`` still held the rows written when the run of ``85ffc95`` could not judge these
+checks. Commit ``e9c44b4`` empties it, and the next ``make signoff`` run is the one that can give
+SIGNOFF PASS. ``runs/signoff.csv`` holds the record of this run.
+
+==========================  ======================  ======================
+Item                        ``85ffc95``             ``9a9bfcb``
+==========================  ======================  ======================
+func setup at SS            +9.1 ps                 +6.2 ps
+func hold at SS, FF         +21.9, +7.4 ps          +25.7, +9.6 ps
+shift hold at FF            +1.1 ps                 +3.0 ps
+core_clk insertion          397.5 ps (over 380)     374.0 ps
+host_clk, fab_clk           325.0, 322.7 ps         320.3, 320.1 ps
+port skew, clock slew       not measured            58.5, 38.2 ps
+hold buffers                4.80%                   4.66% (13,596)
+SLVT share                  14.2%                   14.72%
+L utilization               69.97%                  69.83%
+mutants                     27 of 30, 16 of 20      28 of 30, 17 of 20
+power, IR drop              155.7 mW, 1.01%         155.8 mW, 1.01%
+own scripts                 6 of 7                  9 of 9
+==========================  ======================  ======================
+
+Shift hold at FF rose from +1.1 to +3.0 ps, still 4.1 ps under the flow's +7.1 ps. The worst path
+is now the fabric response queue into its core-side output register
+(``u_fab_link.u_response_fifo.g_output_reg.u_output.q[2]``), another crossing that only shift
+mode times. Func setup at SS fell from +9.1 to +6.2 ps: the 580 shift-mode hold cells cost setup
+on shared paths (-63.3 ps before the first functional round), and the two functional rounds
+stopped at +7.1 ps by the flow's extraction, above their 5 ps target.
+
+Correlation of the ten worst setup endpoints per clock at SS (``scripts/slack_correlation.py``)::
+
+    ========  ======================================================================================  =========  =============  ========  ==========
+    Clock     Endpoint                                                                                Flow (ps)  Sign-off (ps)  Gap (ps)  Note
+    ========  ======================================================================================  =========  =============  ========  ==========
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[18]                                                7.1        10.7           +3.6
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[61]                                                 7.7        11.0           +3.3
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[58]                                                8.0        10.2           +2.2
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[23]                                                8.7        10.9           +2.2
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[14]                                                8.7        12.0           +3.3
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[55]                                                9.2        9.6            +0.4
+    core_clk  u_line_stage.u_high.u_macro/wdata_in[11]                                                9.5        13.3           +3.8
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[56]                                                 9.6        11.9           +2.3
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[7]                                                  9.6        11.0           +1.4
+    core_clk  u_line_stage.u_low.u_macro/wdata_in[21]                                                 10.0       12.2           +2.2
+    host_clk  u_host_link.u_response_header_fifo.g_slot[2].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  29.9       34.2           +4.3
+    host_clk  u_host_link.u_response_header_fifo.g_slot[3].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  30.2       34.5           +4.3
+    host_clk  u_host_link.u_response_header_fifo.g_slot[1].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  32.4       36.8           +4.4
+    host_clk  u_host_link.u_response_header_fifo.write_binary[1]$_DFFE_PP_/D                          35.6       41.7           +6.1
+    host_clk  u_host_link.u_response_header_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  37.1       41.4           +4.3
+    host_clk  u_host_link.u_response_header_fifo.write_gray[1]$_DFFE_PP_/D                            37.5       50.9           +13.4     over 10 ps
+    host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA     38.8       38.9           +0.1
+    host_clk  u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA     39.0       38.5           -0.5
+    host_clk  u_host_link.u_response_line_fifo.g_slot[0].g_lanes.g_lane[3].u_lane.u_gate.u_icg/ENA    41.7       43.2           +1.5
+    host_clk  u_host_link.u_request_header_fifo.g_slot[30].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  42.0       46.3           +4.3
+    fab_clk   u_fab_link.u_response_fifo.g_slot[6].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          34.6       28.7           -5.9
+    fab_clk   u_fab_link.u_response_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          43.2       39.6           -3.6
+    fab_clk   u_fab_link.u_response_fifo.g_slot[2].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          54.0       49.4           -4.6
+    fab_clk   u_fab_link.u_response_fifo.g_slot[7].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          54.2       52.0           -2.2
+    fab_clk   u_fab_link.u_response_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          58.2       51.4           -6.8
+    fab_clk   u_fab_link.u_response_fifo.g_slot[5].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          58.7       52.0           -6.7
+    fab_clk   u_fab_link.u_request_fifo.g_slot[6].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA           58.9       59.4           +0.5
+    fab_clk   u_fab_link.u_forward_fifo.g_slot[11].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          59.7       63.6           +3.9
+    fab_clk   u_fab_link.u_request_fifo.g_slot[5].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA           60.0       60.6           +0.6
+    fab_clk   u_fab_link.u_request_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA           60.7       61.8           +1.1
+    ========  ======================================================================================  =========  =============  ========  ==========
+
+Every gap is under 7 ps but one: at ``u_host_link.u_response_header_fifo.write_gray[1]`` sign-off
+reads 13.4 ps more than the flow. There the flow's extraction is the pessimistic one, which costs
+margin but hides no miss; the cause of this gap was not analysed further in this run. On the fabric
+clock the flow reads up to 6.8 ps more than sign-off, on clock-gate enables of the response queue.

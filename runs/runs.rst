@@ -104,6 +104,8 @@ register                             final           +3.6     0.0      +7.5  -  
 clean clone (same as ``flow4``)
 06:50, trial ``flow6``: no           detailed route  -63.1    -2.29    n/a   -         0    n/a
 long-wire repair after the tree      final           +9.8     0.0      +7.7  -         0    n/a
+14:18, ``make signoff`` of 9a9bfcb,  final           +7.1     0.0      +9.8  -         0    47,598 (69.83%)
+clean clone: shift stage to 10 ps
 ===================================  ==============  =======  =======  ====  ========  ===  ===============
 
 The DRC column counts the router's markers. Up to ``3446539`` all of them were fabric pins on the

@@ -17,22 +17,22 @@ outline.
 
 ![Routed kdir](doc/images/kdir_routed.png)
 
-Note: `85ffc95`, `85ea707`, `5c3d947` and `73196ea` below are commits of an earlier line of
-this history that was not kept; their changes stand in the commits from `de0a0b1` on (see
-runs/closure.rst). The figures are those runs' until the next `make signoff` renews them.
+The design is **not yet signed off**. `make signoff` on a clean clone of commit
+`9a9bfcb` rebuilt every stage to the GDS and the views and ran the whole
+sign-off: every item of every check passed (the slack, electrical, clocks,
+sdc, constrained, exceptions, routing, drc, lvs, rtl, equiv, crossings,
+gatesim, bench, coverage, mutants, power, ir and goals checks among them),
+and all nine own scripts passed. The verdict was still SIGNOFF FAIL, on
+clocks, sdc, constrained and exceptions alone, because `signoff/pending` held
+rows for those four checks from an earlier run that had not judged them, and
+a pending row under which nothing fails is itself a failure. Commit `e9c44b4`
+empties the list, and the next `make signoff` run of that commit is what can
+give SIGNOFF PASS. Unless a row names another run, the figures below come
+from the run of `9a9bfcb`. No release has been made yet.
 
-The design is **not signed off**. `make signoff` on a clean clone of commit
-`85ffc95` rebuilt every stage to the GDS and the views and ran the whole
-sign-off: SIGNOFF FAIL, with 24 checks passed (electrical, slack, routing,
-drc, lvs, rtl, equiv, crossings, gatesim, bench, coverage, mutants, power and
-ir among them). Four checks were not judged: clocks, sdc, constrained and
-exceptions share a functional timing audit at SS that was stopped at its
-120-minute time-out (it took 110 minutes on `3446539`, where all four passed).
-Of the own scripts, the clock report failed: core_clk insertion reads
-397.5 ps on the routed layout, over the 380 ps of the specification. The
-other six passed. These misses are in `runs/closure.rst`; the four
-unjudged checks stand in `signoff/pending`. Unless a row names another run, the figures below come
-from that run. No release has been made yet.
+Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
+records belong to an earlier line of this history that was not kept; their
+changes stand in the commits from `de0a0b1` on (see `runs/closure.rst`).
 
 RTL freeze is declared at commit `7bc689a`. The outline that 62% starting
 utilization gives for its synthesis (17,791 um2 of standard cells and
@@ -42,57 +42,54 @@ one change made since.
 
 ## Targets and results
 
-Run: `make signoff` on a clean clone of `85ffc95` (sign-off figures, and the own
+Run: `make signoff` on a clean clone of `9a9bfcb` (sign-off figures, and the own
 scripts on the same build).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +9.1 ps (func mode, SS) | sign-off, slack |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: func +21.9 ps at SS, +7.4 ps at FF; shift +1.1 ps at FF | sign-off, slack |
-| routed timing by the flow's own extraction | slack >= 0 | setup +8.6 ps, hold at FF +7.5 ps, shift hold at FF +6.1 ps | flow, final stage |
-| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree | sign-off, slack |
-| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | **core 397.5 ps (missed)**, host 325.0, fab 322.7 ps; skew 22.0, 16.1, 13.7 ps | clock report |
-| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 51.1 to 69.8 ps early, all within 13.3 ps of intent | offset table |
-| hold buffers | < 7% of cell area | 4.80% (14,025 buffers, 1,102.7 um2) | hold-buffer report |
-| SLVT share | <= 32% of cells | 14.2% | layout figures |
-| starting utilization | 62% | 62.0% at freeze; 69.97% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
-| cells | about 80,000 placed | 129,176 synthesized, 159,595 placed standard cells | sign-off, layout figures |
-| die area (goal) | <= 83,171 um2 | 83,171 um2 (302 x 275.4 um bounding box) | sign-off, goals |
+| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +6.2 ps (func mode, SS) | sign-off, slack |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: func +25.7 ps at SS, +9.6 ps at FF; shift +3.0 ps at FF | sign-off, slack |
+| routed timing by the flow's own extraction | slack >= 0 | setup +7.1 ps, hold at FF +9.8 ps, shift hold at FF +7.1 ps | flow, final stage |
+| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree; port skew 58.5 ps | sign-off, slack and clocks |
+| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 374.0 ps, host 320.3, fab 320.1 ps; skew 21.2, 17.2, 10.9 ps | clock report |
+| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 50.3 to 70.5 ps early, all within 12.4 ps of intent | offset table |
+| hold buffers | < 7% of cell area | 4.66% (13,596 buffers, 1,066.0 um2) | hold-buffer report |
+| SLVT share | <= 32% of cells | 14.72% | layout figures |
+| starting utilization | 62% | 62.0% at freeze; 69.83% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
+| cells | about 80,000 placed | 129,176 synthesized, 158,552 placed standard cells | sign-off, layout figures |
+| die area (goal) | <= 83,171 um2 | 83,170.8 um2 (302 x 275.4 um bounding box) | sign-off, goals |
 | router violations | 0 | 0 | flow, route check |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | met in both modes; every port buffered | sign-off, electrical |
-| static IR drop | <= 3% per rail | VDD 1.01% (7.1 mV), VSS 1.00% at 155.7 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
+| static IR drop | <= 3% per rail | 1.01% (7.1 mV) at 155.8 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
 | throughput, both links | >= 2000 requests per 1000 cycles | 2000 | sign-off, bench |
-| coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | CI run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 in this run; 28 of 30, 17 of 20 with the testbench of `73196ea` | sign-off, mutants |
+| coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | sign-off, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off, mutants |
 | decision within six cycles, uncontended | <= 6 core_clk cycles | RTL assertion, holds in every testbench run | testbench |
-| equivalence | proved | routed netlist proved equal to the synthesized one; the RTL check passes | sign-off, equiv and rtl |
-| scan shift and four-state reset | every chain shifts, no control output unknown | 16 chains, 25,212 flops pass; reset passes on the routed netlist | own scripts |
+| equivalence | proved | routed netlist proved equal to the synthesized one; the RTL check passes (3,685 of 79,483 compare points by 20,000 random cycles) | sign-off, equiv and rtl |
+| scan shift and four-state reset | every chain shifts, no control output unknown | pass on the routed netlist | own scripts |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples | `make model` |
 
 What is open:
 
-- core_clk insertion of 397.5 ps against 380 ps. The long-wire repair after
-  the tree put an RVT buffer on the core_clk trunk. Commit `5c3d947` drops
-  that repair (the tree builder buffers long clock wires itself), and the
-  clock report on the routed layout of a CI trial of `85ea707` reads
-  374.3 ps. No sign-off run has judged that layout yet, and its shift hold
-  at FF by the flow's extraction is +4.9 ps, where sign-off has read about
-  5 ps less.
-- clocks, sdc, constrained and exceptions were not judged in that run (time-out
-  of the functional timing audit); the configuration now allows 180 minutes.
-- Shift-mode hold at FF is +1.1 ps at sign-off, where the flow reads +6.1 ps:
-  the fabric forward queue into the core output register, a crossing that
-  only shift mode times.
-- L utilization after routing is 69.97%, against the 70% that our own layout
+- The SIGNOFF PASS verdict itself: the run of `9a9bfcb` failed only on the
+  stale pending rows (above). `make signoff` of `e9c44b4` is the run that
+  judges it.
+- Release 1.0, its `--release` run and its hand-off views from the signed-off
+  database.
+- Thin margins: func setup at SS +6.2 ps and shift hold at FF +3.0 ps at
+  sign-off. Sign-off reads shift hold about 4 ps below the flow's extraction;
+  the routed shift stage repairs to 10 ps for that reason.
+- L utilization after routing is 69.83%, against the 70% that our own layout
   figures allow.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
-  `runs/size_cuts.rst`). A whole sign-off run at this size needs most of the
-  machine's 47 GB and about two hours and forty minutes.
+  `runs/size_cuts.rst`). The whole sign-off run of `9a9bfcb` took 89 minutes
+  alone on the machine.
 - Mutant 3 survives as a miss; 8, 93, 94 and 108 are argued equivalent at
   the ports (`runs/mutants.rst`). Fabric requests can starve behind a full
   forward channel, which the specification allows but which is a weakness.
-- Release 1.0 and its hand-off views from the signed-off database.
+- `doc/integration.rst` still gives several tables from the build of
+  `85ffc95`; its clock, slack and open-item tables are renewed from `9a9bfcb`.
 
 ## Repository
 
@@ -138,8 +135,8 @@ the routed netlist, the clock report with the offset check, the layout
 figures, the floorplan and scan check, the route check, the offset table,
 the hold-buffer report and the correlation of the ten worst setup endpoints
 per clock with the sign-off timer. Its last line names the verdict and the
-count of own scripts passed and failed. The sign-off run takes about two
-hours and forty minutes and most of the machine's 47 GB, so it runs alone.
+count of own scripts passed and failed. The whole sign-off run took 89 minutes at
+`9a9bfcb` and needs most of the machine's 47 GB, so it runs alone.
 
 `make handoff` writes the hand-off folder (`build/flow/handoff`, or
 `HANDOFF_DIR`): the routed database, DEF, netlist and GDS, the abstract LEF,
