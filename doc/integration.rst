@@ -999,7 +999,8 @@ the list is empty from commit ``e9c44b4`` on.
      - figure
      - run
    * - sign-off verdict
-     - SIGNOFF FAIL on the four stale pending rows only
+     - SIGNOFF FAIL on the four stale pending rows only; SIGNOFF PASS for
+       ``e9c44b4``, the same layout with the rows removed
      - whole sign-off
    * - thin margins
      - func setup +6.2 ps at SS, shift hold +3.0 ps at FF

@@ -354,3 +354,15 @@ Every gap is under 7 ps but one: at ``u_host_link.u_response_header_fifo.write_g
 reads 13.4 ps more than the flow. There the flow's extraction is the pessimistic one, which costs
 margin but hides no miss; the cause of this gap was not analysed further in this run. On the fabric
 clock the flow reads up to 6.8 ps more than sign-off, on clock-gate enables of the response queue.
+
+Sign-off run of e9c44b4
+-----------------------
+
+``make signoff`` on a clean clone of ``e9c44b4`` (the empty pending list) started at 16:37 on
+2026-12-22 and ended::
+
+    make signoff: SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record; own scripts: 9 passed, 0 failed
+
+Its routed DEF has the same checksum as that of ``9a9bfcb``, and its record equals the committed
+``runs/signoff.csv``, so the figures of section "Sign-off run of 9a9bfcb" stand for it.

@@ -17,18 +17,15 @@ outline.
 
 ![Routed kdir](doc/images/kdir_routed.png)
 
-The design is **not yet signed off**. `make signoff` on a clean clone of commit
-`9a9bfcb` rebuilt every stage to the GDS and the views and ran the whole
-sign-off: every item of every check passed (the slack, electrical, clocks,
-sdc, constrained, exceptions, routing, drc, lvs, rtl, equiv, crossings,
-gatesim, bench, coverage, mutants, power, ir and goals checks among them),
-and all nine own scripts passed. The verdict was still SIGNOFF FAIL, on
-clocks, sdc, constrained and exceptions alone, because `signoff/pending` held
-rows for those four checks from an earlier run that had not judged them, and
-a pending row under which nothing fails is itself a failure. Commit `e9c44b4`
-empties the list, and the next `make signoff` run of that commit is what can
-give SIGNOFF PASS. Unless a row names another run, the figures below come
-from the run of `9a9bfcb`. No release has been made yet.
+The design is **signed off**: `make signoff` on a clean clone of commit
+`e9c44b4` rebuilt every stage to the GDS and the views, ran the whole
+sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record; own scripts: 9 passed, 0 failed`.
+Its layout is bit for bit that of the earlier run of `9a9bfcb` (the same DEF
+checksum), whose figures the table below gives; that run passed every item
+and failed only on four stale rows of `signoff/pending`, which `e9c44b4`
+empties. `runs/signoff.csv` is the record of both runs (the same figures).
+No release has been made yet.
 
 Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
 records belong to an earlier line of this history that was not kept; their
@@ -71,9 +68,6 @@ scripts on the same build).
 
 What is open:
 
-- The SIGNOFF PASS verdict itself: the run of `9a9bfcb` failed only on the
-  stale pending rows (above). `make signoff` of `e9c44b4` is the run that
-  judges it.
 - Release 1.0, its `--release` run and its hand-off views from the signed-off
   database.
 - Thin margins: func setup at SS +6.2 ps and shift hold at FF +3.0 ps at
