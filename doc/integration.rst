@@ -60,7 +60,13 @@ edge, from south to north on the west edge and the notch's vertical edge, and
 from east to west on the notch's horizontal edge. The position of each bit is
 in the abstract view.
 
-.. list-table:: Pins by edge (flow of 85ffc95)
+.. The tables between a "generated table" comment and the next "end of generated table" are
+   written by make pin_tables (scripts/pin_tables.py) from the routed layout. Change the script
+   rather than the tables.
+
+.. generated table: pins_by_edge (make pin_tables)
+
+.. list-table:: Pins by edge (routed layout of 5f81359)
    :header-rows: 1
 
    * - edge
@@ -87,7 +93,9 @@ in the abstract view.
      - memory port, clocks, resets, scan
      - 643
      - x 1.49 to 300.01
-     - 0.47
+     - 0.46
+
+.. end of generated table
 
 West edge
 ~~~~~~~~~
@@ -95,7 +103,9 @@ West edge
 The host pins are centred on the west strip, where the host adapter sits
 between the memory row and the north bank row.
 
-.. list-table:: West edge, y in um (flow of 85ffc95)
+.. generated table: west_edge (make pin_tables)
+
+.. list-table:: West edge, y in um (routed layout of 5f81359)
    :header-rows: 1
 
    * - port
@@ -127,6 +137,8 @@ between the memory row and the north bank row.
      - M4, M6
      - 125.68 to 182.86
 
+.. end of generated table
+
 Notch edges
 ~~~~~~~~~~~
 
@@ -136,7 +148,9 @@ The vertical edge carries no pin above y 162.59. The pins on the horizontal
 edge span y 137.354 to 137.604, and those on the vertical edge x 201.654 to
 201.904.
 
-.. list-table:: Notch edges, position in um (flow of 85ffc95)
+.. generated table: notch_pins (make pin_tables)
+
+.. list-table:: Notch edges, position in um (routed layout of 5f81359)
    :header-rows: 1
 
    * - edge
@@ -190,6 +204,8 @@ edge span y 137.354 to 137.604, and those on the vertical edge x 201.654 to
      - M4, M6
      - 161.68 to 162.59
 
+.. end of generated table
+
 South edge
 ~~~~~~~~~~
 
@@ -199,7 +215,9 @@ port alternate (``mem_req_wdata[i]`` then ``mem_rsp_rdata[i]``), because line
 staging both sends and receives them. The core clock group splits them in two
 halves.
 
-.. list-table:: South edge, x in um (flow of 85ffc95)
+.. generated table: south_edge (make pin_tables)
+
+.. list-table:: South edge, x in um (routed layout of 5f81359)
    :header-rows: 1
 
    * - port
@@ -295,6 +313,8 @@ halves.
      - M5
      - 300.01
 
+.. end of generated table
+
 Port buffers
 ~~~~~~~~~~~~
 
@@ -303,7 +323,9 @@ pin for an output and is its only load for an input. The final stage of the
 flow checks this and found no pin without a buffer of its own. The port nets
 are fixed after placement, so timing repair hangs no logic on them.
 
-.. list-table:: First cell behind each pin (flow of 85ffc95)
+.. generated table: port_buffers (make pin_tables)
+
+.. list-table:: First cell behind each pin (routed layout of 5f81359)
    :header-rows: 1
 
    * - pins
@@ -317,7 +339,9 @@ are fixed after placement, so timing repair hangs no logic on them.
    * - ``scan_clk``
      - one ``BUFx8_ASAP7_75t_SL``, the root of the shift clock
    * - ``scan_en``
-     - one buffer, which feeds the scan-enable tree
+     - one ``BUFx2_ASAP7_75t_L``, which feeds the scan-enable tree
+
+.. end of generated table
 
 The pin capacitances are in the Liberty views.
 
@@ -718,10 +742,13 @@ through a buffer to its ``scan_out`` pin.
 
 The scan flops have only an inverting output, and the bit inverts at each
 flop. Whether a chain inverts from end to end follows from the number of
-flops and of inverters on it in the routed netlist. The lengths come from the
-stitch, and the polarity from the scan shift of the routed netlist.
+flops and of inverters on it in the routed netlist. Lengths and polarity
+come from tracing each chain through the routed netlist, with the tracer of
+the scan shift test.
 
-.. list-table:: Scan chains (flow of 85ffc95, polarity from the scan shift of make signoff)
+.. generated table: scan_chains (make pin_tables)
+
+.. list-table:: Scan chains (routed layout of 5f81359)
    :header-rows: 1
 
    * - chains
@@ -753,6 +780,8 @@ stitch, and the polarity from the scan shift of the routed netlist.
      - 25,212 in total
      -
 
+.. end of generated table
+
 A full load takes as many ``scan_clk`` cycles as the longest chain holds
 flops.
 
@@ -766,7 +795,9 @@ height, and the 9 pairs of the east leg stop below the notch. The grid has no
 part in the notch, and nothing is drawn above M7. The chip grid lands on the
 M7 straps from M8.
 
-.. list-table:: Supply pins, um (flow of 85ffc95)
+.. generated table: supply_pins (make pin_tables)
+
+.. list-table:: Supply pins, um (routed layout of 5f81359)
    :header-rows: 1
 
    * - net
@@ -781,6 +812,8 @@ M7 straps from M8.
      - x 3.780 + 10.8 k
      - y 1.071 to 274.329
      - y 1.071 to 137.628
+
+.. end of generated table
 
 .. list-table:: Grid, um
    :header-rows: 1
@@ -915,7 +948,9 @@ the notch. The routing check of the whole sign-off run of ``9a9bfcb`` finds
 no violation and no short either. Spacing between the notch pins and the
 shapes of the link layer can only be checked on the abutted pair.
 
-.. list-table:: Notch edges (flow of 85ffc95)
+.. generated table: notch_insets (make pin_tables)
+
+.. list-table:: Notch edges (routed layout of 5f81359)
    :header-rows: 1
 
    * - figure
@@ -926,6 +961,8 @@ shapes of the link layer can only be checked on the abutted pair.
      - 0.096 um
    * - router violations after routing and after the ECO
      - 0
+
+.. end of generated table
 
 Hand-off
 --------
