@@ -9,13 +9,11 @@ inner edges of the notch, and the memory port, clocks, resets and scan on the
 south edge. Supply enters on M7, and the block draws nothing above M7. The
 views we hand over are listed under "Hand-off".
 
-Figures come from ``make signoff`` on a clean clone, and each table of
-figures names its run. The clock, timing, power and open-item tables come
-from the build of commit ``9a9bfcb``: its flow, the whole sign-off run of it,
-and the checks that ``make signoff`` runs after it. The pin, supply, scan and
-reset tables still name the build of ``85ffc95``, a commit of an earlier line
-of this history that was not kept; the floorplan, pin and scan stages are the
-same at ``9a9bfcb``, but those tables were not regenerated from its build. The changes since the first full pass are
+Figures come from the release build, a clean clone of commit ``5f81359``:
+its flow, the whole sign-off run of ``make signoff`` on it, and the checks
+that ``make signoff`` runs after that. Each table of figures names its run.
+The pin, supply, scan chain and notch tables are generated from the routed
+layout by ``make pin_tables``. The changes since the first full pass are
 recorded in the run record "Closure of the first full pass". The SRAM macros
 have a typical view only, which stands for every corner. Figures that rest on
 it (macro timing, power, IR drop) are estimates and are marked as such.
@@ -367,7 +365,7 @@ report reads the routed trees on extracted wires at SS. It takes the midpoint
 between early and late arrival, which leaves the derates out, and counts only
 registers without a scheduled offset.
 
-.. list-table:: Clock trees after routing, ps (clock report of make signoff, 9a9bfcb)
+.. list-table:: Clock trees after routing, ps (clock report of make signoff, 5f81359)
    :header-rows: 1
 
    * - clock
@@ -397,14 +395,14 @@ registers without a scheduled offset.
 
 The limit applies without derates, and every tree meets it. The tree step no
 longer repairs long clock wires after the tree, which had put an RVT buffer on
-the ``core_clk`` trunk of ``85ffc95`` (397.5 ps).
+the ``core_clk`` trunk of an earlier build (397.5 ps).
 
 The port budgets count from the mean clock arrival at the registers of the
 domain, as sign-off timing reads it at each corner. The hand-off constraints
 carry the mean arrivals of the delivered layout at each corner, read by the
 same procedure as sign-off.
 
-.. list-table:: Mean arrival at the registers, ps (whole sign-off run of 9a9bfcb)
+.. list-table:: Mean arrival at the registers, ps (whole sign-off run of 5f81359)
    :header-rows: 1
 
    * - clock
@@ -433,7 +431,7 @@ same procedure as sign-off.
      - 277.8
      - 238.0
 
-.. list-table:: Clock figures of sign-off, ps (whole sign-off run of 9a9bfcb)
+.. list-table:: Clock figures of sign-off, ps (whole sign-off run of 5f81359)
    :header-rows: 1
 
    * - figure
@@ -465,7 +463,7 @@ fabric link layer in the notch on ``fab_clk`` and the DRAM controller on
 A partner register clocked early or late against that edge loses the
 difference from the budget in one direction of the interface and from hold in
 the other. The port registers carry no scheduled offset, and the clocks check
-of the whole run of ``9a9bfcb`` passed with the port skew above. The mean
+of the whole run of ``5f81359`` passed with the port skew above. The mean
 therefore stands for the edge at each port register.
 
 Skew schedule
@@ -475,7 +473,7 @@ Inside the block the SRAM macros are clocked early against the mean arrival of
 ``core_clk``. The offsets do not reach the pins, but they are part of the
 clock skew figure of the block.
 
-.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, 9a9bfcb)
+.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, 5f81359)
    :header-rows: 1
 
    * - group
@@ -575,10 +573,10 @@ uncertainty on all clocks, 5% derates on cells and nets, and 10% on the SRAM
 macros. Inputs are driven by ``BUFx2_ASAP7_75t_R``, the clock inputs by
 ``BUFx8_ASAP7_75t_R``, and each output drives 5 fF. A weaker driver or a
 heavier load on the chip side must be timed again with the Liberty views. The
-whole sign-off run of ``9a9bfcb`` meets all budgets at SS, TT and FF with the
+whole sign-off run of ``5f81359`` meets all budgets at SS, TT and FF with the
 trees built. Its worst slacks include the port paths.
 
-.. list-table:: Worst slack, ps (whole sign-off run of 9a9bfcb, paths at the SRAM macros are estimates)
+.. list-table:: Worst slack, ps (whole sign-off run of 5f81359, paths at the SRAM macros are estimates)
    :header-rows: 1
 
    * - mode
@@ -677,7 +675,7 @@ No port accepts a transfer while the logic behind it is in reset, and an
 access in the first cycle after a release is not accepted and must be held by
 its sender.
 
-.. list-table:: Reset simulation of the routed netlist (make signoff of 85ffc95)
+.. list-table:: Reset simulation of the routed netlist (make signoff of 5f81359)
    :header-rows: 1
 
    * - case
@@ -866,7 +864,7 @@ Power is taken at the typical corner in func mode on the sign-off workload
 its M7 pins. The SRAM macros count by their Liberty plus a fixed power for
 each instance, and the figures below are estimates.
 
-.. list-table:: Power and IR drop, estimates (whole sign-off run of 9a9bfcb)
+.. list-table:: Power and IR drop, estimates (whole sign-off run of 5f81359)
    :header-rows: 1
 
    * - figure
@@ -944,7 +942,7 @@ view, so it belongs to the parent.
 The router takes the area outside the die at the notch as a wide obstruction
 on every layer. The wide-metal spacing is 72 nm on M4 to M7, so the pins are
 set back two M4 pitches (96 nm), and the router then reports no violation at
-the notch. The routing check of the whole sign-off run of ``9a9bfcb`` finds
+the notch. The routing check of the whole sign-off run of ``5f81359`` finds
 no violation and no short either. Spacing between the notch pins and the
 shapes of the link layer can only be checked on the abutted pair.
 
@@ -1015,35 +1013,34 @@ Note the following when the views are used:
   only.
 - Each view is read back once by the open timer, and a warning while a view
   is read fails the hand-off.
-- The abstract view with the obstructions set back from the notch comes from
-  the hand-off. The views step of the flow at ``85ffc95`` still draws its
-  obstructions up to the notch edges, over the 0.096 um strip in front of the
-  notch pins, and is not to be used in the parent.
+- ``make views`` and ``make handoff`` write the same abstract view, with the
+  obstructions set back 0.096 um from the notch edges. An abstract from
+  an earlier build that draws them up to the notch edges covers the strip in
+  front of the notch pins and must not be used in the parent.
 
 Open items at hand-off
 ----------------------
 
-Every item of every check of the whole sign-off run of ``9a9bfcb`` passed,
-and so did the project's own scripts. The run still ended SIGNOFF FAIL on the
-clocks, constraints, constraint coverage and exceptions checks, because the
-pending list held rows for them from an earlier run that had not judged them;
-the list is empty from commit ``e9c44b4`` on.
+The release build passed the whole sign-off run of ``make signoff``
+(SIGNOFF PASS, and 9 of 9 own scripts) and the release run, which applies the
+release bars and compares the figures with the committed record (see
+"Release 1.0"). Nothing is open on the sign-off list. These items stand:
 
-.. list-table:: Open items (whole sign-off run of make signoff, 9a9bfcb)
+.. list-table:: Open items (release build, 5f81359)
    :header-rows: 1
 
    * - item
      - figure
      - run
-   * - sign-off verdict
-     - SIGNOFF FAIL on the four stale pending rows only; SIGNOFF PASS for
-       ``e9c44b4``, the same layout with the rows removed
-     - whole sign-off
    * - thin margins
      - func setup +6.2 ps at SS, shift hold +3.0 ps at FF
      - whole sign-off
-   * - release 1.0 and the views from the signed-off database
-     - not made
-     - none
+   * - macro timing, power and IR drop
+     - estimates, on the typical-only SRAM views
+     - whole sign-off
+   * - L utilization after routing
+     - 69.83%, against the 70% that our own layout figures allow
+     - layout figures
 
-Macro timing, power and IR drop rest on the typical-only SRAM views.
+The worst func setup path ends at a write data pin of the line staging macro,
+so the thinnest margin of the block rests on the typical-only view.

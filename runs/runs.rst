@@ -108,6 +108,9 @@ long-wire repair after the tree      final           +9.8     0.0      +7.7  -  
 clean clone: shift stage to 10 ps
 16:37, ``make signoff`` of e9c44b4   final           +7.1     0.0      +9.8  -         0    47,598 (69.83%)
 (SIGNOFF PASS), same layout
+19:17, ``make signoff`` of 5f81359,  final           +7.1     0.0      +9.8  -         0    47,598 (69.83%)
+release build (SIGNOFF PASS), same
+layout
 ===================================  ==============  =======  =======  ====  ========  ===  ===============
 
 The DRC column counts the router's markers. Up to ``3446539`` all of them were fabric pins on the

@@ -5,8 +5,8 @@ design = "design.json"
 patience = 3
 
 # The crossing check reads the netlist of the layout, so a placed DEF can stand in for the routed one
-# before routing (-D layout=build/flow/3_3_place.def). A release run reads a copy of the flow's
-# results (-D flow=build/release -D layout=build/release/6_final.def).
+# before routing (-D layout=build/flow/3_3_place.def). A release run reads the build of make signoff
+# and writes to a folder of its own (--out build/signoff_release).
 [vars]
 flow = "build/flow"
 layout = "build/flow/6_final.def"
