@@ -398,38 +398,66 @@ longer repairs long clock wires after the tree, which had put an RVT buffer on
 the ``core_clk`` trunk of an earlier build (397.5 ps).
 
 The port budgets count from the mean clock arrival at the registers of the
-domain, as sign-off timing reads it at each corner. The hand-off constraints
-carry the mean arrivals of the delivered layout at each corner, read by the
-same procedure as sign-off.
+domain. Sign-off timing reads it at each corner on its own extraction. The
+hand-off constraints carry it as one number a clock and corner, taken by the
+same procedure on the hand-off SPEF, which comes from the flow's extraction.
+The two extractions give different arrivals, as the table shows.
 
-.. list-table:: Mean arrival at the registers, ps (whole sign-off run of 5f81359)
+.. list-table:: Mean arrival at the registers, ps (whole sign-off run and make handoff of 5f81359)
    :header-rows: 1
 
    * - clock
      - mode
-     - SS
-     - TT
-     - FF
+     - SS, sign-off
+     - SS, hand-off
+     - TT, sign-off
+     - TT, hand-off
+     - FF, sign-off
+     - FF, hand-off
    * - ``core_clk``
      - func
      - 367.3
+     - 343.9
      - 291.4
+     - 268.7
      - 251.5
+     - 228.6
    * - ``host_clk``
      - func
      - 317.2
+     - 303.5
      - 248.0
+     - 233.9
      - 212.1
+     - 197.4
    * - ``fab_clk``
      - func
      - 319.7
+     - 304.0
      - 251.8
+     - 236.1
      - 216.4
+     - 200.5
    * - ``scan_clk``
      - shift
      - 353.6
+     - 334.1
      - 277.8
+     - 258.7
      - 238.0
+     - 218.4
+
+The hand-off figures lie 14 to 23 ps below sign-off's, by nearly the same
+amount at every corner (``core_clk`` 23 ps, ``host_clk`` 14, ``fab_clk``
+16). The PDK has one extraction model, so wire delay is the same at every
+corner, and the gap lies in the clock wires' parasitics. Summed over the
+1,686 clock nets of the SS files, sign-off's extraction has 2.1 times the
+resistance of the hand-off SPEF (2.87 against 1.35 Mohm) and 7% less
+capacitance (10.28 against 11.11 pF), so its clock trees are slower. Which
+part of the resistance (vias or wires) makes the difference was not
+analysed. The chip should balance to the hand-off figures, because the delays
+in the hand-off constraints count from them, and keep about 25 ps of margin
+at the block's ports for the gap.
 
 .. list-table:: Clock figures of sign-off, ps (whole sign-off run of 5f81359)
    :header-rows: 1
@@ -966,7 +994,8 @@ Hand-off
 --------
 
 ``make handoff`` writes every view from the final database of the flow into
-one folder, with an MD5 manifest that lists exactly these files.
+one folder, with an MD5 manifest that lists exactly these files. The
+checksums of release 1.0 are in the release note.
 
 .. list-table:: Hand-off folder
    :header-rows: 1
@@ -1041,6 +1070,13 @@ release bars and compares the figures with the committed record (see
    * - L utilization after routing
      - 69.83%, against the 70% that our own layout figures allow
      - layout figures
+   * - clock arrivals of the hand-off SPEF
+     - 14 to 23 ps below sign-off's extraction, which has 2.1 times the
+       clock nets' resistance
+     - make handoff against the whole sign-off
+   * - reset pins in the Liberty views
+     - up to 259 ps more setup slack than the netlist with SPEF
+     - make handoff, ``kdir_liberty_vs_netlist.txt``
 
 The worst func setup path ends at a write data pin of the line staging macro,
 so the thinnest margin of the block rests on the typical-only view.
