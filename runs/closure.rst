@@ -366,3 +366,44 @@ Sign-off run of e9c44b4
 
 Its routed DEF has the same checksum as that of ``9a9bfcb``, and its record equals the committed
 ``runs/signoff.csv``, so the figures of section "Sign-off run of 9a9bfcb" stand for it.
+
+Release build of 5f81359
+------------------------
+
+Release 1.0 was built once on a clean clone of ``5f81359`` on a replaced machine (15 cores at
+2.0 GHz, 47 GB). ``make signoff`` started at 19:17 on 2026-12-22 and ended::
+
+    make signoff: SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record; own scripts: 9 passed, 0 failed
+
+Its record left ``runs/signoff.csv`` unchanged, and the clock report, layout figures, offset
+table, hold-buffer report and slack correlation equal those of ``9a9bfcb`` line for line. The flow
+is deterministic at a fixed thread count across the two machines. The routed DEF's MD5 is
+``5bc1203a1c7783bc37049cc024f19152``.
+
+The whole sign-off run took 3 hours 8 minutes at four jobs, against 89 minutes for ``9a9bfcb`` on
+the earlier machine. The timing audits at SS ran about two hours each, and the DRC check ended
+at 2 hours 56 minutes::
+
+    PASS  drc          3 of 3 items passed, 10582 s
+    PASS  mutants      2 of 2 items passed, 10986 s
+    PASS  sdc          23 of 23 items passed, 11280 s
+
+The release run, ``signoff run signoff/kdir.toml --release -j 8 --out build/signoff_release``,
+read the same build from 22:50 and ended at 01:16 on 2026-12-23, after 8,786 s at eight jobs::
+
+    PASS  drc          3 of 3 items passed, 3965 s
+    PASS  routing      6 of 6 items passed, 8186 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS kdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` ran beside it from 23:00 and wrote 20 files; every view read back clean. Two
+findings of the hand-off summary were not known before and are listed as open items in the release
+note:
+
+- The mean clock arrivals that the hand-off constraints carry, taken on the hand-off SPEF, lie
+  14 to 23 ps below those of sign-off's extraction, by nearly the same amount at every corner.
+  Summed over the 1,686 clock nets of the SS files (an awk sum of the SPEF sections), sign-off's
+  extraction has 2.87 Mohm against 1.35 and 10.28 pF against 11.11.
+- The Liberty views read the reset pins with up to 259 ps more setup slack than the netlist with
+  its SPEF. Every other port group agrees within 10.2 ps.

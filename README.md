@@ -17,15 +17,18 @@ outline.
 
 ![Routed kdir](doc/images/kdir_routed.png)
 
-The design is **signed off**: `make signoff` on a clean clone of commit
-`e9c44b4` rebuilt every stage to the GDS and the views, ran the whole
-sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record; own scripts: 9 passed, 0 failed`.
-Its layout is bit for bit that of the earlier run of `9a9bfcb` (the same DEF
-checksum), whose figures the table below gives; that run passed every item
-and failed only on four stale rows of `signoff/pending`, which `e9c44b4`
-empties. `runs/signoff.csv` is the record of both runs (the same figures).
-No release has been made yet.
+The design is **signed off** and released as **release 1.0**, the routed
+layout of commit `5f81359` (see `doc/release_1.0.rst`). On a clean clone of
+that commit, `make signoff` rebuilt every stage to the GDS and the views, ran
+the whole sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record; own scripts: 9 passed, 0
+failed`. The release run on the same build, `signoff run signoff/kdir.toml
+--release`, which applies the release bars and compares the figures with the
+committed `runs/signoff.csv`, ended `SIGNOFF PASS kdir: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, its record check 17 of 17 items passed. `make handoff` wrote
+the views from that build, and the release note lists them with their
+checksums, the limits and the open items. The layout is that of `e9c44b4`,
+signed off before, and every figure of the record is the same.
 
 Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
 records belong to an earlier line of this history that was not kept; their
@@ -39,8 +42,8 @@ one change made since.
 
 ## Targets and results
 
-Run: `make signoff` on a clean clone of `9a9bfcb` (sign-off figures, and the own
-scripts on the same build).
+Run: `make signoff` on a clean clone of `5f81359`, the release build (sign-off
+figures, and the own scripts on the same build).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -66,24 +69,34 @@ scripts on the same build).
 | scan shift and four-state reset | every chain shifts, no control output unknown | pass on the routed netlist | own scripts |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples | `make model` |
 
+What is closed: every target in the table, the hand-off views
+(`make handoff`), the offset table (`doc/offset_table.rst`), the hold-buffer
+report (`doc/hold_buffers.rst`) and the integration notes
+(`doc/integration.rst`), all from the release build.
+
 What is open:
 
-- Release 1.0, its `--release` run and its hand-off views from the signed-off
-  database.
 - Thin margins: func setup at SS +6.2 ps and shift hold at FF +3.0 ps at
   sign-off. Sign-off reads shift hold about 4 ps below the flow's extraction;
   the routed shift stage repairs to 10 ps for that reason.
+- Macro timing, power and IR drop rest on the typical-only SRAM views and are
+  estimates; the worst setup path ends at a line staging macro.
+- The hand-off SPEF gives clock arrivals 14 to 23 ps below those of
+  sign-off's extraction, and the Liberty views read the reset pins with up to
+  259 ps more setup slack than the netlist (`doc/release_1.0.rst`).
 - L utilization after routing is 69.83%, against the 70% that our own layout
   figures allow.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
-  `runs/size_cuts.rst`). The whole sign-off run of `9a9bfcb` took 89 minutes
-  alone on the machine.
+  `runs/size_cuts.rst`). The whole sign-off run of the release build took 3
+  hours 8 minutes at 4 jobs on this machine (89 minutes for `9a9bfcb` on an
+  earlier machine).
 - Mutant 3 survives as a miss; 8, 93, 94 and 108 are argued equivalent at
   the ports (`runs/mutants.rst`). Fabric requests can starve behind a full
   forward channel, which the specification allows but which is a weakness.
-- `doc/integration.rst` still gives several tables from the build of
-  `85ffc95`; its clock, slack and open-item tables are renewed from `9a9bfcb`.
+- The flow's timing reads 13.4 ps less setup slack than sign-off at one host
+  queue pointer (`u_host_link.u_response_header_fifo.write_gray[1]`); the
+  cause was not analysed (`runs/closure.rst`, correlation table).
 
 ## Repository
 
@@ -97,7 +110,7 @@ What is open:
 | `tools/` | synthesis script, layout hooks, tool-specific make includes; see `tools/README.rst` |
 | `scripts/` | floorplan check, clock report, layout figures, route check, GDS merge, layout picture, CI driver |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | design plan, interface specification, design review, integration notes for the chip (`doc/integration.rst`) |
+| `doc/` | design plan, interface specification, design review, integration notes for the chip (`doc/integration.rst`), release note (`doc/release_1.0.rst`) |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -115,7 +128,8 @@ the floorplan and scan check, the clock report, the layout figures, the
 offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
-The steps use fixed thread counts within 15 cores.
+The steps use fixed thread counts within 15 cores. The CI run of `5f81359` on
+a clean checkout passed in 1,369 s (23 minutes).
 
 The sign-off of the design is one command, run outside CI on a clean
 checkout:
@@ -129,8 +143,15 @@ the routed netlist, the clock report with the offset check, the layout
 figures, the floorplan and scan check, the route check, the offset table,
 the hold-buffer report and the correlation of the ten worst setup endpoints
 per clock with the sign-off timer. Its last line names the verdict and the
-count of own scripts passed and failed. The whole sign-off run took 89 minutes at
-`9a9bfcb` and needs most of the machine's 47 GB, so it runs alone.
+count of own scripts passed and failed. The whole sign-off run took 3 hours
+8 minutes for the release build, most of it in the timing audits at SS and
+the DRC decks. Memory in use on the machine reached 28 GB of 47 in samples
+taken during that run, so it runs alone.
+
+A release is one more whole run on the same build, with its own output
+folder so that the reports of `make signoff` stay:
+
+    signoff run signoff/kdir.toml --release -j 8 --out build/signoff_release
 
 `make handoff` writes the hand-off folder (`build/flow/handoff`, or
 `HANDOFF_DIR`): the routed database, DEF, netlist and GDS, the abstract LEF,
@@ -141,6 +162,7 @@ manifest of checksums. Every view is read back into the timer once.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make figures`, `make clocks`,
 `make clocks_routed`, `make offset_table`, `make hold_buffers`,
+`make pin_tables`,
 `make equiv_routed`, `make scan_shift`, `make reset_sim`, `make early`,
 `make check_floorplan`, `make picture`, and `make model` (the Murphi protocol
 models, outside CI, which needs the Debian package `rumur`). Each flow stage
