@@ -228,7 +228,6 @@ These items stand in release 1.0:
 - The flow reads 13.4 ps less setup slack than sign-off at
   ``u_host_link.u_response_header_fifo.write_gray[1]``; the cause was not
   analysed.
-- CI was not run on the commits that record this release before they were
-  committed. They change documents, records, a comment in the sign-off
-  configuration and the report scripts only. The CI run of ``5f81359`` on a
-  clean checkout passed in 1,369 s.
+- CI on a clean clone of ``2814b6a``, the commit that records this release,
+  passed all 15 steps in 2,387 s on the machine of the release build, above
+  the aim of 30 minutes. The CI run of ``5f81359`` passed in 1,369 s.

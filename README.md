@@ -129,7 +129,10 @@ offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
 The steps use fixed thread counts within 15 cores. The CI run of `5f81359` on
-a clean checkout passed in 1,369 s (23 minutes).
+a clean checkout passed in 1,369 s (23 minutes). `.ci/run` on a clean clone
+of `2814b6a` with an empty HOME, on the slower machine of the release build,
+passed all 15 steps in 2,387 s; its longest step was the early sign-off run
+on the placed DEF (1,380 s).
 
 The sign-off of the design is one command, run outside CI on a clean
 checkout:
