@@ -16,7 +16,7 @@ RTL_FILES ?= rtl/kdir_pkg.sv $(filter-out rtl/kdir_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
 CONSTRAINTS := constraints/kdir_func.sdc constraints/kdir_shift.sdc constraints/kdir_common.sdc
-FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl
+FLOW_COMMON := flow/settings.tcl flow/extract.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: signoff all synth floorplan place cts route clocks clocks_routed gds views figures model test ci early check_floorplan equiv image picture clean_flow FORCE
 

@@ -108,6 +108,23 @@ set scan_enable_buffer BUFx8_ASAP7_75t_R
 set port_buffer BUFx8_ASAP7_75t_R
 set scan_clock_buffer BUFx8_ASAP7_75t_SL
 
+# EXTRACTION
+# The technology LEF gives the cut layers no resistance, so an extraction from it alone reads every
+# via as a short, and the clock trees about 20 ps fast. Each cut takes the platform's figure
+# (setRC.tcl, set_layer_rc -via, there in kilohms), as sign-off's extraction does. V9 has none
+# there and takes V8's; both carry only the supply grid, which is not extracted.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+# The router's own extractor read the mean clock arrivals 3 to 9 ps below sign-off's extraction
+# with the same rules and via figures, so timing extraction runs in the open timer, whose
+# extractor is sign-off's.
+set extraction_run {openroad -exit -no_init -threads 1}
+
+proc set_cut_resistances {} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # TIMING CORNERS
 # From the clock tree on, every stage times SS and FF together, so that hold repair sees the fast
 # corner. The SS files name their FF twins, because one group has two FF releases.
@@ -240,14 +257,22 @@ proc report_slacks {corners {groups {}}} {
   }
 }
 
-# Extraction reaches the timer through a SPEF, which every corner reads, because one read would
-# leave the fast corner on the slow corner's wires.
+# Extraction runs in the open timer's session on the stage's DEF (flow/extract.tcl), and reaches
+# this one through a SPEF, which every corner reads, because one read would leave the fast corner
+# on the slow corner's wires.
 proc extract_for_timing {name corners} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+  global build_dir extraction_run
+  set def_file $build_dir/$name.extract.def
+  set spef_file $build_dir/$name.spef
+  file delete -force $spef_file
+  write_def $def_file
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  exec {*}$extraction_run flow/extract.tcl >& $build_dir/logs/$name.extract.log
+  file delete $def_file
+  if {![file exists $spef_file]} { error "extraction wrote no $spef_file" }
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/$name.spef
+    read_spef -corner $corner $spef_file
   }
 }
 
