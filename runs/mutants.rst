@@ -68,8 +68,8 @@ Excerpt of the mutant check::
 ======  ========  ======================================  ========  ===============  ======================
 Mutant  Draw      Change                                  Before    After            Test
 ======  ========  ======================================  ========  ===============  ======================
-3       all       forward's check of the way owner's      survived  survived         forwards and snoops
-                  entry reads another entry
+3       all       forward's check of the way owner's      survived  survived         forwards and snoops,
+                  entry reads another entry                                          forward on a held way
 8       all       home-cache write buffer drain order     survived  survived         none, equivalent
 28      all       fabric send queue fill count            survived  caught, memory   fabric send throughput
 93      control   replay candidate pointer                survived  survived         none, equivalent
@@ -92,15 +92,25 @@ twelve runs in Verilator            about 17 s          about 21 s
 What survives
 -------------
 
-- 3 is not caught. A forward that finds its way held by a local edit waits
-  while that edit still has a snoop outstanding or dirty data to write, and
-  the mutant makes this check read another entry's record for one entry
-  number. It shows only when the other entry is free or of another
-  generation at that moment and the forward does not snoop for itself. In
-  the directed cases the forward always sent its own snoop (see below), and
-  the purge of a dirty victim with the edit at entries 0 to 5 passed on the
-  mutant. We
-  have no proof that it is equivalent, and it stays a listed miss.
+- 3 cannot change a port at ``TXN_DEPTH`` 16, but it has no formal proof
+  and stays a listed miss. In the netlist of the mutant check only the valid
+  bit is read from entry 9 instead of entry 11, in the test of whether the
+  edit that holds a forward's way is still open. The other fields of that
+  test still come from entry 11. The test is used only by a forward whose
+  tag word names entry 11 as the owner of a busy way. The owner field is
+  written only by a socket request's lookup (a hit that holds the way, a
+  reserved or a fresh way). Forwards never write it, and fabric requests
+  look up the home cache, not a tag bank. Socket requests issue on lane 0
+  and take the lowest free general entry. The dispatcher admits one only
+  while at least ``ENTRY_RESERVE`` + 2 = 6 general entries are free, net of
+  those issued in the last two cycles. At most three more can be taken
+  before the allocation (the entry of a host reply, which is counted free a
+  cycle early, and two neighbour updates that overflow into the general
+  pool). At least three of the twelve general entries are then free, so a
+  socket request sits at entry 9 or lower and no tag word names entry 11. A
+  probe in a scratch copy of the table saw no socket request above entry 6
+  in the twelve runs with seed 1. The case below puts the edit at each
+  entry that a socket request reaches.
 - 8 is equivalent. The home cache's write buffer holds two words at most,
   never two for the same set and way, because a commit to a buffered word
   merges into it, and every lookup reads both buffer entries before the
@@ -121,6 +131,63 @@ What survives
   back and read again at its next use, so the home state seen at the ports
   is the same. The design plan gives the home cache two ways and no
   replacement order.
+
+Forward on a held way
+---------------------
+
+We then built the case of mutant 3 as a directed test,
+``forward_meets_held_way_rounds`` in the ``cases`` run. Socket 0 holds a
+remote line in E, socket 1 reads it, and the response to the edit's snoop of
+socket 0 is held. An ``H_EVICT`` of socket 0 crosses the snoop and clears its
+sharer bit, so node 3's ``F_PURGE`` finds the way held and no socket to snoop.
+A purge that returns the node's copy must wait until no snoop of the line is
+outstanding, so its ``F_ACK`` must not leave while the response is held. The
+test looks 200 core_clk cycles after the ``F_PURGE`` has left the bench. The
+bench also checks that the purge sent no snoop of its own and that the edit's
+``H_SNP_INV`` carries the intended entry in its ``txn``.
+
+Misses held at their homes put the edit at entries 0 to 6, one round each.
+These are all the entries that a socket request takes under the local limit
+of seven. The misses end one at a time from entry 0 before the purge, so the
+entry whose number differs from the edit's in bit 1 is free when the purge
+comes.
+
+We built the testbench in Verilator with three versions of the transaction
+table, the changed ones as copies outside the repository:
+
+- the RTL as released
+- mutant 3 as the check draws it (the valid bit of entry 11 read from entry 9)
+- the same change at every entry (``entry ^ 2``), which stands for the mutant
+  at the entries that the edit reaches
+
+===============  ==============  ==========================
+Table            ``cases`` run   Result
+===============  ==============  ==========================
+RTL              seeds 1 to 8    pass
+mutant 3         seeds 1 to 8    pass, not caught
+every entry      seeds 1 to 3    fail, 14 checks each seed
+===============  ==============  ==========================
+
+The 14 failures of each seed are the new check at each of entries 0 to 6 and
+seven data checks of the older purge cases::
+
+    BENCH FAIL 14573.458 ns forward: F_PURGE of line 0801b104c0 answered while the edit at entry 0 waits for its snoop
+    BENCH FAIL 19119.258 ns forward: F_PURGE of line 0801b134f0 answered while the edit at entry 6 waits for its snoop
+
+The ``cases`` run gave the same three results in the simulator, with seeds 1
+to 3. The sign-off command's own build of mutant 3 (``+signoff_mutant=3``)
+passed ``cases`` with seeds 1 to 4.
+
+We ran ``signoff run signoff/kdir.toml --only mutants -j 4`` and then
+``--only bench`` on the working tree with the new test. Both passed. The
+mutant check took 1,129 s and left the same survivors, 3, 8, 93, 94 and 108,
+so the figures stay at 28 of 30 (93.3%) and 17 of 20 (85.0%)::
+
+    PASS  mutants      2 of 2 items passed, 1129 s
+            note: survivor 3 (all): rtl/kdir_txn_table.sv:1720: bit 1 of a constant inverted in 'table_q[entry]', in the logic of u_table.s5_pass_live (Yosys's $memrd_v2, pin ADDR, bit 1 of 4)
+    PASS  bench        18 of 18 items passed, 162 s
+
+Coverage was not run again.
 
 Other findings
 --------------
@@ -147,3 +214,11 @@ stuck-bit walk adds 1.7 s to ``ecc``, the victim rounds 1 s to ``evict`` and
 the directed cases 0.7 s to ``cases``. The ``cases`` and ``evict`` watchdogs
 were raised to 30 us. The changed runs also pass in the simulator listed in
 ``tools/``.
+
+The held-way rounds lengthen ``cases`` from 19,846 to about 25,500 core_clk
+cycles (19 to 24 us) and add about 1.2 s of CPU time in Verilator (3.0 to
+3.4 s before, 4.2 to 4.7 s after). The ``cases`` watchdog was raised to 36 us.
+The bench check's twelve runs took 39.9 s of simulation on a machine with a
+load average of about 8 from other work, against 34.4 s in CI before the
+change. The 40 s of ``design.json`` therefore has little margin on a busy
+machine.

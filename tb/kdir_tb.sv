@@ -574,7 +574,7 @@ module kdir_tb;
       "workload": watchdog_ns = 20000.0;
       "protocol": watchdog_ns = 24000.0;
       "credits": watchdog_ns = 17000.0;
-      "cases": watchdog_ns = 30000.0;
+      "cases": watchdog_ns = 36000.0;
       "reset_core": watchdog_ns = 20000.0;
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;

@@ -1683,6 +1683,107 @@
     end
   endtask
 
+  // A forward that finds its way held by a local edit with a snoop
+  // outstanding must not answer from the node's copy before that snoop is
+  // answered, also when it has no socket to snoop itself. Socket 0 holds a
+  // remote line in E, socket 1 reads it and the snoop response is held, and
+  // an H_EVICT of socket 0 crosses the snoop and clears its sharer bit. Node
+  // 3's F_PURGE then finds no sharer. Misses held at their homes put the
+  // edit at each entry up to the local limit, and end before the purge.
+  task automatic forward_meets_held_way_rounds();
+    int unsigned host_writes;
+    host_writes = u_host.write_percent;
+    u_host.write_percent = 0;
+    for (int edit_entry = 0; edit_entry < LOCAL_ENTRY_LIMIT; edit_entry++) begin
+      line_t line;
+      line_t blockers[$];
+      int unsigned finished;
+      int unsigned waited;
+      int unsigned snoops_before;
+      int unsigned sent_before;
+      bit arrived;
+
+      // socket 0 takes the line in E
+      line = make_line(2, edit_entry, 8'h98 + edit_entry, 13600 + edit_entry);
+      u_host.issue(0, H_RD_SHARED, line);
+      wait_host_idle();
+      if (model.get(line).socket_state[0] != ST_E)
+        fail("bench", $sformatf("socket 0 did not get line %010h in E", line));
+
+      // misses below the edit
+      for (int i = 0; i < edit_entry; i++) begin
+        blockers.push_back(make_line(4, i, 8'ha0 + edit_entry, 13650 + 10 * edit_entry + i));
+        u_fabric.home_hold[blockers[i]] = 1;
+        u_host.issue(0, H_RD_SHARED, blockers[i]);
+      end
+      waited = 0;
+      arrived = 0;
+      while (!arrived && waited < 1000) begin
+        arrived = 1;
+        foreach (blockers[i])
+          if (!u_fabric.waiting_requests.exists(blockers[i]))
+            arrived = 0;
+        wait_cycles(1);
+        waited++;
+      end
+      if (!arrived)
+        fail("bench", $sformatf("the %0d misses below the edit did not all reach their homes", edit_entry));
+
+      // the edit and the crossing H_EVICT
+      u_host.snoop_hold[line] = 1;
+      u_host.issue(1, H_RD_SHARED, line);
+      u_host.issue(0, H_EVICT, line);
+      waited = 0;
+      while (u_host.held_responses.size() == 0 && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (u_host.held_responses.size() == 0)
+        fail("bench", $sformatf("no snoop of socket 0 for an H_RD_SHARED of line %010h", line));
+      else if (u_host.held_responses[0].header.txn[5:0] != 6'(edit_entry))
+        fail("bench", $sformatf("the edit's snoop of line %010h carries entry %0d, expected %0d", line,
+                                u_host.held_responses[0].header.txn[5:0], edit_entry));
+
+      // The misses end one at a time from entry 0. An H_EVICT held back by the
+      // local limit then takes entry 0, and the entry whose number differs
+      // from the edit's in bit 1 is free when the purge comes.
+      foreach (blockers[i]) begin
+        u_fabric.home_hold.delete(blockers[i]);
+        waited = 0;
+        while (u_host.is_open(0, blockers[i]) && waited < 2000) begin
+          wait_cycles(1);
+          waited++;
+        end
+      end
+      wait_cycles(40);
+
+      // the purge, while the snoop response is held
+      snoops_before = u_host.snoops;
+      sent_before = u_fabric.messages_sent;
+      finished = 0;
+      fork
+        begin
+          bit ok;
+          u_fabric.remote_own(3, line, ok);
+          finished++;
+        end
+      join_none
+      wait_cycles(200);
+      if (u_fabric.messages_sent == sent_before || u_fabric.queued(VC_FWD) != 0)
+        fail("bench", $sformatf("node 3's F_PURGE of line %010h has not left the bench", line));
+      if (u_host.snoops != snoops_before)
+        fail("bench", $sformatf("node 3's F_PURGE of line %010h snooped socket 0 itself", line));
+      if (finished != 0)
+        fail("forward", $sformatf("F_PURGE of line %010h answered while the edit at entry %0d waits for its snoop", line,
+                                  edit_entry));
+      u_host.release_snoops();
+      wait_host_idle();
+      while (finished < 1)
+        wait_cycles(1);
+    end
+    u_host.write_percent = host_writes;
+  endtask
+
   // Socket 0 owns remote lines whose forwards from other nodes snoop it and
   // sit on the response. Socket 1 reads the same lines meanwhile, and must
   // get the data that socket 0 wrote, not the node's older copy.
@@ -1925,6 +2026,7 @@
     forward_snoop_reads();
     purged_victim_rounds();
     forward_meets_snoop_rounds();
+    forward_meets_held_way_rounds();
 
     // socket requests crossing snoops of a node's request for a home line
     for (int k = 0; k < 12; k++) begin
