@@ -65,10 +65,11 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 # every flop from scan_clk through the three trees, so the chains and the crossings get hold checks.
 # This repair cannot see functional setup, so it mends misses only and pads no end that meets hold.
 set domains [functional_domains]
+set free_pins [functional_free_pins [expr {$crossing_cell_cost + $crossing_setup_keep}]]
 read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
 report_slacks $timing_corners scan_clk
-repair_crossing_hold $domains $hold_margin $crossing_hold_cell 4
+repair_crossing_hold $domains $free_pins $hold_margin $crossing_hold_cell 4
 repair_shift_hold $hold_margin
 
 # LEGALIZATION

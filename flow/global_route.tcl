@@ -28,9 +28,10 @@ repair_timing -hold -hold_margin $hold_margin
 # As after the tree, the shift constraints replace the functional ones from here on. The next
 # stage reports the functional timing of this global route.
 set domains [functional_domains]
+set free_pins [functional_free_pins [expr {$crossing_cell_cost + $crossing_setup_keep}]]
 read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
-repair_crossing_hold $domains $hold_margin $crossing_hold_cell 4
+repair_crossing_hold $domains $free_pins $hold_margin $crossing_hold_cell 4
 repair_shift_hold $hold_margin
 
 detailed_placement
