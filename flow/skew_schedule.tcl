@@ -13,7 +13,11 @@ set skew_schedule {
   {Clocked early with the tag macros. Reads keep over 200 ps and writes over 100 ps of setup
    slack, and the early clock gives the inputs the 50 ps hold that the macros need at FF.}
 
-  {u_line_stage.u_*.u_macro} -60
-  {Clocked early with the tag macros. Reads and writes keep over 390 ps of setup slack, and the
-   early clock gives the inputs the 50 ps hold that the macros need at FF.}
+  {u_line_stage.u_*.u_macro} -100
+  {Reads have setup to spare and writes do not. On the routed layout of release 1.0 (-60 asked),
+   reads kept 389 ps of setup at SS and 139 ps of hold at FF. Writes kept 5 to 10 ps of setup, but
+   only behind 50 to 100 ps of hold cells that shift mode had put beside the write pins for the host
+   queue lanes, which scan_clk reaches about 45 ps before the staging macros. Without those cells
+   writes would keep about 105 ps of setup and the lanes would miss shift hold by 31 ps. Another
+   40 ps of early clock meets most of that hold without cells and leaves writes about 65 ps.}
 }
