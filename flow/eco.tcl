@@ -14,22 +14,22 @@ proc functional_state {} {
 }
 
 # FUNCTIONAL MODE
-# Rounds go on while the flow's own extraction shows a miss or setup under its target, up to a
-# bound, and stop early when a round gains nothing. Setup repair aims past the target, because
-# sign-off reads its own extraction.
+# Rounds go on while setup or hold lies under its target, up to a bound, and stop early when a
+# round gains nothing. The setup target is the sign-off aim of 20 ps plus the 1 ps by which the
+# router's timer can differ from sign-off's on the same SPEF, and the repair aims 4 ps past it.
 extract_for_timing 5_5_eco $timing_corners
 report_slacks $timing_corners
 lassign [functional_state] setup hold rules
 set eco_rounds 4
-set eco_setup_target 5
-set eco_setup_margin 10
+set eco_setup_target 21
+set eco_setup_margin 25
 set rerouted 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$setup >= $eco_setup_target && $hold >= 0 && $rules == 0} break
+  if {$setup >= $eco_setup_target && $hold >= $routed_hold_margin && $rules == 0} break
   eco_round 5_5_eco "functional round $round" {
     if {$rules > 0} { repair_test_nets func 0 }
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
   }
   set rerouted 1
   report_slacks $timing_corners

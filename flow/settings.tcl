@@ -86,12 +86,14 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 40
-# Hold margin in ps, in both modes. Sign-off read shift hold at FF 3 ps below the flow's own figure.
+# Hold margin in ps, in both modes, for the repairs ahead of routing.
 set hold_margin 5
-# The routed shift stage repairs shift-mode hold to a larger margin: on the routed layout sign-off's
-# extraction read the worst shift hold at FF (a crossing between functional clocks) about 5 ps below
-# the flow's own, and left it at +1.1 ps (runs/closure.rst, section "Setup and hold after routing").
-set shift_eco_hold_margin 10
+# The routed stages repair hold to the sign-off aim of 5 ps at FF in both modes, plus 1 ps. The
+# flow's extraction is sign-off's, and on the same SPEF the router's timer read hold within 0.2 ps
+# and setup within 0.8 ps of sign-off's (runs/closure.rst, section "Extraction matched to
+# sign-off").
+set routed_hold_margin 6
+set shift_eco_hold_margin $routed_hold_margin
 set clock_muxes {u_clock_reset.u_*_clock_mux.u_select}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 
