@@ -44,7 +44,22 @@ foreach clock $functional_clocks {
   }
 }
 close $worst_file
+
+# The ten worst hold endpoints of each mode at FF.
+proc worst_hold {mode file} {
+  set rows {}
+  foreach path [find_timing_paths -scenes ff -path_delay min -group_path_count 10 -endpoint_path_count 1] {
+    lappend rows [list [string map {\\ {}} [get_full_name [$path pin]]] [expr {[$path slack] * 1e12}]]
+  }
+  foreach row [lrange [lsort -real -index 1 $rows] 0 9] {
+    puts $file [format "%s\t%s\t%.1f" $mode {*}$row]
+  }
+}
+set hold_file [open $build_dir/reports/6_final_worst_hold.tsv w]
+worst_hold func $hold_file
 read_mode_constraints shift constraints/kdir_shift.sdc
 set_propagated_clock [all_clocks]
+worst_hold shift $hold_file
+close $hold_file
 report_slacks $timing_corners scan_clk
 puts "design rules shift: [design_rule_violations shift] violations with the test ports free"

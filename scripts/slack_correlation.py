@@ -1,54 +1,77 @@
 #!/usr/bin/env python3
-"""Sets the flow's ten worst setup endpoints per clock at SS beside sign-off's slack.
+"""Sets the flow's worst endpoints beside sign-off's slack for the same endpoints.
 
-Reads the flow's list (reports/6_final_worst_setup.tsv of the final stage) and the
-sign-off timer's endpoint table (timing/func/SS/sta.tsv of a sign-off run), and
-prints a reStructuredText table. Gaps over 10 ps are marked for explanation.
+Reads the flow's ten worst setup endpoints per clock at SS and ten worst hold endpoints per mode
+at FF (reports/6_final_worst_setup.tsv and 6_final_worst_hold.tsv of the final stage), and the
+sign-off timer's endpoint tables (timing/MODE/CORNER/sta.tsv of a sign-off run). Prints a
+reStructuredText table and fails when a row is more than 3 ps apart or has no sign-off slack.
 """
 import sys
 from pathlib import Path
 
-GAP_PS = 10.0
+GAP_PS = 3.0
+
+
+def read_flow(path, kind):
+    rows = []
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3:
+            sys.exit(f"slack correlation: unreadable line in {path}: {line!r}")
+        rows.append((kind, fields[0], fields[1], float(fields[2])))
+    if not rows:
+        sys.exit(f"slack correlation: {path} lists no endpoint")
+    return rows
+
+
+def read_signoff(path, check):
+    delay = "max" if check == "setup" else "min"
+    slacks = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) >= 6 and fields[0] == "slack" and fields[1] == delay and fields[2] == check:
+            slack = float(fields[4]) * 1000.0
+            slacks[fields[5]] = min(slack, slacks.get(fields[5], slack))
+    if not slacks:
+        sys.exit(f"slack correlation: {path} holds no {check} slack")
+    return slacks
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: slack_correlation.py FLOW_WORST_TSV SIGNOFF_STA_TSV")
-    flow_file, signoff_file = (Path(name) for name in sys.argv[1:])
-    for path in (flow_file, signoff_file):
+    if len(sys.argv) != 4:
+        sys.exit("usage: slack_correlation.py FLOW_SETUP_TSV FLOW_HOLD_TSV SIGNOFF_TIMING_DIR")
+    setup_file, hold_file, timing_dir = (Path(name) for name in sys.argv[1:])
+    tables = {
+        ("setup", "func"): timing_dir / "func" / "SS" / "sta.tsv",
+        ("hold", "func"): timing_dir / "func" / "FF" / "sta.tsv",
+        ("hold", "shift"): timing_dir / "shift" / "FF" / "sta.tsv",
+    }
+    for path in [setup_file, hold_file, *tables.values()]:
         if not path.is_file():
             sys.exit(f"slack correlation: {path} is missing")
 
-    flow = []
-    for line in flow_file.read_text().splitlines():
-        fields = line.split("\t")
-        if len(fields) != 3:
-            sys.exit(f"slack correlation: unreadable line in {flow_file}: {line!r}")
-        flow.append((fields[0], fields[1], float(fields[2])))
-    if not flow:
-        sys.exit(f"slack correlation: {flow_file} lists no endpoint")
-
-    signoff = {}
-    for line in signoff_file.read_text().splitlines():
-        fields = line.split("\t")
-        if len(fields) >= 6 and fields[0] == "slack" and fields[1] == "max":
-            slack = float(fields[4]) * 1000.0
-            endpoint = fields[5]
-            signoff[endpoint] = min(slack, signoff.get(endpoint, slack))
-    if not signoff:
-        sys.exit(f"slack correlation: {signoff_file} holds no setup slack")
+    flow = read_flow(setup_file, "setup SS") + read_flow(hold_file, "hold FF")
+    signoff = {key: read_signoff(path, key[0]) for key, path in tables.items()}
 
     rows = []
-    missing = 0
-    for clock, endpoint, slack in flow:
-        if endpoint not in signoff:
-            missing += 1
-            rows.append((clock, endpoint, f"{slack:.1f}", "not reported", "", ""))
+    failures = 0
+    for kind, group, endpoint, slack in flow:
+        check = kind.split()[0]
+        mode = group if check == "hold" else "func"
+        if (check, mode) not in signoff:
+            sys.exit(f"slack correlation: no sign-off table for {check} in mode {mode}")
+        table = signoff[(check, mode)]
+        if endpoint not in table:
+            failures += 1
+            rows.append((kind, group, endpoint, f"{slack:.1f}", "not reported", "", "no sign-off slack"))
             continue
-        gap = signoff[endpoint] - slack
-        rows.append((clock, endpoint, f"{slack:.1f}", f"{signoff[endpoint]:.1f}", f"{gap:+.1f}",
-                     "over 10 ps" if abs(gap) > GAP_PS else ""))
-    header = ("Clock", "Endpoint", "Flow (ps)", "Sign-off (ps)", "Gap (ps)", "Note")
+        gap = table[endpoint] - slack
+        over = abs(gap) > GAP_PS
+        failures += over
+        rows.append((kind, group, endpoint, f"{slack:.1f}", f"{table[endpoint]:.1f}", f"{gap:+.1f}",
+                     f"over {GAP_PS:.0f} ps" if over else ""))
+
+    header = ("Check", "Group", "Endpoint", "Flow (ps)", "Sign-off (ps)", "Gap (ps)", "Note")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
@@ -57,8 +80,9 @@ def main():
     for row in rows:
         print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
-    if missing:
-        sys.exit(f"slack correlation: {missing} endpoints have no sign-off slack")
+    if failures:
+        sys.exit(f"slack correlation: {failures} of {len(rows)} rows over {GAP_PS:.0f} ps or without sign-off slack")
+    print(f"slack correlation: all {len(rows)} rows within {GAP_PS:.0f} ps")
 
 
 if __name__ == "__main__":
