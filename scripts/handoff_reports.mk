@@ -7,6 +7,7 @@ HOLD_BUFFERS ?= doc/hold_buffers.rst
 REPORT_LOGS ?= $(FLOW_BUILD)/logs
 # Hold repair runs in the layout stages from placement to the last ECO round, whose logs all count.
 HOLD_REPAIR_LOGS ?= $(sort $(wildcard $(FLOW_BUILD)/logs/[345]_*.log))
+HOLD_STAGE_DEFS ?= $(foreach stage,3_3_place 4_1_cts 5_1_groute 5_2_droute 5_3_fill 5_4_shift 5_5_eco 6_final,$(FLOW_BUILD)/$(stage).def)
 
 report_commit = $(shell git rev-parse --short HEAD 2>/dev/null)
 report_changes = $(shell git status --porcelain --untracked-files=no | cut -c4- \
@@ -26,7 +27,7 @@ offset_table: $(FLOW_BUILD)/6_final.odb
 hold_buffers: $(FLOW_BUILD)/6_final.odb
 	@test -n "$(report_commit)" || { echo "FAIL no git commit to name in $(HOLD_BUFFERS)"; exit 1; }
 	@mkdir -p $(REPORT_LOGS)
-	HOLD_LAYOUT=$< HOLD_REPORT=$(HOLD_BUFFERS) HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
+	HOLD_LAYOUT=$< HOLD_REPORT=$(HOLD_BUFFERS) HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" HOLD_STAGE_DEFS="$(HOLD_STAGE_DEFS)" \
 	  REPORT_GENERATOR="$(call report_generator,$@,$(HOLD_BUFFERS))" \
 	  $(PNR_RUN) scripts/hold_buffer_report.tcl > $(REPORT_LOGS)/6_hold_buffers.log 2>&1; status=$$?; \
 	  grep -E "^(hold|FAIL|Error)" $(REPORT_LOGS)/6_hold_buffers.log; exit $$status

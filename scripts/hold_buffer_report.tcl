@@ -16,13 +16,14 @@ proc stop {message} {
 set hold_limit [expr {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne "" ? $::env(HOLD_LIMIT) : 7.0}]
 
 # INPUTS
-foreach name {HOLD_LAYOUT HOLD_REPORT HOLD_REPAIR_LOGS REPORT_GENERATOR} {
+foreach name {HOLD_LAYOUT HOLD_REPORT HOLD_REPAIR_LOGS HOLD_STAGE_DEFS REPORT_GENERATOR} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
 }
 set layout $::env(HOLD_LAYOUT)
 set output $::env(HOLD_REPORT)
 set repair_logs $::env(HOLD_REPAIR_LOGS)
-foreach file [concat [list $layout] $repair_logs] {
+set stage_defs $::env(HOLD_STAGE_DEFS)
+foreach file [concat [list $layout] $repair_logs $stage_defs] {
   if {![file isfile $file] || ![file readable $file]} { stop "cannot read $file" }
 }
 
@@ -48,10 +49,30 @@ foreach file $repair_logs {
   }
   incr repairs [regexp -all -line {No hold violations found} $text]
   lappend log_rows [list [file tail $file] $repairs $inserted]
+  dict set stage_repairs [file rootname [file tail $file]] $repairs
+  dict set stage_logged [file rootname [file tail $file]] $inserted
   incr logged $inserted
   incr outcomes $repairs
 }
 if {$outcomes == 0} { stop "no hold repair outcome in [join $repair_logs {, }]" }
+
+# STAGE DATABASES
+# The repair's own count can fall short of the cells that it names (after the tree it reported
+# 3,829 and named 3,840 once), so each hold buffer is also traced to the first stage database,
+# in flow order, that holds it.
+set first_stage {}
+foreach def $stage_defs {
+  set stage [file rootname [file tail $def]]
+  if {[catch {exec grep -o -E {^ *- (crossing_)?hold[0-9]+ [A-Z]} $def} names]} {
+    if {[string trim $names] ne "" && ![string match "child process exited abnormally*" $names]} {
+      stop "cannot read the components of $def: $names"
+    }
+    set names {}
+  }
+  foreach {dash name master} $names {
+    if {![dict exists $first_stage $name]} { dict set first_stage $name $stage }
+  }
+}
 
 # DESIGN
 read_libraries
@@ -86,7 +107,20 @@ if {$cell_area == 0.0} { stop "$layout holds no standard cells" }
 set found [llength $hold_buffers]
 puts "hold buffers: $found in the layout, $logged inserted by repair in $outcomes repairs"
 if {$found == 0 && $logged > 0} { fail "no hold buffer in $layout, where the repair logs report $logged" }
-if {$found > $logged} { fail "$layout holds $found hold buffers, more than the $logged that the repair logs report" }
+set stage_named {}
+foreach inst $hold_buffers {
+  set name [$inst getName]
+  if {![dict exists $first_stage $name]} {
+    fail "hold buffer $name is in no stage database of [join $stage_defs {, }]"
+    continue
+  }
+  dict incr stage_named [dict get $first_stage $name]
+}
+dict for {stage count} $stage_named {
+  if {![dict exists $stage_repairs $stage] || [dict get $stage_repairs $stage] == 0} {
+    fail "$count hold buffers first appear in $stage, whose log reports no hold repair"
+  }
+}
 
 # REGISTERS
 set register_clocks {}
@@ -277,8 +311,15 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $types] {
   puts [format "hold type %-20s %6d" $master $count]
 }
 
-set log_table [lsearch -all -inline -index 1 -not -exact $log_rows 0]
-lappend log_table [list total $outcomes $logged]
+set log_table {}
+set named_total 0
+foreach row [lsearch -all -inline -index 1 -not -exact $log_rows 0] {
+  set stage [file rootname [lindex $row 0]]
+  set named [expr {[dict exists $stage_named $stage] ? [dict get $stage_named $stage] : 0}]
+  lappend log_table [concat $row $named]
+  incr named_total $named
+}
+lappend log_table [list total $outcomes $logged $named_total]
 
 # DOCUMENT
 proc wrap {text {width 100}} {
@@ -324,11 +365,13 @@ if {[llength $type_rows]} {
   lappend text "The layout holds no hold buffer." ""
 }
 lappend text "Repair logs" "-----------" ""
-lappend text {*}[wrap [format "The repair logs report %d hold buffers inserted, of which %d remain in the layout.\
-  Later repairs may remove or resize some of them, and the stage logs that are not listed hold no hold\
-  repair. The check fails when the layout holds none while the\
-  logs report some, or holds more than the logs report." $logged $found]]
-lappend text "" {*}[simple_table {Log Repairs {Buffers inserted}} $log_table] ""
+lappend text {*}[wrap [format "The repair logs report %d hold buffers inserted, and %d are in the layout.\
+  Each buffer of the layout is counted at the first stage database that holds it. Later repairs may\
+  remove or resize some, and the repair's own count can fall short of the cells that it names. The\
+  stage logs that are not listed hold no hold repair. The check fails when the layout holds none\
+  while the logs report some, or holds one that first appears in a stage without a hold repair." \
+  $logged $found]]
+lappend text "" {*}[simple_table {Log Repairs {Buffers inserted} {In the layout}} $log_table] ""
 lappend text "Result" "------" ""
 if {[llength $failures]} {
   lappend text "The check fails:" ""
