@@ -407,3 +407,109 @@ note:
   extraction has 2.87 Mohm against 1.35 and 10.28 pF against 11.11.
 - The Liberty views read the reset pins with up to 259 ps more setup slack than the netlist with
   its SPEF. Every other port group agrees within 10.2 ps.
+
+Extraction matched to sign-off
+------------------------------
+
+Release 1.0 left the flow's timing on an extraction that sign-off does not use. The technology
+LEF gives the cut layers no resistance, so the flow extracted every via as a short, and the
+router's extractor also differs from the open timer's, which sign-off runs. Sign-off gives each
+cut the platform's figure (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 above)
+before it extracts. We read the routed layout of release 1.0 with each extraction into the
+router's timer at SS and FF:
+
+=====================================================  =====  =====  =====  =====  =====  =====
+Extraction of the 5f81359 layout, mean clock arrival   core   host   fab    core   host   fab
+at the registers (ps)                                  SS     SS     SS     FF     FF     FF
+=====================================================  =====  =====  =====  =====  =====  =====
+router's, no via resistance (flow and hand-off 1.0)    343.9  303.5  304.0  228.6  197.4  200.5
+router's, via resistances                              359.9  313.8  313.1  244.8  208.7  210.6
+open timer's, via resistances (``flow/extract.tcl``)   366.7  316.9  319.5  251.4  212.1  216.5
+sign-off's own SPEF in the router's timer              366.7  316.9  319.5  251.4  212.1  216.5
+sign-off (its timer, its SPEF)                         367.3  317.2  319.7  251.5  212.1  216.4
+=====================================================  =====  =====  =====  =====  =====  =====
+
+The router's extractor stays 3 to 7 ps low with the via figures, and two of its options did not
+close that (``tools/README.rst``, section Extraction). Its SPEF has no coupling capacitance. The
+open timer's extraction gives sign-off's figures exactly, and on sign-off's SPEF the router's
+timer read the worst setup 0.8 ps below sign-off and the worst hold equal. The flow now writes
+each routed stage's DEF, extracts it in an OpenROAD session with the platform's via figures and
+reads the SPEF back (``extract_for_timing``). That adds about two minutes an extraction on one
+thread.
+
+On the routed layout of trial ``run2`` below, the ECO stage's SPEF (``5_5_eco.spef``) and
+sign-off's ``parasitics/SS.spef`` are the same file but for the date line, so the flow and
+sign-off time one set of parasitics.
+
+The margins that had covered the gap went with it. The routed shift stage repaired shift hold to
+10 ps because sign-off read it 4 to 5 ps below the flow, and the functional ECO aimed setup past
+its 5 ps target for the same reason. Both routed stages now repair hold to 6 ps, the aim of 5 ps
+at FF plus 1 ps for the two timers, and the functional ECO runs until setup reaches 21 ps.
+
+Setup margin at the staging macros
+----------------------------------
+
+The worst functional setup of release 1.0 (+6.2 ps at SS, and the next four at +9.6 to
++10.2 ps) ran from ``u_mem_port.rsp_tag[0][4]`` through about 30 gates into the write data of the
+line staging macros, and each path ended in one or two hold cells beside the macro pin. On the
+release layout, with the matched extraction, those cells held 91 ps of functional hold slack at
+FF, so functional hold did not need them. Shift mode did. There the host queue lanes
+(``u_host_link.u_request_line_fifo``, host_clk) reach the macros (core_clk) as crossings, and
+scan_clk reaches the host registers about 45 ps before the staging macros::
+
+    185.47 ^ u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[1].u_lane.q[58]$_DFF_P_/CLK
+    255.04 ^ _225032_/Y (INVx3_ASAP7_75t_SL)
+    288.88 ^ hold58028/Y (BUFx2_ASAP7_75t_L)
+    307.00 ^ hold58029/Y (BUFx2_ASAP7_75t_R)
+    230.11 ^ u_line_stage.u_low.u_macro/wclk
+             21.34   slack (MET)           shift mode, FF
+
+The crossing repair put a cell after the launching register of the worst path to each endpoint
+only, four passes a stage. A write data bit is reached from several lanes, so the lanes that it
+had not reached were left to the endpoint repair, which put its cells on the segment that the
+core_clk write path shares. We made three changes, in two trials from the placement of
+release 1.0:
+
+- Trial ``run1``, matched extraction and every path of each endpoint taken, with each cell on the
+  first gate. After the tree the repair took 5,114 cells (1,646 before), and the routed shift
+  round 4,397. Functional setup at SS fell from +20.9 ps after detailed routing to -16.0 ps after
+  that round, because the first gate of a lane also carries core_clk paths where the lanes merge
+  with the rest of the write data logic. We stopped the run in the functional ECO.
+- Trial ``run2`` puts each crossing cell on the last pin of the path whose functional setup slack
+  at SS pays for it and keeps 40 ps, at 40 ps a cell. The slacks are read before the shift
+  constraints are loaded (``functional_free_pins``). Lanes then share a cell where they have
+  merged, and no cell lands on a segment that a core_clk path needs. At the fabric queues the
+  output register's D pin is such a pin, so one cell serves all the slots.
+- In the same trial the line staging macros are clocked 100 ps early instead of 60. Their reads
+  kept 389 ps of setup at SS and 139 ps of hold at FF on the release layout, and their writes
+  about 105 ps of setup without the misplaced cells, while the lanes missed shift hold into them
+  by 31 ps. The routed offsets came out at -92.4 to -97.3 ps.
+
+==============================================  =============  ============  ============
+Figure (flow, matched extraction)               release 1.0    ``run1``      ``run2``
+==============================================  =============  ============  ============
+crossing cells after the tree                   1,646          5,114         633 on 270 pins
+crossing cells at global route                  388            115           60
+crossing cells in the routed shift round        not recorded   4,397         156
+endpoint cells in shift mode (tree, route,      871, 246, -    389, -, 164   64, 0, 3
+shift round)
+functional setup SS after detailed routing      -              +20.9 ps      +26.8 ps
+functional setup SS after the shift round       -              -16.0 ps      +26.7 ps
+functional hold FF, final                       +9.8 ps        -             +6.2 ps
+shift hold FF, final                            +7.1 ps        -             +6.0 ps
+hold buffers, final (share of cell area)        4.66%          -             8,089 (2.81%)
+==============================================  =============  ============  ============
+
+The release column is the flow's own extraction of that build, which read sign-off's figures
+14 to 23 ps early, so only the cell counts compare across the columns. In ``run2`` the functional
+ECO found nothing to repair and passed the routed design through.
+
+The worst setup of ``run2`` moved to another class: ``u_dispatch.bank_issued_1[0]`` at +26.7 ps,
+then ``held_pair`` bits of tag banks 4 and 5 from +34.1 ps. The staging macro writes no longer
+appear among the ten worst of core_clk. The input ports into the queue clock gate enables, the
+next class in release 1.0 (+28.7 ps at ``fab_rx_valid``, +34.2 ps at ``host_rx_flit[1]``), read
++64.7 ps (host_clk) and +71.3 ps (fab_clk) at their worst. What gained them the 36 to 43 ps was
+not analysed. In release 1.0 those paths carried two hold
+cells behind the port's first buffer (``hold46024`` and ``hold46025`` on ``fab_rx_valid``), but
+which short path the cells served was not traced. With over 60 ps in ``run2`` they need nothing,
+and we left them as they are.

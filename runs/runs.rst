@@ -111,7 +111,18 @@ clean clone: shift stage to 10 ps
 19:17, ``make signoff`` of 5f81359,  final           +7.1     0.0      +9.8  -         0    47,598 (69.83%)
 release build (SIGNOFF PASS), same
 layout
+2026-12-23 05:31, trial ``run1``:    detailed route  +20.9    0.0      +5.6  -         0    n/a
+sign-off's extraction, crossing      ECO             -16.0    -0.030   +9.5  -         n/a  n/a
+cells on every lane's first gate
+06:04, trial ``run2``: crossing      detailed route  +26.8    0.0      +4.6  -         0    n/a
+cells where setup pays, staging      final           +26.7    0.0      +6.0  -         0    n/a
+macros at -100 ps
 ===================================  ==============  =======  =======  ====  ========  ===  ===============
+
+From ``run1`` on, the flow's extraction is sign-off's (``runs/closure.rst``, section "Extraction
+matched to sign-off"), so its slacks are sign-off's slacks less at most a picosecond. The rows
+before it read setup and hold on an extraction that put the clock arrivals 14 to 23 ps early.
+``run1`` was stopped in its functional ECO round, and its ECO row is the state before that round.
 
 The DRC column counts the router's markers. Up to ``3446539`` all of them were fabric pins on the
 notch edges against the notch (see ``runs/full_pass.rst``), and the trials of 2026-12-22 that took
