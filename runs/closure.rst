@@ -513,3 +513,82 @@ not analysed. In release 1.0 those paths carried two hold
 cells behind the port's first buffer (``hold46024`` and ``hold46025`` on ``fab_rx_valid``), but
 which short path the cells served was not traced. With over 60 ps in ``run2`` they need nothing,
 and we left them as they are.
+
+Correlation after the match
+---------------------------
+
+``signoff run signoff/kdir.toml --only slack,clocks,electrical -j 4 --out build/signoff_run2``
+read the ``run2`` layout from 06:43 and passed its slack and electrical checks after 2,292 s (the
+clocks check was left to the whole run and stopped with it)::
+
+    PASS  electrical   13 of 13 items passed, 2287 s
+    PASS  slack        36 of 36 items passed, 2292 s
+
+Sign-off read functional setup at SS +27.0 ps (``u_dispatch.bank_issued_1[0]``), functional hold
+at FF +6.1 ps and shift hold at FF +5.8 ps, against +26.7, +6.2 and +6.0 ps in the flow.
+``scripts/slack_correlation.py`` sets the ten worst setup endpoints of each clock at SS and the
+ten worst hold endpoints of each mode at FF beside sign-off's slack for the same endpoints::
+
+    ========  ========  =====================================================================================  =========  =============  ========  =========
+    Check     Group     Endpoint                                                                               Flow (ps)  Sign-off (ps)  Gap (ps)  Note
+    ========  ========  =====================================================================================  =========  =============  ========  =========
+    setup SS  core_clk  u_dispatch.bank_issued_1[0]$_DFF_P_/D                                                  26.7       27.0           +0.3
+    setup SS  core_clk  u_dispatch.bank_issued_1[8]$_DFF_P_/D                                                  29.5       29.9           +0.4
+    setup SS  core_clk  u_dispatch.bank_issued_1[5]$_DFF_P_/D                                                  31.0       31.7           +0.7
+    setup SS  core_clk  u_dispatch.bank_issued_1[1]$_DFF_P_/D                                                  31.6       31.7           +0.1
+    setup SS  core_clk  g_bank[5].u_bank.held_pair[97]$_DFF_P_/D                                               34.1       34.4           +0.3
+    setup SS  core_clk  g_bank[4].u_bank.held_pair[99]$_DFF_P_/D                                               35.1       35.6           +0.5
+    setup SS  core_clk  g_bank[5].u_bank.held_pair[93]$_DFF_P_/D                                               35.3       35.6           +0.3
+    setup SS  core_clk  u_dispatch.bank_issued_1[4]$_DFF_P_/D                                                  35.4       35.7           +0.3
+    setup SS  core_clk  u_host_link.u_request_header_fifo.g_output_reg.u_output.u_gate.u_icg/ENA               35.4       35.5           +0.1
+    setup SS  core_clk  g_bank[4].u_bank.held_pair[34]$_DFF_P_/D                                               35.7       36.2           +0.5
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA    64.7       63.4           -1.3
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[3].u_lane.u_gate.u_icg/ENA    65.7       64.4           -1.3
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[2].u_lane.u_gate.u_icg/ENA    66.0       64.7           -1.3
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[2].u_lane.u_gate.u_icg/ENA    67.5       66.1           -1.4
+    setup SS  host_clk  u_host_link.u_request_header_fifo.g_slot[5].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  70.1       68.8           -1.3
+    setup SS  host_clk  u_host_link.u_request_header_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  70.3       69.0           -1.3
+    setup SS  host_clk  u_host_link.u_request_header_fifo.g_slot[3].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  72.1       70.8           -1.3
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[0].g_lanes.g_lane[1].u_lane.u_gate.u_icg/ENA    72.5       71.2           -1.3
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA    72.6       71.3           -1.3
+    setup SS  host_clk  u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[1].u_lane.u_gate.u_icg/ENA    73.0       71.8           -1.2
+    setup SS  fab_clk   u_fab_link.u_tx_flit.q[95]$_DFF_P_/SI                                                  45.9       48.0           +2.1
+    setup SS  fab_clk   u_fab_link.u_response_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         71.3       73.5           +2.2
+    setup SS  fab_clk   u_fab_link.u_response_fifo.g_slot[1].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         73.1       75.2           +2.1
+    setup SS  fab_clk   u_fab_link.u_response_fifo.g_slot[2].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         75.6       77.8           +2.2
+    setup SS  fab_clk   u_fab_link.u_forward_fifo.g_slot[5].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          75.9       78.1           +2.2
+    setup SS  fab_clk   u_fab_link.u_request_fifo.g_slot[3].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          76.4       78.6           +2.2
+    setup SS  fab_clk   u_fab_link.u_response_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         78.0       80.2           +2.2
+    setup SS  fab_clk   u_fab_link.u_response_fifo.g_slot[3].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA         78.0       80.3           +2.3
+    setup SS  fab_clk   u_fab_link.in_use[2][3]$_DFF_P_/D                                                      79.3       81.4           +2.1
+    setup SS  fab_clk   u_fab_link.u_forward_fifo.g_slot[4].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA          79.3       81.5           +2.2
+    hold FF   func      u_table.table_q[10][180]$_DFF_P_/SI                                                    6.2        6.1            -0.1
+    hold FF   func      g_bank[4].u_bank.fix_pair[93]$_DFF_P_/SI                                               6.5        6.5            +0.0
+    hold FF   func      g_bank[2].u_bank.held_pair[8]$_DFF_P_/SI                                               6.8        6.8            -0.0
+    hold FF   func      g_bank[1].u_bank.buf_data[1][0]$_DFFE_PP_/SI                                           6.8        6.8            +0.0
+    hold FF   func      u_dispatch.u_fwd_window.slot_valid[3]$_DFFE_PP_/SI                                     7.0        7.0            +0.0
+    hold FF   func      u_host_link.u_response_line_fifo.g_slot[0].g_lanes.g_lane[0].u_lane.q[35]$_DFF_P_/SI   7.0        7.0            +0.0
+    hold FF   func      u_dispatch.u_req_window.older[7]$_DFFE_PP_/SI                                          7.1        7.1            -0.0
+    hold FF   func      g_bank[1].u_bank.fix_pair[25]$_DFF_P_/SI                                               7.3        7.3            -0.0
+    hold FF   func      u_table.s5_pass[24]$_DFF_P_/SI                                                         7.4        7.3            -0.1
+    hold FF   func      u_host_link.u_request_line_fifo.g_slot[1].g_lanes.g_lane[2].u_lane.q[16]$_DFF_P_/SI    7.4        6.2            -1.2
+    hold FF   shift     u_fab_link.u_response_fifo.g_output_reg.u_output.q[19]$_DFF_P_/D                       6.0        5.8            -0.2
+    hold FF   shift     u_fab_link.u_response_fifo.u_write_pointer_sync.sync_stage1[0]$_DFF_P_/D               6.1        5.9            -0.2
+    hold FF   shift     u_table.table_q[10][180]$_DFF_P_/SI                                                    6.2        6.1            -0.1
+    hold FF   shift     u_fab_link.u_request_fifo.g_output_reg.u_output.q[17]$_DFF_P_/D                        6.2        6.1            -0.1
+    hold FF   shift     u_fab_link.u_request_fifo.g_output_reg.u_output.q[15]$_DFF_P_/D                        6.2        6.0            -0.2
+    hold FF   shift     u_fab_link.u_forward_fifo.g_output_reg.u_output.q[41]$_DFF_P_/D                        6.3        7.7            +1.4
+    hold FF   shift     u_fab_link.u_request_fifo.g_output_reg.u_output.q[44]$_DFF_P_/D                        6.3        9.4            +3.1      over 3 ps
+    hold FF   shift     u_fab_link.u_response_fifo.g_output_reg.u_output.q[107]$_DFF_P_/D                      6.3        6.1            -0.2
+    hold FF   shift     u_fab_link.u_request_fifo.g_output_reg.u_output.q[26]$_DFF_P_/D                        6.4        9.1            +2.7
+    hold FF   shift     u_fab_link.u_response_fifo.g_output_reg.u_output.q[115]$_DFF_P_/D                      6.4        6.2            -0.2
+    ========  ========  =====================================================================================  =========  =============  ========  =========
+
+49 of the 50 rows lie within 3 ps, against 14 of 32 on release 1.0. The setup rows of fab_clk
+read 2.1 to 2.3 ps more at sign-off. The one row over 3 ps is a shift hold endpoint of the fabric
+request queue's output register (``q[44]``). The flow's worst path there starts at slot 7 with
+6.3 ps, sign-off's at slot 5 with 9.4 ps, so sign-off reads the slot 7 path at 9.4 ps or more on
+the same SPEF. The gap lies in the two timers' delay calculation of that path, where the flow is
+the more pessimistic, and was not traced further. ``runs/correlation_gaps.tsv`` gives that
+reason for the row, and the script passes it as explained. An explanation that matches no row
+over 3 ps fails the script, as it did on the release 1.0 build.

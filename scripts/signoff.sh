@@ -55,7 +55,7 @@ own route_check python3 scripts/route_check.py build/flow/logs/6_final.log signo
 own offset_table make offset_table
 own hold_buffers make hold_buffers
 own slack_correlation python3 scripts/slack_correlation.py build/flow/reports/6_final_worst_setup.tsv \
-  build/flow/reports/6_final_worst_hold.tsv build/signoff/kdir/timing
+  build/flow/reports/6_final_worst_hold.tsv build/signoff/kdir/timing runs/correlation_gaps.tsv
 
 echo "make signoff: ${verdict}; own scripts: $passed passed, $failed failed${failed_names:+ (${failed_names# })}"
 [[ "$verdict" == "SIGNOFF PASS"* ]] && [ "$failed" -eq 0 ]

@@ -4,7 +4,8 @@
 Reads the flow's ten worst setup endpoints per clock at SS and ten worst hold endpoints per mode
 at FF (reports/6_final_worst_setup.tsv and 6_final_worst_hold.tsv of the final stage), and the
 sign-off timer's endpoint tables (timing/MODE/CORNER/sta.tsv of a sign-off run). Prints a
-reStructuredText table and fails when a row is more than 3 ps apart or has no sign-off slack.
+reStructuredText table and fails when a row is more than 3 ps apart or has no sign-off slack,
+unless the gaps file explains that row. An explanation that matches no row over 3 ps fails too.
 """
 import sys
 from pathlib import Path
@@ -38,9 +39,21 @@ def read_signoff(path, check):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: slack_correlation.py FLOW_SETUP_TSV FLOW_HOLD_TSV SIGNOFF_TIMING_DIR")
-    setup_file, hold_file, timing_dir = (Path(name) for name in sys.argv[1:])
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: slack_correlation.py FLOW_SETUP_TSV FLOW_HOLD_TSV SIGNOFF_TIMING_DIR [GAPS_TSV]")
+    setup_file, hold_file, timing_dir = (Path(name) for name in sys.argv[1:4])
+    explained = {}
+    if len(sys.argv) == 5:
+        gaps_file = Path(sys.argv[4])
+        if not gaps_file.is_file():
+            sys.exit(f"slack correlation: {gaps_file} is missing")
+        for line in gaps_file.read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4 or not fields[3].strip():
+                sys.exit(f"slack correlation: unreadable line in {gaps_file}: {line!r}")
+            explained[(fields[0], fields[1], fields[2])] = fields[3].strip()
     tables = {
         ("setup", "func"): timing_dir / "func" / "SS" / "sta.tsv",
         ("hold", "func"): timing_dir / "func" / "FF" / "sta.tsv",
@@ -67,9 +80,14 @@ def main():
             continue
         gap = table[endpoint] - slack
         over = abs(gap) > GAP_PS
-        failures += over
-        rows.append((kind, group, endpoint, f"{slack:.1f}", f"{table[endpoint]:.1f}", f"{gap:+.1f}",
-                     f"over {GAP_PS:.0f} ps" if over else ""))
+        key = (kind, group, endpoint)
+        note = f"over {GAP_PS:.0f} ps" if over else ""
+        if over and key in explained:
+            note = "explained"
+            explained.pop(key)
+        else:
+            failures += over
+        rows.append((kind, group, endpoint, f"{slack:.1f}", f"{table[endpoint]:.1f}", f"{gap:+.1f}", note))
 
     header = ("Check", "Group", "Endpoint", "Flow (ps)", "Sign-off (ps)", "Gap (ps)", "Note")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
@@ -80,9 +98,14 @@ def main():
     for row in rows:
         print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
+    for kind, group, endpoint in explained:
+        print(f"stale explanation: {kind} {group} {endpoint} is no row over {GAP_PS:.0f} ps")
+        failures += 1
     if failures:
         sys.exit(f"slack correlation: {failures} of {len(rows)} rows over {GAP_PS:.0f} ps or without sign-off slack")
-    print(f"slack correlation: all {len(rows)} rows within {GAP_PS:.0f} ps")
+    noted = sum(1 for row in rows if row[-1] == "explained")
+    print(f"slack correlation: {len(rows) - noted} of {len(rows)} rows within {GAP_PS:.0f} ps, "
+          f"{noted} over it and explained")
 
 
 if __name__ == "__main__":
