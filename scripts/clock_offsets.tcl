@@ -22,7 +22,8 @@ proc schedule_entry {schedule cell} {
 }
 
 # DESIGN
-# Estimates follow the extraction rules. Extracted wires reach the timer through a SPEF.
+# Estimates follow the extraction rules. Routed wires are extracted as the flow's routed stages do
+# (flow/extract.tcl) and reach the timer through a SPEF.
 proc load_clock_layout {layout parasitics spef} {
   global platform_dir
   read_libraries
@@ -43,8 +44,11 @@ proc load_clock_layout {layout parasitics spef} {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
     extract {
-      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-      write_spef $spef
+      set ::env(EXTRACT_DEF) [file rootname $spef].def
+      set ::env(EXTRACT_SPEF) $spef
+      write_def $::env(EXTRACT_DEF)
+      exec {*}$::extraction_run flow/extract.tcl >& [file rootname $spef].extract.log
+      file delete $::env(EXTRACT_DEF)
       read_spef $spef
     }
   }
