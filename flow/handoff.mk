@@ -62,15 +62,16 @@ $(HANDOFF_DIR)/kdir.odb $(HANDOFF_DIR)/kdir.def $(HANDOFF_DIR)/kdir.v $(HANDOFF_
 	@mv $@.new $@
 
 # PARASITICS
-# One extraction a corner, each in its own session with the corner's model of the rules file.
-# The router's extraction refuses a layout with shorts. VIEWS_RUN="openroad -exit -no_init"
-# extracts it regardless.
+# One extraction a corner, each in its own session with the corner's model of the rules file and
+# the cut resistances of the settings. It runs in the open timer, as sign-off's extraction does,
+# because the router's extractor reads the clock trees a few ps fast.
 VIEWS_RUN ?= $(PNR_RUN)
+HANDOFF_EXTRACT_RUN ?= openroad -exit -no_init -threads 1
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kdir_$(corner).spef)
 
-$(HANDOFF_SPEF): $(HANDOFF_DIR)/kdir_%.spef: $(FINAL_ODB) flow/handoff_spef.tcl flow/handoff_common.tcl $(FLOW_COMMON)
+$(HANDOFF_SPEF): $(HANDOFF_DIR)/kdir_%.spef: $(FINAL_ODB) flow/handoff_spef.tcl $(FLOW_COMMON)
 	$(call handoff_step,spef_$*,env HANDOFF_CORNER=$* HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$@ \
-	  $(VIEWS_RUN) flow/handoff_spef.tcl)
+	  $(HANDOFF_EXTRACT_RUN) flow/handoff_spef.tcl)
 
 # CONSTRAINTS
 # Each mode and corner gets constraints that read alone, with the port delays resolved against
@@ -89,6 +90,28 @@ $(HANDOFF_DIR)/kdir_$(1)_$(2).sdc $(if $(filter func_SS,$(1)_$(2)),$(HANDOFF_SKE
 	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_STAMP="$$(HANDOFF_STAMP)" $(VIEWS_RUN) flow/handoff_sdc.tcl)
 endef
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# SIGN-OFF ARRIVALS
+# The mean clock arrivals of each mode and corner are measured again on sign-off's own extraction,
+# in a session like that of the constraints, and the summary compares them. SIGNOFF_OUT is the
+# folder of the sign-off run, build/signoff/kdir for make signoff and build/signoff_release for a
+# release run.
+SIGNOFF_OUT ?= build/signoff/kdir
+HANDOFF_ARRIVALS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/signoff_arrival_$(mode)_$(corner).txt))
+
+# mode, corner
+define signoff_arrival_rule
+$(HANDOFF_WORK)/signoff_arrival_$(1)_$(2).txt: $(SIGNOFF_OUT)/parasitics/$(2).spef $(FINAL_ODB) $(HANDOFF_SDC_INPUTS)
+	$$(call handoff_step,arrival_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DEF=$(FINAL_DEF) \
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef HANDOFF_SDC= HANDOFF_ARRIVALS=$$@ \
+	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_STAMP="$$(HANDOFF_STAMP)" $(VIEWS_RUN) flow/handoff_sdc.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call signoff_arrival_rule,$(mode),$(corner)))))
+
+# A sign-off run without its extraction stops the hand-off here rather than at the summary.
+$(SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "FAIL $@ is missing: the arrival check needs the extraction of a sign-off run (SIGNOFF_OUT=$(SIGNOFF_OUT))"
+	@exit 1
 
 # VIEWS
 # Each view is written in a session of its own, so no corner's timing reaches another's model.
@@ -133,9 +156,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_rule,shift,$(corner),
 HANDOFF_COMPARE := $(HANDOFF_DIR)/kdir_liberty_vs_netlist.txt
 HANDOFF_SUMMARY := $(HANDOFF_DIR)/kdir_handoff_summary.txt
 
-$(HANDOFF_COMPARE) $(HANDOFF_SUMMARY) &: $(READBACK_LOGS) scripts/handoff_report.py
+$(HANDOFF_COMPARE) $(HANDOFF_SUMMARY) &: $(READBACK_LOGS) $(HANDOFF_ARRIVALS) scripts/handoff_report.py
 	$(PYTHON_EXE) scripts/handoff_report.py summary --work $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS) \
-	  --handoff $(HANDOFF_DIR) --differences $(HANDOFF_COMPARE) --summary $(HANDOFF_SUMMARY) --stamp "$(HANDOFF_STAMP)"
+	  --handoff $(HANDOFF_DIR) --differences $(HANDOFF_COMPARE) --summary $(HANDOFF_SUMMARY) --stamp "$(HANDOFF_STAMP)" \
+	  --signoff $(SIGNOFF_OUT)
 
 # MANIFEST
 HANDOFF_FILES := $(HANDOFF_COPIES) $(VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SKEW) $(HANDOFF_COMPARE) $(HANDOFF_SUMMARY)

@@ -7,9 +7,12 @@ if {$mode ni {func shift}} { error "HANDOFF_MODE is $mode, not func or shift" }
 set def_file $::env(HANDOFF_DEF)
 set spef_file $::env(HANDOFF_SPEF)
 set sdc_file $::env(HANDOFF_SDC)
+set arrival_file [expr {[info exists ::env(HANDOFF_ARRIVALS)] ? $::env(HANDOFF_ARRIVALS) : ""}]
 set work_dir $::env(HANDOFF_WORK)
 set stamp $::env(HANDOFF_STAMP)
-file mkdir $work_dir [file dirname $sdc_file]
+file mkdir $work_dir
+if {$sdc_file eq "" && $arrival_file eq ""} { error "HANDOFF_SDC and HANDOFF_ARRIVALS are both empty" }
+if {$arrival_file ne "" && ![file readable $spef_file]} { error "HANDOFF_SPEF $spef_file cannot be read" }
 
 # ROUTED DESIGN
 read_cell_lefs
@@ -35,6 +38,21 @@ foreach clock [all_clocks] {
   dict set means $name [mean_clock_arrival $name]
   puts [format "handoff: %s %s mean arrival of %s %.1f ps" $mode $corner $name [dict get $means $name]]
 }
+
+# A session on another extraction, such as sign-off's, only measures the arrivals.
+if {$arrival_file ne ""} {
+  file mkdir [file dirname $arrival_file]
+  set output [open $arrival_file.new w]
+  puts $output "# $mode $corner mean clock arrival at the registers in ps, on $spef_file"
+  dict for {name mean} $means {
+    puts $output [format "%s %.4f" $name $mean]
+  }
+  close $output
+  file rename -force $arrival_file.new $arrival_file
+  puts "handoff: wrote $arrival_file"
+}
+if {$sdc_file eq ""} exit
+file mkdir [file dirname $sdc_file]
 
 # PLAIN DELAYS
 # An input delay against a reference pin becomes the budget plus the mean arrival, and an output

@@ -6,6 +6,10 @@ import pathlib
 import re
 import sys
 
+# The hand-off's mean arrivals may differ from sign-off's by ARRIVAL_LIMIT, and the worst slack of
+# a port group in the model from that in the netlist by GROUP_LIMIT (ps).
+ARRIVAL_LIMIT = 2.0
+GROUP_LIMIT = 10.0
 TROUBLE = re.compile(r"\b(warning|error)\b", re.IGNORECASE)
 MARK = re.compile(r"^readback: (begin|end) (\S+)$")
 
@@ -131,17 +135,104 @@ def compare(work, corners, differences):
     lines = ["Liberty model against the routed netlist, worst port slack by group (ps)", ""]
     header = f"{'corner':6} {'check':5} {'group':22} {'ports':>5} {'netlist':>8} {'model':>8} {'largest':>8}  at port"
     lines += [header, "-" * len(header)]
+    failures = []
     for (corner, group, check), entry in sorted(table.items(), key=lambda item: (corners.index(item[0][0]), item[0][2], item[0][1])):
+        gap = entry["model"] - entry["netlist"]
+        verdict = "" if abs(gap) <= GROUP_LIMIT else "  FAIL"
         lines.append(f"{corner:6} {check:5} {group:22} {entry['ports']:5d} {entry['netlist']:8.1f} {entry['model']:8.1f} "
-                     f"{entry['largest']:8.1f}  {entry['at']}")
+                     f"{entry['largest']:8.1f}  {entry['at']}{verdict}")
+        if verdict:
+            failures.append(f"{corner} {check} {group}: model {entry['model']:.1f} ps against netlist "
+                            f"{entry['netlist']:.1f} ps, {gap:+.1f} ps beyond {GROUP_LIMIT:.0f} ps")
     lines.append("")
     lines.append(f"{len(rows)} port checks compared, {len(one_sided)} timed on one side only.")
     for corner, port, group, check, ours, theirs in one_sided[:20]:
         lines.append(f"  {corner} {check} {port}: netlist {show(ours)}, model {show(theirs)}")
-    return lines
+    return lines, failures
 
 
-def summary(work, handoff, corners, differences, target, stamp):
+# The date line is left out, because it is all that two extractions of one layout differ in.
+def spef_digest(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as spef:
+        for number, line in enumerate(spef):
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+            if number >= 20:
+                break
+        for block in iter(lambda: spef.read(1 << 24), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_means(path, pattern):
+    if not path.is_file():
+        return None, f"{path}: missing"
+    found = re.findall(pattern, path.read_text(), re.MULTILINE)
+    if not found:
+        return None, f"{path}: no mean arrival"
+    return {clock: float(value) for clock, value in found}, None
+
+
+def arrival_check(work, handoff, signoff, corners):
+    lines = ["Mean clock arrival of the hand-off constraints against sign-off's extraction (ps)", ""]
+    header = f"{'mode':5} {'clock':9} {'corner':6} {'hand-off':>9} {'sign-off':>9} {'difference':>10}"
+    lines += [header, "-" * len(header)]
+    failures = []
+    for mode in ("func", "shift"):
+        rows = {}
+        for corner in corners:
+            ours, failure = read_means(handoff / f"kdir_{mode}_{corner}.sdc",
+                                       r"^# Mean arrival of (\S+) at its registers: ([-0-9.]+) ps\.$")
+            if failure:
+                failures.append(failure)
+                continue
+            spef = signoff / "parasitics" / f"{corner}.spef"
+            path = work / f"signoff_arrival_{mode}_{corner}.txt"
+            if not spef.is_file():
+                failures.append(f"{spef}: missing, so {mode} {corner} has no sign-off figure")
+                continue
+            if path.is_file() and path.stat().st_mtime < spef.stat().st_mtime:
+                failures.append(f"{path}: older than {spef}")
+                continue
+            theirs, failure = read_means(path, r"^(\S+) ([-0-9.]+)$")
+            if failure:
+                failures.append(failure)
+                continue
+            lines_read = path.read_text().splitlines()
+            unparsed = [line for line in lines_read[1:] if not re.match(r"^\S+ -?[0-9]+\.[0-9]+$", line)]
+            if unparsed:
+                failures.append(f"{path}: unparsed line {unparsed[0]!r}")
+                continue
+            source = re.match(r"^# .* on (\S+)$", lines_read[0])
+            if not source or pathlib.Path(source.group(1)).resolve() != spef.resolve():
+                failures.append(f"{path}: not measured on {spef}")
+                continue
+            if set(ours) != set(theirs):
+                failures.append(f"{mode} {corner}: clocks {sorted(ours)} in the constraints, {sorted(theirs)} at sign-off")
+                continue
+            # The procedure gives 0 where it finds no register of the clock on a built tree.
+            empty = sorted(clock for clock in ours if ours[clock] == 0.0 or theirs[clock] == 0.0)
+            if empty:
+                failures.append(f"{mode} {corner}: no register measured for {', '.join(empty)}")
+                continue
+            for clock in ours:
+                rows.setdefault(clock, []).append((corner, ours[clock], theirs[clock]))
+        for clock, entries in rows.items():
+            for corner, ours, theirs in entries:
+                difference = ours - theirs
+                verdict = "" if abs(difference) <= ARRIVAL_LIMIT else "  FAIL"
+                lines.append(f"{mode:5} {clock:9} {corner:6} {ours:9.1f} {theirs:9.1f} {difference:10.1f}{verdict}")
+                if verdict:
+                    failures.append(f"{mode} {clock} {corner}: hand-off {ours:.1f} ps, sign-off {theirs:.1f} ps, "
+                                    f"{difference:+.1f} ps beyond {ARRIVAL_LIMIT:.0f} ps")
+    lines.append("")
+    lines.append(f"Sign-off's figures are taken on {signoff}/parasitics/CORNER.spef in a session like that of the")
+    lines.append(f"constraints. A difference beyond {ARRIVAL_LIMIT:.0f} ps fails.")
+    return lines, failures
+
+
+def summary(work, handoff, signoff, corners, differences, target, stamp):
     lines = [f"kdir hand-off, written by make handoff ({stamp})", ""]
 
     lines += ["Run time and peak memory of each step", ""]
@@ -163,14 +254,9 @@ def summary(work, handoff, corners, differences, target, stamp):
         lines.append(f"  {log.stem[9:]:12} read clean: {', '.join(reads)}")
         lines += [f"  {'':12} {note}" for note in notes]
 
-    lines += ["", "Mean clock arrival at the registers, added to each input delay and taken from each output delay", ""]
-    for mode in ("func", "shift"):
-        for corner in corners:
-            sdc = handoff / f"kdir_{mode}_{corner}.sdc"
-            found = re.findall(r"^# Mean arrival of (\S+) at its registers: ([-0-9.]+) ps\.$", sdc.read_text(), re.MULTILINE)
-            if not found:
-                raise SystemExit(f"FAIL {sdc}: no mean arrival")
-            lines.append(f"  {mode:5} {corner}  " + ", ".join(f"{clock} {float(value):.1f} ps" for clock, value in found))
+    lines += [""]
+    arrival_lines, failures = arrival_check(work, handoff, signoff, corners)
+    lines += arrival_lines
 
     lines += ["", "Skew schedule, routed offset of the scheduled macro clock pins from the mean arrival (ps)", ""]
     for corner in corners:
@@ -186,23 +272,29 @@ def summary(work, handoff, corners, differences, target, stamp):
         for intended, offsets in sorted(groups.items()):
             lines.append(f"  {corner}  intended {intended:>4}: {len(offsets):2d} pins, {min(offsets):.1f} to {max(offsets):.1f}")
 
-    spefs = [handoff / f"kdir_{corner}.spef" for corner in corners]
-    digests = set()
-    for path in spefs:
-        digest = hashlib.md5()
-        with open(path, "rb") as spef:
-            for block in iter(lambda: spef.read(1 << 24), b""):
-                digest.update(block)
-        digests.add(digest.hexdigest())
+    digests = {corner: spef_digest(handoff / f"kdir_{corner}.spef") for corner in corners}
     lines += ["", "Parasitics", ""]
-    if len(digests) == 1:
+    if len(set(digests.values())) == 1:
         lines.append("  The rules file holds one extraction model, and the SPEF files of all corners are identical.")
     else:
-        lines.append(f"  The SPEF files of the corners differ ({len(digests)} distinct).")
+        lines.append(f"  The SPEF files of the corners differ ({len(set(digests.values()))} distinct).")
+    for corner in corners:
+        theirs = signoff / "parasitics" / f"{corner}.spef"
+        if theirs.is_file():
+            same = "equals" if spef_digest(theirs) == digests[corner] else "differs from"
+            lines.append(f"  kdir_{corner}.spef {same} sign-off's {theirs}.")
 
-    lines += [""] + compare(work, corners, differences)
-    target.write_text("\n".join(lines) + "\n")
+    compare_lines, compare_failures = compare(work, corners, differences)
+    lines += [""] + compare_lines
+    failures += compare_failures
     print("\n".join(lines))
+    if failures:
+        for path in (differences, target):
+            path.unlink(missing_ok=True)
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+    target.write_text("\n".join(lines) + "\n")
     return 0
 
 
@@ -214,6 +306,7 @@ def main():
     report = commands.add_parser("summary")
     report.add_argument("--work", type=pathlib.Path, required=True)
     report.add_argument("--handoff", type=pathlib.Path, required=True)
+    report.add_argument("--signoff", type=pathlib.Path, required=True)
     report.add_argument("--corners", nargs="+", required=True)
     report.add_argument("--differences", type=pathlib.Path, required=True)
     report.add_argument("--summary", type=pathlib.Path, required=True)
@@ -221,8 +314,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "logs":
         return check_logs(arguments.logs)
-    return summary(arguments.work, arguments.handoff, arguments.corners, arguments.differences, arguments.summary,
-                   arguments.stamp)
+    return summary(arguments.work, arguments.handoff, arguments.signoff, arguments.corners, arguments.differences,
+                   arguments.summary, arguments.stamp)
 
 
 if __name__ == "__main__":
