@@ -96,5 +96,134 @@ if {$spef_file ne ""} {
 
 # TIMING MODEL
 write_timing_model -library_name kdir_$view -cell_name kdir $view_dir/kdir_$view.lib.new
+
+# UNCLOCKED INPUTS
+# The resets are timed by set_max_delay -ignore_clock_latency from the pin, without an input delay.
+# A setup arc of the model counts from the block's clock pin, so it takes the insertion delay of
+# the tree off such a path. The parent, which ignores only its own latency, then read up to 274 ps
+# of slack at SS that the netlist does not have. The setup arcs of these pins are taken instead
+# from a second model with ideal clocks, where each arc holds the whole path from the pin and the
+# setup time.
+set bounded {}
+set clocked {}
+foreach line $kept {
+  set ports {}
+  foreach {- names} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] { lappend ports {*}$names }
+  if {[regexp {^set_max_delay\s} $line] && [string match "*-ignore_clock_latency*" $line]
+      && ![string match "*-to *" $line] && ![string match "*get_clocks*" $line]} {
+    lappend bounded {*}$ports
+  }
+  if {[regexp {^set_input_delay\s} $line]} { lappend clocked {*}$ports }
+}
+set bounded [lsort -unique $bounded]
+foreach port $bounded {
+  if {$port in $clocked} { error "$port has an input delay and an unclocked maximum delay" }
+}
+
+# Index of the brace that closes the group opened at or after start
+proc group_end {text start} {
+  set depth 0
+  set length [string length $text]
+  for {set index [string first "\{" $text $start]} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { return $index } }
+    }
+  }
+  error "group from $start is not closed"
+}
+
+# {first last type related} of each timing group of a pin
+proc pin_timing {text port} {
+  set first [string first "pin(\"$port\")" $text]
+  if {$first < 0} { error "the model has no pin $port" }
+  set last [group_end $text $first]
+  set groups {}
+  set at $first
+  while {[set start [string first "timing() \{" $text $at]] >= 0 && $start < $last} {
+    set end [group_end $text $start]
+    set body [string range $text $start $end]
+    if {![regexp {timing_type : (\w+);} $body -> type] || ![regexp {related_pin : "([^"]+)";} $body -> related]} {
+      error "timing group of $port without type or related pin"
+    }
+    lappend groups [list $start $end $type $related]
+    set at $end
+  }
+  return $groups
+}
+
+# IDEAL CLOCK MODEL
+# Each ideal clock keeps the routed slew at the register of its worst path from these pins. At a
+# zero clock slew the setup time there reads 5 ps long.
+if {[llength $bounded]} {
+  set transitions {}
+  foreach port $bounded {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      # Asking an output port's path for its clock pin crashes the open timer.
+      if {[get_property [get_property $path endpoint] direction] ne "input"} continue
+      set clock_pin [get_property $path endpoint_clock_pin]
+      set clock [get_name [get_property $path endpoint_clock]]
+      set slack [get_property $path slack]
+      if {![dict exists $transitions $clock] || $slack < [lindex [dict get $transitions $clock] 0]} {
+        dict set transitions $clock [list $slack [get_property $clock_pin slew_max_rise] [get_full_name $clock_pin]]
+      }
+    }
+  }
+
+  unset_propagated_clock [all_clocks]
+  dict for {clock worst} $transitions {
+    lassign $worst slack slew pin
+    set_clock_transition $slew [get_clocks $clock]
+    puts [format "views: ideal %s with %.1f ps clock slew, as at %s" $clock $slew $pin]
+  }
+  set ideal_file $work_dir/kdir_${view}_ideal.lib
+  write_timing_model -library_name kdir_$view -cell_name kdir $ideal_file
+  set input [open $ideal_file]
+  set ideal [read $input]
+  close $input
+
+  # SETUP ARCS
+  # The ideal arcs keep their tables under renamed templates. Groups are replaced from the end of
+  # the pin, so that the earlier indices hold.
+  set input [open $view_dir/kdir_$view.lib.new]
+  set model [read $input]
+  close $input
+  set templates {}
+  set replaced 0
+  foreach port $bounded {
+    set arcs {}
+    foreach group [pin_timing $ideal $port] {
+      lassign $group start end type related
+      if {![regexp {^(setup|recovery)_} $type]} continue
+      set body [string range $ideal $start $end]
+      foreach {- name} [regexp -all -inline {_constraint\((\w+)\)} $body] { dict set templates $name 1 }
+      dict set arcs "$type $related" [regsub -all {_constraint\((\w+)\)} $body {_constraint(unclocked_\1)}]
+    }
+    foreach group [lreverse [pin_timing $model $port]] {
+      lassign $group start end type related
+      if {![regexp {^(setup|recovery)_} $type]} continue
+      if {![dict exists $arcs "$type $related"]} { error "the ideal model has no $type arc from $related at $port" }
+      set model [string replace $model $start $end [dict get $arcs "$type $related"]]
+      dict unset arcs "$type $related"
+      incr replaced
+    }
+    if {[dict size $arcs]} { error "$port has arcs only in the ideal model: [dict keys $arcs]" }
+  }
+
+  set definitions {}
+  foreach name [dict keys $templates] {
+    set start [string first "lu_table_template($name)" $ideal]
+    if {$start < 0} { error "$ideal_file does not define $name" }
+    set body [string range $ideal [expr {$start + [string length "lu_table_template($name)"]}] [group_end $ideal $start]]
+    append definitions "  lu_table_template(unclocked_$name)$body\n"
+  }
+  set cell [string first "\n  cell (" $model]
+  if {$cell < 0} { error "the model has no cell group" }
+  set model [string replace $model $cell $cell "\n$definitions"]
+  set output [open $view_dir/kdir_$view.lib.new w]
+  puts -nonewline $output $model
+  close $output
+  puts "views: $replaced setup arcs of [join $bounded {, }] taken with ideal clocks"
+}
 file rename -force $view_dir/kdir_$view.lib.new $view_dir/kdir_$view.lib
 puts "views: wrote $view_dir/kdir_$view.lib ([expr {$spef_file ne "" ? "extracted" : "placement estimate"}])"
