@@ -721,6 +721,240 @@ its sender.
 
 The simulation applies pulses of 8 ns.
 
+Reset pins in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``kdir`` has three reset pins, ``core_rst_n``, ``host_rst_n`` and
+``fab_rst_n``. Each is active low, asserted asynchronously and released
+through a two-flop ``kdir_reset_sync`` in every clock domain that uses it, so
+no flop of the block has an asynchronous clear. Some logic sees a raw pin as
+well. The pin itself forces the ready and credit outputs low, and the fabric
+credit counters, the host receive framing and the memory response capture take
+it into their load enables.
+
+Sign-off bounds assertion inside the block by one exception and leaves
+release out of the hold checks (``constraints/kdir_func.sdc``):
+
+.. code-block:: tcl
+
+   set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n fab_rst_n}]
+   set_false_path -hold -from [get_ports {core_rst_n host_rst_n fab_rst_n}]
+
+The 800 ps are one ``fab_clk`` period. The bound runs from the pin to the D
+pin of each register, plus its setup time, and to each output less its output
+delay. The clock trees are not counted.
+
+Paths inside the block
+^^^^^^^^^^^^^^^^^^^^^^
+
+The worst register path of each pin ends at a fabric credit counter
+(``u_fab_link.in_use``) or at the host receive framing
+(``u_host_link.rx_ready_q``). It sets the pin's slack everywhere except for
+``host_rst_n`` at FF, where the combinational path to ``host_rx_ready`` has
+less.
+
+.. list-table:: Worst reset paths in ps, routed netlist with the hand-off SPEF (make handoff of the release 1.0 layout, 5f81359, with the matched extraction)
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - register
+     - arrival
+     - slack
+     - output
+     - arrival
+     - slack
+   * - SS
+     - ``core_rst_n``
+     - ``u_fab_link.in_use[1][4]``
+     - 630.1
+     - 134.0
+     - ``fab_rx_credit[2]``
+     - 431.0
+     - 408.5
+   * - SS
+     - ``host_rst_n``
+     - ``u_host_link.rx_ready_q``
+     - 358.1
+     - 408.9
+     - ``host_rx_ready``
+     - 204.9
+     - 582.1
+   * - SS
+     - ``fab_rst_n``
+     - ``u_fab_link.in_use[1][4]``
+     - 602.9
+     - 161.3
+     - ``fab_rx_credit[2]``
+     - 403.8
+     - 435.8
+   * - TT
+     - ``core_rst_n``
+     - ``u_fab_link.in_use[1][4]``
+     - 442.8
+     - 334.1
+     - ``mem_rsp_ready``
+     - 170.3
+     - 470.9
+   * - TT
+     - ``host_rst_n``
+     - ``u_host_link.rx_ready_q``
+     - 248.3
+     - 531.2
+     - ``host_rx_ready``
+     - 137.4
+     - 580.5
+   * - TT
+     - ``fab_rst_n``
+     - ``u_fab_link.in_use[1][4]``
+     - 423.4
+     - 353.5
+     - ``fab_rx_credit[2]``
+     - 278.0
+     - 493.8
+   * - FF
+     - ``core_rst_n``
+     - ``u_fab_link.in_use[1][4]``
+     - 336.7
+     - 446.0
+     - ``mem_rsp_ready``
+     - 131.3
+     - 470.1
+   * - FF
+     - ``host_rst_n``
+     - ``u_host_link.rx_ready_q``
+     - 187.1
+     - 598.1
+     - ``host_rx_ready``
+     - 100.9
+     - 581.1
+   * - FF
+     - ``fab_rst_n``
+     - ``u_fab_link.in_use[1][4]``
+     - 323.1
+     - 459.7
+     - ``fab_rx_credit[2]``
+     - 207.3
+     - 529.2
+
+Each input is driven by a ``BUFx2_ASAP7_75t_R``, as in the hand-off
+constraints.
+
+What the views carry
+^^^^^^^^^^^^^^^^^^^^
+
+Each Liberty view (``kdir_SS.lib``, ``kdir_TT.lib``, ``kdir_FF.lib``) has at
+each reset pin:
+
+- a setup arc against each clock whose registers the pin reaches (all three
+  clocks at ``core_rst_n``, ``core_clk`` and ``host_clk`` at ``host_rst_n``,
+  ``core_clk`` and ``fab_clk`` at ``fab_rst_n``)
+- combinational arcs to the outputs that the pin forces low, which are
+  ``host_rx_ready``, ``fab_rx_credit[2:0]``, ``mem_rsp_ready`` and
+  ``mem_req_valid``
+- no hold, recovery or removal arc
+
+A setup arc holds the whole path from the pin to the register and the setup
+time, taken at the routed clock slew of the register of the worst path. It
+holds none of the block's clock tree. In release 1.0 these arcs were
+written like those of a clocked input, counted from the block's clock pin,
+so the insertion delay at the capture register was taken off them. A parent
+that ignores clock latency, as the bound asks, then read the pins with up to
+274 ps more setup slack than the netlist. The views now take these arcs from
+a second model written with ideal clocks.
+
+.. list-table:: Setup slack at the reset pins in ps, Liberty model against the netlist (make handoff of the release 1.0 layout, 5f81359, with the matched extraction)
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - netlist
+     - model before
+     - model now
+   * - SS
+     - ``core_rst_n``
+     - 134.0
+     - 408.2
+     - 134.6
+   * - SS
+     - ``host_rst_n``
+     - 408.9
+     - 581.6
+     - 409.1
+   * - SS
+     - ``fab_rst_n``
+     - 161.3
+     - 435.0
+     - 161.2
+   * - TT
+     - ``core_rst_n``
+     - 334.1
+     - 470.6
+     - 334.7
+   * - TT
+     - ``host_rst_n``
+     - 531.2
+     - 580.2
+     - 531.1
+   * - TT
+     - ``fab_rst_n``
+     - 353.5
+     - 493.3
+     - 353.7
+   * - FF
+     - ``core_rst_n``
+     - 446.0
+     - 470.0
+     - 446.2
+   * - FF
+     - ``host_rst_n``
+     - 581.1
+     - 580.9
+     - 580.9
+   * - FF
+     - ``fab_rst_n``
+     - 459.7
+     - 528.8
+     - 459.4
+
+The model times the pins behind a wrapper with the block's own constraints.
+``make handoff`` fails when the worst slack of a port group differs between
+the model and the netlist by more than 10 ps.
+
+What the chip must apply
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A Liberty view cannot hold a path exception, so the 800 ps bound and the hold
+exception must be applied by the chip. With the block placed as ``u_kdir``:
+
+.. code-block:: tcl
+
+   set kdir_resets [get_pins {u_kdir/core_rst_n u_kdir/host_rst_n u_kdir/fab_rst_n}]
+   set_max_delay 800 -ignore_clock_latency -through $kdir_resets
+   set_false_path -hold -through $kdir_resets
+
+The reasons are these:
+
+- ``-through`` covers the paths that end at the setup arcs of the views and
+  those that go on through the combinational arcs to the ready and credit
+  outputs. On the SS view behind the wrapper it gives the same slack at the
+  three pins as the block's own ``-from`` form (134.6, 161.2 and 409.1 ps).
+- ``-ignore_clock_latency`` must stay. The setup arcs hold none of the
+  block's tree, so a chip that times a reset pin against a clock with its
+  latency reads the path too pessimistic by the insertion delay at the
+  capture register (about 300 ps at SS).
+- The bound counts from the chip's reset source. The chip's own net to each
+  pin must therefore fit in the slack that the views give at the pin, at SS
+  134.6 ps for ``core_rst_n``, 161.2 ps for ``fab_rst_n`` and 409.1 ps for
+  ``host_rst_n``.
+- Release must not be checked for hold. The synchronizers take up any release
+  edge, and a register that sees the raw pin may go metastable when the edge
+  falls in its setup window, which the Interface specification accepts.
+
+In shift mode the tester holds the three pins high. The views are written in
+functional mode and carry nothing for shift mode.
+
+
 Scan
 ----
 
