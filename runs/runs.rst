@@ -137,3 +137,20 @@ checked that the L sized for 62% at freeze still routes before the outline was c
 A whole sign-off run of the 21:50 layout ended after 12 minutes, when the system stopped it for
 lack of memory while two flows and a mutant run shared the machine. The run of 3446539 shared it
 only with a CI run and a mutant run, whose processes were marked to be stopped first.
+
+Hand-off runs
+-------------
+
+``make handoff`` of the release 1.0 layout (``5f81359``) with the scripts of 1.1, against the
+release sign-off run of that build (``runs/handoff.rst``).
+
+==================================================  ==================  ======================
+Run (2026-12-23)                                    Mean arrivals       Reset pins, model
+                                                    against sign-off    against netlist (SS)
+==================================================  ==================  ======================
+release 1.0 views (router's SPEF, clocked arcs)     -13.4 to -22.8 ps   +274.2 ps
+router's SPEF fed to the new summary (fail once)    -13.4 to -22.8 ps,  not reached
+                                                    12 of 12 FAIL
+matched SPEF, release 1.0 views                     0.0 ps              +274.2 ps, FAIL
+matched SPEF, reset arcs with ideal clocks          0.0 ps              +0.6 ps (+0.7 at TT)
+==================================================  ==================  ======================

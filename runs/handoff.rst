@@ -1,0 +1,212 @@
+Hand-off from the matched extraction
+====================================
+
+We rebuilt the hand-off of the release 1.0 layout (the routed build of
+``5f81359``) with the scripts of ``ab0df92`` and ``3d7c499``, against the
+release sign-off run of that build in ``build/signoff_release``
+(``SIGNOFF_OUT=build/signoff_release``). Every run below used
+``FLOW_THREADS=1`` and ``make -j6`` with ``-o`` on the final stage files.
+
+Clock arrivals
+--------------
+
+The hand-off SPEF came from the router's extractor, which reads the
+technology LEF with no resistance on the cut layers. The mean clock arrivals
+in the hand-off constraints were therefore 13 to 23 ps below those of
+sign-off's extraction. The hand-off now extracts each corner in the open
+timer with the cut resistances of the settings, as sign-off does, and the
+result equals sign-off's ``parasitics/CORNER.spef`` apart from the date
+line:
+
+.. code-block:: text
+
+   kdir_SS.spef equals sign-off's build/signoff_release/parasitics/SS.spef.
+   kdir_TT.spef equals sign-off's build/signoff_release/parasitics/TT.spef.
+   kdir_FF.spef equals sign-off's build/signoff_release/parasitics/FF.spef.
+
+A new step measures the mean arrivals again on sign-off's SPEF
+(``SIGNOFF_OUT``), in a session like that of the constraints, and the summary
+fails beyond 2 ps. We first fed it the router's SPEF of release 1.0. Every
+figure failed and ``make`` stopped without a summary:
+
+.. code-block:: text
+
+   func  core_clk  SS         343.9     366.7      -22.8  FAIL
+   func  host_clk  SS         303.5     316.9      -13.4  FAIL
+   func  fab_clk   SS         304.0     319.5      -15.6  FAIL
+   shift scan_clk  SS         334.1     353.0      -18.9  FAIL
+   FAIL func core_clk SS: hand-off 343.9 ps, sign-off 366.7 ps, -22.8 ps beyond 2 ps
+   make: *** [flow/handoff.mk:160: build/handoff_bad/kdir_handoff_summary.txt] Error 1
+
+A missing sign-off SPEF stops ``make`` at the arrival step
+(``FAIL .../parasitics/SS.spef is missing``), and the summary alone fails on
+it too. A figure that does not parse fails as ``unparsed line 'host_clk
+nan'``.
+
+.. list-table:: Mean clock arrival in ps
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - corner
+     - router SPEF
+     - matched SPEF
+     - sign-off
+   * - func
+     - ``core_clk``
+     - SS
+     - 343.9
+     - 366.7
+     - 366.7
+   * - func
+     - ``core_clk``
+     - TT
+     - 268.7
+     - 291.2
+     - 291.2
+   * - func
+     - ``core_clk``
+     - FF
+     - 228.6
+     - 251.3
+     - 251.3
+   * - func
+     - ``host_clk``
+     - SS
+     - 303.5
+     - 316.9
+     - 316.9
+   * - func
+     - ``host_clk``
+     - TT
+     - 233.9
+     - 247.9
+     - 247.9
+   * - func
+     - ``host_clk``
+     - FF
+     - 197.4
+     - 212.1
+     - 212.1
+   * - func
+     - ``fab_clk``
+     - SS
+     - 304.0
+     - 319.5
+     - 319.5
+   * - func
+     - ``fab_clk``
+     - TT
+     - 236.1
+     - 251.8
+     - 251.8
+   * - func
+     - ``fab_clk``
+     - FF
+     - 200.5
+     - 216.5
+     - 216.5
+   * - shift
+     - ``scan_clk``
+     - SS
+     - 334.1
+     - 353.0
+     - 353.0
+   * - shift
+     - ``scan_clk``
+     - TT
+     - 258.7
+     - 277.6
+     - 277.6
+   * - shift
+     - ``scan_clk``
+     - FF
+     - 218.4
+     - 237.8
+     - 237.8
+
+Sign-off's own register latencies (``sink`` lines of
+``timing/MODE/CORNER/sta.tsv``) average within 0.6 ps of these figures, for
+example 367.3 ps for ``core_clk`` at SS. Sign-off reads the sequential
+Liberty with the clock gates' ``when`` conditions removed, which the hand-off
+sessions keep. We did not check whether that accounts for the difference.
+
+Reset pins in the Liberty views
+-------------------------------
+
+The views read the reset pins with up to 274 ps more setup slack than the
+netlist. The model's setup arcs at these pins count from the block's clock
+pin, so each holds the data path less the insertion delay at the capture
+register:
+
+.. code-block:: text
+
+   pin("core_rst_n") ... related_pin : "fab_clk"; timing_type : setup_rising;
+    values("365.42,366.54,367.65, ...      (release 1.0, SS)
+
+Sign-off times these paths by ``set_max_delay 800 -ignore_clock_latency``,
+so the netlist counts the whole 630.1 ps from ``core_rst_n`` to
+``u_fab_link.in_use[1][4]`` plus 35.8 ps of setup. Behind the wrapper the
+model's clock pin has no latency to ignore, and the tree's 290 ps or so went
+missing. ``flow/views.tcl`` now writes a second model with ideal clocks, each
+at the routed clock slew of the register of its worst reset path, and takes
+the reset pins' setup arcs from it. At a zero clock slew the setup time read
+5 ps long. The combinational arcs to the ready and credit outputs were right
+before and are kept.
+
+The summary now fails when the worst slack of a port group differs by more
+than 10 ps between the model and the netlist. With the old views and the
+matched extraction it failed at every corner:
+
+.. code-block:: text
+
+   SS     setup reset inputs               3    134.0    408.2    274.2  core_rst_n  FAIL
+   FAIL SS setup reset inputs: model 408.2 ps against netlist 134.0 ps, +274.2 ps beyond 10 ps
+
+.. list-table:: Reset inputs, worst setup slack in ps
+   :header-rows: 1
+
+   * - corner
+     - netlist
+     - model before
+     - model after
+     - largest port difference
+   * - SS
+     - 134.0
+     - 408.2
+     - 134.6
+     - +0.5
+   * - TT
+     - 334.1
+     - 470.6
+     - 334.7
+     - +0.7
+   * - FF
+     - 446.0
+     - 470.0
+     - 446.2
+     - -0.3
+
+Every other port group moved by less than 0.1 ps and stays within 10 ps
+(largest group difference 2.7 ps, ``memory outputs`` setup at SS). On the
+router's SPEF the new views agree as well, with the largest port
+differences +0.5, +0.7 and -0.3 ps.
+
+Run time
+--------
+
+``make handoff`` took 883 s with every step rerun and 734 s for the last
+run, which left the arrival steps standing, both beside other jobs on the
+machine. The open timer's read-back of the netlist with the 308 MB SPEF is
+the longest step, 393 to 541 s against 160 to 213 s for release 1.0. Each
+extraction takes 194 to 234 s, against 8 s for the router's. Each view takes
+117 to 153 s, against 80 to 91 s with one model on the same SPEF.
+
+Not checked
+-----------
+
+- No ``make signoff`` folder exists here, so the default ``SIGNOFF_OUT``
+  (``build/signoff/kdir``) was not exercised.
+- The chip constraints in the reset note were tried on the SS view only.
+- The views were written in the router's session. With ``VIEWS_RUN`` set to
+  the open timer they were not run.
