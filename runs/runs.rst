@@ -148,7 +148,7 @@ release sign-off run of that build (``runs/handoff.rst``).
 Run (2026-12-23)                                    Mean arrivals       Reset pins, model
                                                     against sign-off    against netlist (SS)
 ==================================================  ==================  ======================
-release 1.0 views (router's SPEF, clocked arcs)     -13.4 to -22.8 ps   +274.2 ps
+release 1.0 views (router's SPEF, clocked arcs)     -13.4 to -22.8 ps   +259.3 ps
 router's SPEF fed to the new summary (fail once)    -13.4 to -22.8 ps,  not reached
                                                     12 of 12 FAIL
 matched SPEF, release 1.0 views                     0.0 ps              +274.2 ps, FAIL
