@@ -30,6 +30,19 @@ the views from that build, and the release note lists them with their
 checksums, the limits and the open items. The layout is that of `e9c44b4`,
 signed off before, and every figure of the record is the same.
 
+Release 1.1 is in progress on this branch. From `d7615b3` on, the flow
+extracts its routed stages as sign-off does (the platform's via resistances,
+the open timer's extractor), the shift-mode crossing hold cells sit where
+functional setup can pay for them, the line staging macros are clocked
+100 ps early, the hand-off SPEF and mean arrivals equal sign-off's, and the
+Liberty views carry the whole reset path at the reset pins. The routed
+layout of `a5c481f` (DEF MD5 `c43c5f1da229fce0ba96f80dc0d439e4`, the same
+from two builds) passed sign-off's slack and electrical checks with setup
++27.0 ps at SS and hold +6.1 ps (func) and +5.8 ps (shift) at FF
+(`runs/closure.rst`, section "Correlation after the match"). `make signoff`
+on a clean clone of `a5c481f` was started at 07:30 on 2026-12-23; the
+release run and `make handoff` of release 1.1 have not been run.
+
 Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
 records belong to an earlier line of this history that was not kept; their
 changes stand in the commits from `de0a0b1` on (see `runs/closure.rst`).
@@ -69,6 +82,21 @@ figures, and the own scripts on the same build).
 | scan shift and four-state reset | every chain shifts, no control output unknown | pass on the routed netlist | own scripts |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples | `make model` |
 
+Layout of `a5c481f`, the release 1.1 candidate (flow figures from its
+build, sign-off figures from `signoff run --only slack,clocks,electrical` on
+the identical layout of trial `run2`, whose clocks check was stopped before it
+ended):
+
+| target | specification | measured | source |
+|---|---|---|---|
+| setup at SS | slack >= 0, aim +20 ps | +27.0 ps (`u_dispatch.bank_issued_1[0]`); flow +26.7 ps | sign-off, slack |
+| hold at FF, both modes | slack >= 0, aim +5 ps | func +6.1 ps, shift +5.8 ps; flow +6.2 and +6.0 ps | sign-off, slack |
+| flow against sign-off | mean arrivals within 2 ps, worst endpoints within 3 ps | the flow's SPEF equals sign-off's; 49 of 50 endpoints within 3 ps, one explained (`runs/correlation_gaps.tsv`) | correlation |
+| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 355.9, host 323.0, fab 329.0 ps; skew 17.5, 18.4, 13.8 ps, on sign-off's extraction | clock report |
+| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 53.3 to 96.1 ps early, within 8.3 ps of intent | clock report |
+| hold buffers | < 7% of cell area | 2.81% (8,089 buffers, 630.4 um2) | hold-buffer report |
+| hand-off mean arrivals, reset pins in the views | within 2 ps, within 10 ps | 0.0 ps at SS, TT and FF; within 0.7 ps (release 1.0 layout) | `runs/handoff.rst` |
+
 What is closed: every target in the table, the hand-off views
 (`make handoff`), the offset table (`doc/offset_table.rst`), the hold-buffer
 report (`doc/hold_buffers.rst`) and the integration notes
@@ -76,27 +104,33 @@ report (`doc/hold_buffers.rst`) and the integration notes
 
 What is open:
 
-- Thin margins: func setup at SS +6.2 ps and shift hold at FF +3.0 ps at
-  sign-off. Sign-off reads shift hold about 4 ps below the flow's extraction;
-  the routed shift stage repairs to 10 ps for that reason.
+- Release 1.1 itself. The whole `make signoff` of `a5c481f`, the release run
+  and `make handoff` on that build, and the renewal of the integration notes,
+  offset table, hold-buffer report and pin tables from it are still to come,
+  as is `doc/release_1.1.rst`. The figures above come from the flow and from
+  a partial sign-off run.
 - Macro timing, power and IR drop rest on the typical-only SRAM views and are
-  estimates; the worst setup path ends at a line staging macro.
-- The hand-off SPEF gives clock arrivals 14 to 23 ps below those of
-  sign-off's extraction, and the Liberty views read the reset pins with up to
-  259 ps more setup slack than the netlist (`doc/release_1.0.rst`).
-- L utilization after routing is 69.83%, against the 70% that our own layout
-  figures allow.
+  estimates.
+- L utilization after routing of release 1.0 is 69.83%, against the 70% that
+  our own layout figures allow; the figure of `a5c481f` was not yet taken.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
-  `runs/size_cuts.rst`). The whole sign-off run of the release build took 3
-  hours 8 minutes at 4 jobs on this machine (89 minutes for `9a9bfcb` on an
-  earlier machine).
-- Mutant 3 survives as a miss; 8, 93, 94 and 108 are argued equivalent at
-  the ports (`runs/mutants.rst`). Fabric requests can starve behind a full
-  forward channel, which the specification allows but which is a weakness.
-- The flow's timing reads 13.4 ps less setup slack than sign-off at one host
-  queue pointer (`u_host_link.u_response_header_fifo.write_gray[1]`); the
-  cause was not analysed (`runs/closure.rst`, correlation table).
+  `runs/size_cuts.rst`). The whole sign-off run of release 1.0 took 3
+  hours 8 minutes at 4 jobs on this machine.
+- Mutant 3 survives as a miss. A directed test puts the edit at every entry
+  that a socket request can take (0 to 6) and passes on the mutant, which
+  changes only entry 11; 3 is argued unreachable at the ports but has no
+  proof. 8, 93, 94 and 108 are argued equivalent at the ports
+  (`runs/mutants.rst`). Fabric requests can starve behind a full forward
+  channel, which the specification allows but which is a weakness.
+- With the new test the testbench's twelve runs took 39.9 s on a loaded
+  machine, against the 40 s that the bench is allowed in all.
+- One shift hold endpoint (`u_fab_link.u_request_fifo.g_output_reg.u_output.q[44]`)
+  reads 3.1 ps less slack in the flow than at sign-off on the same SPEF; the
+  difference in the two timers' delay calculation was not traced.
+- Each routed extraction now runs in the open timer and takes about two
+  minutes on one thread, so the flow and CI are longer than for release 1.0;
+  CI time of the new flow was not measured before this landing.
 
 ## Repository
 
@@ -145,7 +179,10 @@ project's own scripts on the same build: scan shift and four-state reset on
 the routed netlist, the clock report with the offset check, the layout
 figures, the floorplan and scan check, the route check, the offset table,
 the hold-buffer report and the correlation of the ten worst setup endpoints
-per clock with the sign-off timer. Its last line names the verdict and the
+per clock at SS and the ten worst hold endpoints per mode at FF with the
+sign-off timer (within 3 ps, or explained in `runs/correlation_gaps.tsv`).
+`SIGNOFF_JOBS` sets the sign-off run's jobs (default 4); the run of
+`a5c481f` used 8. Its last line names the verdict and the
 count of own scripts passed and failed. The whole sign-off run took 3 hours
 8 minutes for the release build, most of it in the timing audits at SS and
 the DRC decks. Memory in use on the machine reached 28 GB of 47 in samples
@@ -160,7 +197,12 @@ folder so that the reports of `make signoff` stay:
 `HANDOFF_DIR`): the routed database, DEF, netlist and GDS, the abstract LEF,
 Liberty, SPEF and stand-alone SDC of each mode at SS, TT and FF, the skew
 schedule, the comparison of the Liberty views with the routed netlist, and a
-manifest of checksums. Every view is read back into the timer once.
+manifest of checksums. Every view is read back into the timer once. The
+summary sets each clock's mean arrival beside sign-off's, measured on the
+sign-off run's own SPEF (`SIGNOFF_OUT`, default `build/signoff/kdir`; use
+`SIGNOFF_OUT=build/signoff_release` after a release run), and fails beyond
+2 ps; the Liberty comparison fails when a port group differs by more than
+10 ps.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make figures`, `make clocks`,
@@ -174,7 +216,8 @@ changes.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, OpenROAD (floorplan check,
-layout figures and pictures, with ImageMagick for `make picture`), KLayout's
+equivalence tools named in `tools/README.rst`, OpenROAD (timing extraction of
+the routed stages and the hand-off SPEF, floorplan check, layout figures and
+pictures, with ImageMagick for `make picture`), KLayout's
 Python module (the GDS merge, `$PYTHON_EXE`), Verilator, and `rumur` for the
 models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
