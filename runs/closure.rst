@@ -592,3 +592,36 @@ the same SPEF. The gap lies in the two timers' delay calculation of that path, w
 the more pessimistic, and was not traced further. ``runs/correlation_gaps.tsv`` gives that
 reason for the row, and the script passes it as explained. An explanation that matches no row
 over 3 ps fails the script, as it did on the release 1.0 build.
+
+Sign-off run of a5c481f
+-----------------------
+
+``SIGNOFF_JOBS=8 make signoff`` on a clean clone of ``a5c481f`` started at 07:30 on 2026-12-23
+and ended at 11:49. The flow took 26 minutes and rebuilt the layout of ``run2`` (routed DEF MD5
+``c43c5f1da229fce0ba96f80dc0d439e4`` from both builds). The whole sign-off run at eight jobs
+took 12,181 s, most of it in the timing audits at SS::
+
+    PASS  slack        36 of 36 items passed, 3573 s
+    PASS  drc          3 of 3 items passed, 5705 s
+    PASS  clocks       16 of 16 items passed, 12180 s
+    PASS  sdc          23 of 23 items passed, 12181 s
+    SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record; own scripts: 9 passed, 0 failed
+
+==========================================  ===============  ===============
+Figure                                      release 1.0      a5c481f
+==========================================  ===============  ===============
+setup at SS (func)                          +6.2 ps          +27.0 ps
+hold at FF, func and shift                  +9.6, +3.0 ps    +6.1, +5.8 ps
+placed standard cells                       158,552          152,837
+hold buffers (share of cell area)           4.66%            2.81%
+SLVT share of cells                         14.72%           19.62%
+L utilization after routing                 69.83%           69.19%
+power, IR drop                              155.8 mW, 1.01%  155.7 mW, 1.01%
+slack correlation                           not on hold      49 of 50 within 3 ps, 1 explained
+==========================================  ===============  ===============
+
+The record rewrote ``runs/signoff.csv`` with the figures of this layout, and the offset table and
+hold-buffer report in ``doc/`` were regenerated on the same build. The release run and
+``make handoff`` of this build have not been run.

@@ -117,6 +117,9 @@ cells on every lane's first gate
 06:04, trial ``run2``: crossing      detailed route  +26.8    0.0      +4.6  -         0    n/a
 cells where setup pays, staging      final           +26.7    0.0      +6.0  -         0    n/a
 macros at -100 ps
+07:30, ``make signoff`` of a5c481f,  final           +26.7    0.0      +6.0  -         0    47,156 (69.19%)
+clean clone (SIGNOFF PASS), same
+layout as ``run2``
 ===================================  ==============  =======  =======  ====  ========  ===  ===============
 
 From ``run1`` on, the flow's extraction is sign-off's (``runs/closure.rst``, section "Extraction

@@ -40,8 +40,10 @@ layout of `a5c481f` (DEF MD5 `c43c5f1da229fce0ba96f80dc0d439e4`, the same
 from two builds) passed sign-off's slack and electrical checks with setup
 +27.0 ps at SS and hold +6.1 ps (func) and +5.8 ps (shift) at FF
 (`runs/closure.rst`, section "Correlation after the match"). `make signoff`
-on a clean clone of `a5c481f` was started at 07:30 on 2026-12-23; the
-release run and `make handoff` of release 1.1 have not been run.
+on a clean clone of `a5c481f` ended `SIGNOFF PASS kdir: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record; own scripts: 9
+passed, 0 failed` (`runs/closure.rst`, section "Sign-off run of a5c481f").
+The release run and `make handoff` of release 1.1 have not been run.
 
 Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
 records belong to an earlier line of this history that was not kept; their
@@ -104,15 +106,14 @@ report (`doc/hold_buffers.rst`) and the integration notes
 
 What is open:
 
-- Release 1.1 itself. The whole `make signoff` of `a5c481f`, the release run
-  and `make handoff` on that build, and the renewal of the integration notes,
-  offset table, hold-buffer report and pin tables from it are still to come,
-  as is `doc/release_1.1.rst`. The figures above come from the flow and from
-  a partial sign-off run.
+- Release 1.1 itself. The release run and `make handoff` on the build of
+  `a5c481f`, the renewal of the integration notes and pin tables from it, and
+  `doc/release_1.1.rst` are still to come. The offset table and hold-buffer
+  report are from that build.
 - Macro timing, power and IR drop rest on the typical-only SRAM views and are
   estimates.
-- L utilization after routing of release 1.0 is 69.83%, against the 70% that
-  our own layout figures allow; the figure of `a5c481f` was not yet taken.
+- L utilization after routing of `a5c481f` is 69.19%, against the 70% that
+  our own layout figures allow.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
   `runs/size_cuts.rst`). The whole sign-off run of release 1.0 took 3
