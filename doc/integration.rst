@@ -64,7 +64,7 @@ in the abstract view.
 
 .. generated table: pins_by_edge (make pin_tables)
 
-.. list-table:: Pins by edge (routed layout of 5f81359)
+.. list-table:: Pins by edge (routed layout of a5c481f)
    :header-rows: 1
 
    * - edge
@@ -103,7 +103,7 @@ between the memory row and the north bank row.
 
 .. generated table: west_edge (make pin_tables)
 
-.. list-table:: West edge, y in um (routed layout of 5f81359)
+.. list-table:: West edge, y in um (routed layout of a5c481f)
    :header-rows: 1
 
    * - port
@@ -148,7 +148,7 @@ edge span y 137.354 to 137.604, and those on the vertical edge x 201.654 to
 
 .. generated table: notch_pins (make pin_tables)
 
-.. list-table:: Notch edges, position in um (routed layout of 5f81359)
+.. list-table:: Notch edges, position in um (routed layout of a5c481f)
    :header-rows: 1
 
    * - edge
@@ -215,7 +215,7 @@ halves.
 
 .. generated table: south_edge (make pin_tables)
 
-.. list-table:: South edge, x in um (routed layout of 5f81359)
+.. list-table:: South edge, x in um (routed layout of a5c481f)
    :header-rows: 1
 
    * - port
@@ -323,7 +323,7 @@ are fixed after placement, so timing repair hangs no logic on them.
 
 .. generated table: port_buffers (make pin_tables)
 
-.. list-table:: First cell behind each pin (routed layout of 5f81359)
+.. list-table:: First cell behind each pin (routed layout of a5c481f)
    :header-rows: 1
 
    * - pins
@@ -1008,7 +1008,7 @@ the scan shift test.
 
 .. generated table: scan_chains (make pin_tables)
 
-.. list-table:: Scan chains (routed layout of 5f81359)
+.. list-table:: Scan chains (routed layout of a5c481f)
    :header-rows: 1
 
    * - chains
@@ -1057,7 +1057,7 @@ M7 straps from M8.
 
 .. generated table: supply_pins (make pin_tables)
 
-.. list-table:: Supply pins, um (routed layout of 5f81359)
+.. list-table:: Supply pins, um (routed layout of a5c481f)
    :header-rows: 1
 
    * - net
@@ -1210,7 +1210,7 @@ shapes of the link layer can only be checked on the abutted pair.
 
 .. generated table: notch_insets (make pin_tables)
 
-.. list-table:: Notch edges (routed layout of 5f81359)
+.. list-table:: Notch edges (routed layout of a5c481f)
    :header-rows: 1
 
    * - figure

@@ -16,6 +16,8 @@ BEGIN = re.compile(r"^\.\. generated table: (\S+) \(make pin_tables\)\s*$")
 END = re.compile(r"^\.\. end of generated table\s*$")
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
 ROUTER = re.compile(r"^router violations: (\d+)$")
+# An ECO stage whose mode already passes copies the routed design unchanged and runs no router.
+PASSES_THROUGH = re.compile(r"^eco: \w+ mode passes, the routed design passes through$")
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -524,11 +526,14 @@ def inset_text(insets):
 def router_counts(paths):
     counts = []
     for path in paths:
-        found = [int(match.group(1)) for match in map(ROUTER.match, read_text(path, "router log").splitlines())
-                 if match]
-        if not found:
+        lines = read_text(path, "router log").splitlines()
+        found = [int(match.group(1)) for match in map(ROUTER.match, lines) if match]
+        if found:
+            counts.append(found[-1])
+        elif counts and any(map(PASSES_THROUGH.match, lines)):
+            counts.append(counts[-1])
+        else:
             fail(f"the router log {path} gives no router violation count")
-        counts.append(found[-1])
     return counts
 
 
