@@ -46,3 +46,19 @@ pin_tables:
 	  --def $(FLOW_BUILD)/6_final.def --netlist $(FLOW_BUILD)/6_final.v \
 	  --chain-list $(FLOW_BUILD)/scan_chains.txt --abstract $(HANDOFF_DIR)/kdir.lef \
 	  $(foreach stage,5_2_droute 5_4_shift 5_5_eco,--router-log $(FLOW_BUILD)/logs/$(stage).log)
+
+# RESET PATHS
+# The worst path from each reset pin to a register and to an output, on the hand-off netlist, SPEF
+# and constraints of each corner, for the integration notes. Like the pin tables it reads a
+# hand-off folder that may not be written.
+RESET_PATHS_DIR ?= $(FLOW_BUILD)/reset_paths
+
+.PHONY: reset_paths
+reset_paths: $(foreach corner,$(HANDOFF_CORNERS),reset_paths_$(corner))
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(RESET_PATHS_DIR)/reset_paths_$(corner).txt)
+
+reset_paths_%:
+	@mkdir -p $(RESET_PATHS_DIR)
+	RESET_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) RESET_REPORT=$(RESET_PATHS_DIR)/reset_paths_$*.txt \
+	  $(READBACK_RUN) scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/reset_paths_$*.log 2>&1 \
+	  || (tail -5 $(RESET_PATHS_DIR)/reset_paths_$*.log; exit 1)
