@@ -9,9 +9,11 @@ inner edges of the notch, and the memory port, clocks, resets and scan on the
 south edge. Supply enters on M7, and the block draws nothing above M7. The
 views we hand over are listed under "Hand-off".
 
-Figures come from the release build, a clean clone of commit ``5f81359``:
-its flow, the whole sign-off run of ``make signoff`` on it, and the checks
-that ``make signoff`` runs after that. Each table of figures names its run.
+Figures come from the build of the release 1.1 candidate, a clean clone of
+commit ``a5c481f``: its flow, the whole sign-off run of ``make signoff`` on
+it, the checks that ``make signoff`` runs after that, and ``make handoff``.
+Each table of figures names its run, and the few figures still taken from
+the release 1.0 layout (``5f81359``) say so.
 The pin, supply, scan chain and notch tables are generated from the routed
 layout by ``make pin_tables``. The changes since the first full pass are
 recorded in the run record "Closure of the first full pass". The SRAM macros
@@ -365,7 +367,7 @@ report reads the routed trees on extracted wires at SS. It takes the midpoint
 between early and late arrival, which leaves the derates out, and counts only
 registers without a scheduled offset.
 
-.. list-table:: Clock trees after routing, ps (clock report of make signoff, 5f81359)
+.. list-table:: Clock trees after routing, ps (clock report of make signoff, a5c481f)
    :header-rows: 1
 
    * - clock
@@ -376,22 +378,22 @@ registers without a scheduled offset.
      - insertion max, 5% late derate
    * - ``core_clk``
      - 19,073
-     - 374.0
-     - 360.0
-     - 21.2
-     - 400.6
+     - 355.9
+     - 346.3
+     - 17.5
+     - 381.4
    * - ``host_clk``
      - 3,446
-     - 320.3
-     - 313.8
-     - 17.2
-     - 343.7
+     - 323.0
+     - 315.2
+     - 18.4
+     - 346.6
    * - ``fab_clk``
      - 2,889
-     - 320.1
-     - 313.1
-     - 10.9
-     - 343.1
+     - 329.0
+     - 319.4
+     - 13.8
+     - 351.1
 
 The limit applies without derates, and every tree meets it. The tree step no
 longer repairs long clock wires after the tree, which had put an RVT buffer on
@@ -400,10 +402,11 @@ the ``core_clk`` trunk of an earlier build (397.5 ps).
 The port budgets count from the mean clock arrival at the registers of the
 domain. Sign-off timing reads it at each corner on its own extraction. The
 hand-off constraints carry it as one number a clock and corner, taken by the
-same procedure on the hand-off SPEF, which comes from the flow's extraction.
-The two extractions give different arrivals, as the table shows.
+same procedure on the hand-off SPEF. That SPEF is now extracted in the open
+timer as sign-off's is, and ``make handoff`` found each corner's file
+identical to sign-off's.
 
-.. list-table:: Mean arrival at the registers, ps (whole sign-off run and make handoff of 5f81359)
+.. list-table:: Mean arrival at the registers, ps (whole sign-off run of make signoff and make handoff of a5c481f)
    :header-rows: 1
 
    * - clock
@@ -416,60 +419,59 @@ The two extractions give different arrivals, as the table shows.
      - FF, hand-off
    * - ``core_clk``
      - func
-     - 367.3
-     - 343.9
-     - 291.4
-     - 268.7
-     - 251.5
-     - 228.6
+     - 346.7
+     - 346.2
+     - 275.6
+     - 275.4
+     - 238.4
+     - 238.2
    * - ``host_clk``
      - func
-     - 317.2
-     - 303.5
-     - 248.0
-     - 233.9
-     - 212.1
-     - 197.4
+     - 315.9
+     - 315.2
+     - 246.6
+     - 246.4
+     - 210.8
+     - 210.7
    * - ``fab_clk``
      - func
-     - 319.7
-     - 304.0
+     - 319.5
+     - 319.4
      - 251.8
-     - 236.1
-     - 216.4
-     - 200.5
+     - 251.9
+     - 216.6
+     - 216.6
    * - ``scan_clk``
      - shift
-     - 353.6
-     - 334.1
-     - 277.8
-     - 258.7
-     - 238.0
-     - 218.4
+     - 338.9
+     - 338.4
+     - 266.7
+     - 266.4
+     - 228.7
+     - 228.5
 
-The hand-off figures lie 14 to 23 ps below sign-off's, by nearly the same
-amount at every corner (``core_clk`` 23 ps, ``host_clk`` 14, ``fab_clk``
-16). The PDK has one extraction model, so wire delay is the same at every
-corner, and the gap lies in the clock wires' parasitics. Summed over the
-1,686 clock nets of the SS files, sign-off's extraction has 2.1 times the
-resistance of the hand-off SPEF (2.87 against 1.35 Mohm) and 7% less
-capacitance (10.28 against 11.11 pF), so its clock trees are slower. Which
-part of the resistance (vias or wires) makes the difference was not
-analysed. The chip should balance to the hand-off figures, because the delays
-in the hand-off constraints count from them, and keep about 25 ps of margin
-at the block's ports for the gap.
+The hand-off summary measures the arrivals again on sign-off's extraction in
+a session like that of the constraints, finds no difference at any clock or
+corner and would fail beyond 2 ps. The figures of the sign-off run's own
+clocks check lie within 0.7 ps of the hand-off's. In release 1.0 the hand-off
+SPEF came from the flow's extraction, which gave the clock nets about half of
+sign-off's resistance, and its arrivals lay 14 to 23 ps below sign-off's. The
+chip should balance to the hand-off figures, because the delays in the
+hand-off constraints count from them. The gap for which release 1.0 asked the
+chip to keep about 25 ps of margin at the block's ports is closed on this
+build.
 
-.. list-table:: Clock figures of sign-off, ps (whole sign-off run of 5f81359)
+.. list-table:: Clock figures of sign-off, ps (whole sign-off run of make signoff, a5c481f)
    :header-rows: 1
 
    * - figure
      - value
    * - clock skew, macro offsets included
-     - 88.4
+     - 65.1
    * - port skew
-     - 58.5
+     - 43.9
    * - clock slew
-     - 38.2
+     - 35.0
 
 What the chip must match
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,8 +493,8 @@ fabric link layer in the notch on ``fab_clk`` and the DRAM controller on
 A partner register clocked early or late against that edge loses the
 difference from the budget in one direction of the interface and from hold in
 the other. The port registers carry no scheduled offset, and the clocks check
-of the whole run of ``5f81359`` passed with the port skew above. The mean
-therefore stands for the edge at each port register.
+of the whole sign-off run of ``a5c481f`` passed with the port skew above. The
+mean therefore stands for the edge at each port register.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -501,7 +503,7 @@ Inside the block the SRAM macros are clocked early against the mean arrival of
 ``core_clk``. The offsets do not reach the pins, but they are part of the
 clock skew figure of the block.
 
-.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, 5f81359)
+.. list-table:: Skew schedule (routed offsets from the clock report of make signoff, a5c481f)
    :header-rows: 1
 
    * - group
@@ -515,28 +517,30 @@ clock skew figure of the block.
      - 16
      - 16
      - -70
-     - 57.6 to 70.5
-     - 12.4
+     - 61.7 to 67.9
+     - 8.3
      - the tag read into the way compare (240 ps from clock to output,
        derated, an estimate) has less setup slack than the macro inputs
    * - home cache (``u_home_cache.g_way*.u_ram.u_macro``)
      - 2
      - 2
      - -60
-     - 51.9 to 52.0
-     - 8.1
+     - 53.3 to 53.4
+     - 6.7
      - clocked with the tag macros, and gives the macro inputs the 50 ps of
        hold they need at FF
    * - line staging (``u_line_stage.u_*.u_macro``)
      - 2
      - 4
-     - -60
-     - 50.3 to 51.3
-     - 9.7
-     - as for the home cache
+     - -100
+     - 95.6 to 96.1
+     - 4.4
+     - reads have setup to spare, and the 40 ps beyond the home cache meet
+       most of the shift hold from the host queue lanes into the write pins
+       without hold cells
 
 The clock report allows 25 ps from intent after routing and 120 ps from the
-mean at any stage.
+mean at any stage. Release 1.0 clocked the line staging macros 60 ps early.
 
 Port budgets
 ------------
@@ -601,10 +605,10 @@ uncertainty on all clocks, 5% derates on cells and nets, and 10% on the SRAM
 macros. Inputs are driven by ``BUFx2_ASAP7_75t_R``, the clock inputs by
 ``BUFx8_ASAP7_75t_R``, and each output drives 5 fF. A weaker driver or a
 heavier load on the chip side must be timed again with the Liberty views. The
-whole sign-off run of ``5f81359`` meets all budgets at SS, TT and FF with the
+whole sign-off run of ``a5c481f`` meets all budgets at SS, TT and FF with the
 trees built. Its worst slacks include the port paths.
 
-.. list-table:: Worst slack, ps (whole sign-off run of 5f81359, paths at the SRAM macros are estimates)
+.. list-table:: Worst slack, ps (whole sign-off run of make signoff, a5c481f, paths at the SRAM macros are estimates)
    :header-rows: 1
 
    * - mode
@@ -613,32 +617,34 @@ trees built. Its worst slacks include the port paths.
      - hold
    * - func
      - SS
-     - 6.2
-     - 25.7
+     - 27.0
+     - 14.8
    * - func
      - TT
-     - 146.4
-     - 15.2
+     - 133.1
+     - 10.9
    * - func
      - FF
-     - 180.0
-     - 9.6
+     - 176.2
+     - 6.1
    * - shift
      - SS
-     - 3539.0
-     - 25.7
+     - 3587.3
+     - 14.8
    * - shift
      - TT
-     - 3672.6
-     - 15.5
+     - 3704.2
+     - 10.9
    * - shift
      - FF
-     - 3749.1
-     - 3.0
+     - 3771.8
+     - 5.8
 
-The worst func setup path at SS ends at a write data pin of the line staging
-macro (``u_line_stage.u_low.u_macro``), so it rests on the typical-only
-macro view.
+The worst func setup path at SS runs between two registers of the dispatch
+logic (``u_dispatch.fwd_issued_1[1]`` to ``u_dispatch.bank_issued_1[0]``),
+so it no longer rests on the typical-only macro view. The worst path into an
+SRAM macro ends at a write data pin of the low line staging macro
+(``u_line_stage.u_low.u_macro``) with 39.3 ps at SS.
 
 The reset pins have no budget against a clock. Inside the block their
 assertion must reach the synchronizers and the ready and credit gates within
@@ -703,7 +709,7 @@ No port accepts a transfer while the logic behind it is in reset, and an
 access in the first cycle after a release is not accepted and must be held by
 its sender.
 
-.. list-table:: Reset simulation of the routed netlist (make signoff of 5f81359)
+.. list-table:: Reset simulation of the routed netlist (make signoff of a5c481f)
    :header-rows: 1
 
    * - case
@@ -748,12 +754,14 @@ Paths inside the block
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The worst register path of each pin ends at a fabric credit counter
-(``u_fab_link.in_use``) or at the host receive framing
-(``u_host_link.rx_ready_q``). It sets the pin's slack everywhere except for
-``host_rst_n`` at FF, where the combinational path to ``host_rx_ready`` has
-less.
+(``u_fab_link.in_use``), at the host receive framing
+(``u_host_link.rx_ready_q``) or, for ``host_rst_n`` at SS, at the write
+pointer of the host response header queue. It sets the pin's slack everywhere
+except for ``host_rst_n`` at FF, where the combinational path to
+``host_rx_ready`` has less. The figures are those that ``make reset_paths``
+prints, timed on the hand-off netlist, SPEF and constraints of each corner.
 
-.. list-table:: Worst reset paths in ps, routed netlist with the hand-off SPEF (make handoff of the release 1.0 layout, 5f81359, with the matched extraction)
+.. list-table:: Worst reset paths in ps, routed netlist with the hand-off SPEF (make reset_paths on the hand-off of a5c481f)
    :header-rows: 1
 
    * - corner
@@ -766,76 +774,76 @@ less.
      - slack
    * - SS
      - ``core_rst_n``
-     - ``u_fab_link.in_use[1][4]``
-     - 630.1
-     - 134.0
+     - ``u_fab_link.in_use[0][4]``
+     - 639.8
+     - 134.8
      - ``fab_rx_credit[2]``
-     - 431.0
-     - 408.5
+     - 382.7
+     - 456.8
    * - SS
      - ``host_rst_n``
-     - ``u_host_link.rx_ready_q``
-     - 358.1
-     - 408.9
+     - ``u_host_link.u_response_header_fifo.write_gray[1]``
+     - 333.8
+     - 439.5
      - ``host_rx_ready``
-     - 204.9
-     - 582.1
+     - 164.9
+     - 620.4
    * - SS
      - ``fab_rst_n``
-     - ``u_fab_link.in_use[1][4]``
-     - 602.9
-     - 161.3
+     - ``u_fab_link.in_use[0][4]``
+     - 610.4
+     - 164.2
      - ``fab_rx_credit[2]``
-     - 403.8
-     - 435.8
+     - 356.3
+     - 483.1
    * - TT
      - ``core_rst_n``
-     - ``u_fab_link.in_use[1][4]``
-     - 442.8
-     - 334.1
+     - ``u_fab_link.in_use[0][4]``
+     - 444.0
+     - 339.8
      - ``mem_rsp_ready``
-     - 170.3
-     - 470.9
+     - 165.5
+     - 459.9
    * - TT
      - ``host_rst_n``
      - ``u_host_link.rx_ready_q``
-     - 248.3
-     - 531.2
+     - 230.4
+     - 549.3
      - ``host_rx_ready``
-     - 137.4
-     - 580.5
+     - 114.1
+     - 602.3
    * - TT
      - ``fab_rst_n``
-     - ``u_fab_link.in_use[1][4]``
-     - 423.4
-     - 353.5
+     - ``u_fab_link.in_use[0][3]``
+     - 421.4
+     - 355.5
      - ``fab_rx_credit[2]``
-     - 278.0
-     - 493.8
+     - 250.9
+     - 521.0
    * - FF
      - ``core_rst_n``
-     - ``u_fab_link.in_use[1][4]``
-     - 336.7
-     - 446.0
+     - ``u_fab_link.in_use[0][3]``
+     - 329.0
+     - 453.8
      - ``mem_rsp_ready``
-     - 131.3
-     - 470.1
+     - 126.4
+     - 461.8
    * - FF
      - ``host_rst_n``
      - ``u_host_link.rx_ready_q``
-     - 187.1
-     - 598.1
+     - 176.1
+     - 609.2
      - ``host_rx_ready``
-     - 100.9
-     - 581.1
+     - 85.3
+     - 595.3
    * - FF
      - ``fab_rst_n``
-     - ``u_fab_link.in_use[1][4]``
-     - 323.1
-     - 459.7
+     - ``u_fab_link.in_use[0][3]``
+     - 322.3
+     - 460.4
      - ``fab_rx_credit[2]``
-     - 207.3
-     - 529.2
+     - 191.6
+     - 545.1
 
 Each input is driven by a ``BUFx2_ASAP7_75t_R``, as in the hand-off
 constraints.
@@ -856,66 +864,60 @@ each reset pin:
 
 A setup arc holds the whole path from the pin to the register and the setup
 time, taken at the routed clock slew of the register of the worst path. It
-holds none of the block's clock tree. In release 1.0 these arcs were
-written like those of a clocked input, counted from the block's clock pin,
-so the insertion delay at the capture register was taken off them. A parent
-that ignores clock latency, as the bound asks, then read the pins with up to
-274 ps more setup slack than the netlist. The views now take these arcs from
-a second model written with ideal clocks.
+holds none of the block's clock tree. The views take these arcs from a second
+model written with ideal clocks. In release 1.0 the arcs were written like
+those of a clocked input, counted from the block's clock pin, so the
+insertion delay at the capture register was taken off them, and the hand-off
+of release 1.0 found up to 259 ps more setup slack at the pins in the views
+than in the netlist.
 
-.. list-table:: Setup slack at the reset pins in ps, Liberty model against the netlist (make handoff of the release 1.0 layout, 5f81359, with the matched extraction)
+.. list-table:: Setup slack at the reset pins in ps, Liberty model against the netlist (make handoff of a5c481f)
    :header-rows: 1
 
    * - corner
      - pin
      - netlist
-     - model before
-     - model now
+     - model
    * - SS
      - ``core_rst_n``
-     - 134.0
-     - 408.2
-     - 134.6
+     - 134.8
+     - 134.7
    * - SS
      - ``host_rst_n``
-     - 408.9
-     - 581.6
-     - 409.1
+     - 439.5
+     - 430.2
    * - SS
      - ``fab_rst_n``
-     - 161.3
-     - 435.0
-     - 161.2
+     - 164.2
+     - 163.6
    * - TT
      - ``core_rst_n``
-     - 334.1
-     - 470.6
-     - 334.7
+     - 339.8
+     - 340.1
    * - TT
      - ``host_rst_n``
-     - 531.2
-     - 580.2
-     - 531.1
+     - 549.3
+     - 543.6
    * - TT
      - ``fab_rst_n``
-     - 353.5
-     - 493.3
-     - 353.7
+     - 355.5
+     - 357.9
    * - FF
      - ``core_rst_n``
-     - 446.0
-     - 470.0
-     - 446.2
+     - 453.8
+     - 454.3
    * - FF
      - ``host_rst_n``
-     - 581.1
-     - 580.9
-     - 580.9
+     - 595.3
+     - 595.1
    * - FF
      - ``fab_rst_n``
-     - 459.7
-     - 528.8
-     - 459.4
+     - 460.4
+     - 460.9
+
+The model lies within 9.3 ps of the netlist at every pin and corner. It is
+pessimistic by that much at ``host_rst_n`` at SS and optimistic by at most
+2.4 ps (``fab_rst_n`` at TT).
 
 The model times the pins behind a wrapper with the block's own constraints.
 ``make handoff`` fails when the worst slack of a port group differs between
@@ -937,16 +939,18 @@ The reasons are these:
 
 - ``-through`` covers the paths that end at the setup arcs of the views and
   those that go on through the combinational arcs to the ready and credit
-  outputs. On the SS view behind the wrapper it gives the same slack at the
-  three pins as the block's own ``-from`` form (134.6, 161.2 and 409.1 ps).
+  outputs. On the SS view of the release 1.0 layout behind the wrapper it
+  gave the same slack at the three pins as the block's own ``-from`` form
+  (134.6, 161.2 and 409.1 ps). The hand-off of ``a5c481f`` times only the
+  ``-from`` form.
 - ``-ignore_clock_latency`` must stay. The setup arcs hold none of the
   block's tree, so a chip that times a reset pin against a clock with its
   latency reads the path too pessimistic by the insertion delay at the
-  capture register (about 300 ps at SS).
+  capture register (about 320 ps at SS).
 - The bound counts from the chip's reset source. The chip's own net to each
   pin must therefore fit in the slack that the views give at the pin, at SS
-  134.6 ps for ``core_rst_n``, 161.2 ps for ``fab_rst_n`` and 409.1 ps for
-  ``host_rst_n``.
+  134.7 ps for ``core_rst_n``, 163.6 ps for ``fab_rst_n`` and 430.2 ps for
+  ``host_rst_n`` (``make handoff`` of ``a5c481f``).
 - Release must not be checked for hold. The synchronizers take up any release
   edge, and a register that sees the raw pin may go metastable when the edge
   falls in its setup window, which the Interface specification accepts.
@@ -1126,21 +1130,21 @@ Power is taken at the typical corner in func mode on the sign-off workload
 its M7 pins. The SRAM macros count by their Liberty plus a fixed power for
 each instance, and the figures below are estimates.
 
-.. list-table:: Power and IR drop, estimates (whole sign-off run of 5f81359)
+.. list-table:: Power and IR drop, estimates (whole sign-off run of make signoff, a5c481f)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload
-     - 155.8 mW
+     - 155.7 mW
    * - of it SRAM macros
      - 102.3 mW
    * - of it sequential cells
-     - 25.2 mW
+     - 25.3 mW
    * - of it combinational cells
      - 14.9 mW
    * - of it clock network
-     - 13.4 mW
+     - 13.2 mW
    * - static IR drop on VDD
      - 1.01% (7.1 mV of 0.70 V)
    * - static IR drop on VSS
@@ -1204,7 +1208,7 @@ view, so it belongs to the parent.
 The router takes the area outside the die at the notch as a wide obstruction
 on every layer. The wide-metal spacing is 72 nm on M4 to M7, so the pins are
 set back two M4 pitches (96 nm), and the router then reports no violation at
-the notch. The routing check of the whole sign-off run of ``5f81359`` finds
+the notch. The routing check of the whole sign-off run of ``a5c481f`` finds
 no violation and no short either. Spacing between the notch pins and the
 shapes of the link layer can only be checked on the abutted pair.
 
@@ -1256,8 +1260,8 @@ checksums of release 1.0 are in the release note.
      - slack at each port, Liberty model against the routed netlist with its
        parasitics, setup and hold at each corner
    * - ``kdir_handoff_summary.txt``
-     - read-back results, mean arrivals, routed offsets of the scheduled pins
-       and the worst port slack by group
+     - read-back results, mean arrivals against sign-off's, routed offsets of
+       the scheduled pins and the worst port slack by group
 
 The constraints give each port delay as a plain number. An input delay is the
 budget plus that corner's routed mean arrival of the clock, and an output
@@ -1284,33 +1288,33 @@ Note the following when the views are used:
 Open items at hand-off
 ----------------------
 
-The release build passed the whole sign-off run of ``make signoff``
-(SIGNOFF PASS, and 9 of 9 own scripts) and the release run, which applies the
-release bars and compares the figures with the committed record (see
-"Release 1.0"). Nothing is open on the sign-off list. These items stand:
+The build of ``a5c481f`` passed the whole sign-off run of ``make signoff``
+(SIGNOFF PASS, and 9 of 9 own scripts), and ``make handoff`` on it read every
+view back clean. Nothing is open on the sign-off list. The release run of
+this build, which applies the release bars and compares the figures with the
+committed record, had not finished when these figures were taken. These items
+stand:
 
-.. list-table:: Open items (release build, 5f81359)
+.. list-table:: Open items (build of a5c481f)
    :header-rows: 1
 
    * - item
      - figure
      - run
    * - thin margins
-     - func setup +6.2 ps at SS, shift hold +3.0 ps at FF
+     - func setup +27.0 ps at SS, hold +6.1 ps (func) and +5.8 ps (shift)
+       at FF
      - whole sign-off
    * - macro timing, power and IR drop
      - estimates, on the typical-only SRAM views
      - whole sign-off
    * - L utilization after routing
-     - 69.83%, against the 70% that our own layout figures allow
+     - 69.19%, against the 70% that our own layout figures allow
      - layout figures
-   * - clock arrivals of the hand-off SPEF
-     - 14 to 23 ps below sign-off's extraction, which has 2.1 times the
-       clock nets' resistance
-     - make handoff against the whole sign-off
-   * - reset pins in the Liberty views
-     - up to 259 ps more setup slack than the netlist with SPEF
-     - make handoff, ``kdir_liberty_vs_netlist.txt``
 
-The worst func setup path ends at a write data pin of the line staging macro,
-so the thinnest margin of the block rests on the typical-only view.
+Release 1.0 also listed the clock arrivals of the hand-off SPEF and the reset
+pins in the Liberty views. Both are closed on this build, because the
+hand-off mean arrivals equal sign-off's and the views lie within 9.3 ps of
+the netlist at the reset pins. The worst func setup path no longer ends at an
+SRAM macro. The paths into the line staging macros keep 39.3 ps at SS and
+rest on the typical-only view.
