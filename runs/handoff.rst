@@ -202,11 +202,39 @@ the longest step, 393 to 541 s against 160 to 213 s for release 1.0. Each
 extraction takes 194 to 234 s, against 8 s for the router's. Each view takes
 117 to 153 s, against 80 to 91 s with one model on the same SPEF.
 
+Release 1.1 build
+-----------------
+
+``make -j 3 handoff`` on the clean clone of ``a5c481f``, after its
+``make signoff`` and beside its release run, took 16 minutes. It compared
+the arrivals with the ``make signoff`` run's own SPEF (the default
+``SIGNOFF_OUT``) and passed::
+
+    handoff: 20 files in build/flow/handoff/MANIFEST.md5
+    func  core_clk  SS         346.2     346.2        0.0
+    shift scan_clk  FF         228.5     228.5        0.0
+    kdir_SS.spef equals sign-off's build/signoff/kdir/parasitics/SS.spef.
+    6981 port checks compared, 0 timed on one side only.
+
+Every port group agrees within 5.4 ps (``memory inputs`` hold at SS). Port
+by port the model is at most 2.8 ps optimistic and 13.5 ps pessimistic, the
+latter at ``mem_rsp_rdata[212]`` hold at SS. The reset pins lie between
++2.4 ps (``fab_rst_n`` at TT) and -9.3 ps (``host_rst_n`` at SS), wider than
+the 0.7 ps on the release 1.0 layout. The netlist's worst reset path of
+``host_rst_n`` at SS now ends at ``u_host_link.u_response_header_fifo.write_gray[1]``
+(``make reset_paths``), and the model reads that pin 9.3 ps pessimistic.
+The cause of the gap was not traced.
+
+The pin tables of the integration notes, rewritten by ``make pin_tables``
+from this build, are the same as those of release 1.0 but for the caption.
+The ECO stage of this build passed its design through and ran no router, so
+the script now takes the router count of the stage before it in that case.
+
 Not checked
 -----------
 
-- No ``make signoff`` folder exists here, so the default ``SIGNOFF_OUT``
-  (``build/signoff/kdir``) was not exercised.
+- On the release 1.0 layout no ``make signoff`` folder existed, so the
+  default ``SIGNOFF_OUT`` was first exercised on the release 1.1 build.
 - The chip constraints in the reset note were tried on the SS view only.
 - The views were written in the router's session. With ``VIEWS_RUN`` set to
   the open timer they were not run.
