@@ -99,9 +99,18 @@ $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call hand
 SIGNOFF_OUT ?= build/signoff/kdir
 HANDOFF_ARRIVALS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/signoff_arrival_$(mode)_$(corner).txt))
 
+# The arrivals and the summary are redone when the sign-off run or its extraction changes, since a
+# release run's SPEF can be older than the arrivals measured on that of make signoff.
+SIGNOFF_SOURCE := $(HANDOFF_WORK)/signoff_source.txt
+
+$(SIGNOFF_SOURCE): $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@(echo "$(SIGNOFF_OUT)" && cd $(SIGNOFF_OUT)/parasitics && md5sum $(addsuffix .spef,$(HANDOFF_CORNERS))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # mode, corner
 define signoff_arrival_rule
-$(HANDOFF_WORK)/signoff_arrival_$(1)_$(2).txt: $(SIGNOFF_OUT)/parasitics/$(2).spef $(FINAL_ODB) $(HANDOFF_SDC_INPUTS)
+$(HANDOFF_WORK)/signoff_arrival_$(1)_$(2).txt: $(SIGNOFF_OUT)/parasitics/$(2).spef $(SIGNOFF_SOURCE) $(FINAL_ODB) $(HANDOFF_SDC_INPUTS)
 	$$(call handoff_step,arrival_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DEF=$(FINAL_DEF) \
 	  HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef HANDOFF_SDC= HANDOFF_ARRIVALS=$$@ \
 	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_STAMP="$$(HANDOFF_STAMP)" $(VIEWS_RUN) flow/handoff_sdc.tcl)
@@ -156,7 +165,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_rule,shift,$(corner),
 HANDOFF_COMPARE := $(HANDOFF_DIR)/kdir_liberty_vs_netlist.txt
 HANDOFF_SUMMARY := $(HANDOFF_DIR)/kdir_handoff_summary.txt
 
-$(HANDOFF_COMPARE) $(HANDOFF_SUMMARY) &: $(READBACK_LOGS) $(HANDOFF_ARRIVALS) scripts/handoff_report.py
+$(HANDOFF_COMPARE) $(HANDOFF_SUMMARY) &: $(READBACK_LOGS) $(HANDOFF_ARRIVALS) $(SIGNOFF_SOURCE) scripts/handoff_report.py
 	$(PYTHON_EXE) scripts/handoff_report.py summary --work $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS) \
 	  --handoff $(HANDOFF_DIR) --differences $(HANDOFF_COMPARE) --summary $(HANDOFF_SUMMARY) --stamp "$(HANDOFF_STAMP)" \
 	  --signoff $(SIGNOFF_OUT)
