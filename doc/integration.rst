@@ -1289,11 +1289,10 @@ Open items at hand-off
 ----------------------
 
 The build of ``a5c481f`` passed the whole sign-off run of ``make signoff``
-(SIGNOFF PASS, and 9 of 9 own scripts), and ``make handoff`` on it read every
-view back clean. Nothing is open on the sign-off list. The release run of
-this build, which applies the release bars and compares the figures with the
-committed record, had not finished when these figures were taken. These items
-stand:
+(SIGNOFF PASS, and 9 of 9 own scripts) and the release run, which applies the
+release bars and compares the figures with the committed record (SIGNOFF
+PASS, see "Release 1.1"). ``make handoff`` on it read every view back clean.
+Nothing is open on the sign-off list. These items stand:
 
 .. list-table:: Open items (build of a5c481f)
    :header-rows: 1

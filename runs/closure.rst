@@ -625,3 +625,28 @@ slack correlation                           not on hold      49 of 50 within 3 p
 The record rewrote ``runs/signoff.csv`` with the figures of this layout, and the offset table and
 hold-buffer report in ``doc/`` were regenerated on the same build. The release run and
 ``make handoff`` of this build have not been run.
+
+Release run of a5c481f
+----------------------
+
+The release run on the same build, ``signoff run signoff/kdir.toml --release -j 8 --out
+build/signoff_release``, started at 15:41 on 2026-12-23. It compared the figures with the
+committed ``runs/signoff.csv`` and passed::
+
+    PASS  drc          3 of 3 items passed, 4731 s
+    PASS  routing      6 of 6 items passed, 9799 s
+    PASS  sdc          23 of 23 items passed, 10741 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS kdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the ``make signoff`` run (setup +27.0 ps at SS, hold +5.8 ps at FF,
+155.72 mW). The SS timing audit was again the longest check, and the run took 10,741 s against
+12,181 s for the whole run of ``make signoff`` at the same eight jobs, with ``make handoff``
+beside it for the first 16 minutes. Memory in use on the machine reached 32 GB of 47 in the
+samples taken, with the hand-off running.
+
+``make handoff`` was then run once more with ``SIGNOFF_OUT=build/signoff_release``. The release
+run's SPEF files were older than the arrivals measured on the extraction of ``make signoff``, so
+make found the arrivals current, and they were deleted by hand to force the new measurement. The hand-off rules now
+redo the arrivals and the summary whenever the sign-off folder or its SPEF content changes. The
+release's hand-off files and checksums are in ``doc/release_1.1.rst``.

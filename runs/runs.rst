@@ -122,6 +122,11 @@ clean clone (SIGNOFF PASS), same
 layout as ``run2``
 ===================================  ==============  =======  =======  ====  ========  ===  ===============
 
+The release run of ``a5c481f`` (``signoff run signoff/kdir.toml --release -j 8 --out
+build/signoff_release``, from 15:41 on 2026-12-23) on the build of the 07:30 row ended
+``SIGNOFF PASS kdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its
+record check 17 of 17 items passed, after 10,741 s. This is release 1.1.
+
 From ``run1`` on, the flow's extraction is sign-off's (``runs/closure.rst``, section "Extraction
 matched to sign-off"), so its slacks are sign-off's slacks less at most a picosecond. The rows
 before it read setup and hold on an extraction that put the clock arrivals 14 to 23 ps early.
@@ -145,7 +150,7 @@ Hand-off runs
 -------------
 
 ``make handoff`` of the release 1.0 layout (``5f81359``) with the scripts of 1.1, against the
-release sign-off run of that build (``runs/handoff.rst``).
+release sign-off run of that build, and of the release 1.1 build (``runs/handoff.rst``).
 
 ==================================================  ==================  ======================
 Run (2026-12-23)                                    Mean arrivals       Reset pins, model
@@ -156,4 +161,6 @@ router's SPEF fed to the new summary (fail once)    -13.4 to -22.8 ps,  not reac
                                                     12 of 12 FAIL
 matched SPEF, release 1.0 views                     0.0 ps              +274.2 ps, FAIL
 matched SPEF, reset arcs with ideal clocks          0.0 ps              +0.6 ps (+0.7 at TT)
+15:43, release 1.1 build (``a5c481f``), against     0.0 ps              -9.3 to -0.1 ps
+``make signoff``; 19:03 against the release run                         (+2.4 at TT)
 ==================================================  ==================  ======================

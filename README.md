@@ -17,33 +17,27 @@ outline.
 
 ![Routed kdir](doc/images/kdir_routed.png)
 
-The design is **signed off** and released as **release 1.0**, the routed
-layout of commit `5f81359` (see `doc/release_1.0.rst`). On a clean clone of
+The design is **signed off** and released as **release 1.1**, the routed
+layout of commit `a5c481f` (see `doc/release_1.1.rst`). On a clean clone of
 that commit, `make signoff` rebuilt every stage to the GDS and the views, ran
 the whole sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record; own scripts: 9 passed, 0
 failed`. The release run on the same build, `signoff run signoff/kdir.toml
 --release`, which applies the release bars and compares the figures with the
-committed `runs/signoff.csv`, ended `SIGNOFF PASS kdir: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, its record check 17 of 17 items passed. `make handoff` wrote
-the views from that build, and the release note lists them with their
-checksums, the limits and the open items. The layout is that of `e9c44b4`,
-signed off before, and every figure of the record is the same.
+committed `runs/signoff.csv`, ended `SIGNOFF PASS kdir: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, its record check 17
+of 17 items passed. `make handoff` wrote the
+views from that build, and the release note lists them with their checksums,
+the changes from release 1.0, the limits and the open items.
 
-Release 1.1 is in progress on this branch. From `d7615b3` on, the flow
-extracts its routed stages as sign-off does (the platform's via resistances,
-the open timer's extractor), the shift-mode crossing hold cells sit where
-functional setup can pay for them, the line staging macros are clocked
-100 ps early, the hand-off SPEF and mean arrivals equal sign-off's, and the
-Liberty views carry the whole reset path at the reset pins. The routed
-layout of `a5c481f` (DEF MD5 `c43c5f1da229fce0ba96f80dc0d439e4`, the same
-from two builds) passed sign-off's slack and electrical checks with setup
-+27.0 ps at SS and hold +6.1 ps (func) and +5.8 ps (shift) at FF
-(`runs/closure.rst`, section "Correlation after the match"). `make signoff`
-on a clean clone of `a5c481f` ended `SIGNOFF PASS kdir: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record; own scripts: 9
-passed, 0 failed` (`runs/closure.rst`, section "Sign-off run of a5c481f").
-The release run and `make handoff` of release 1.1 have not been run.
+Release 1.1 keeps the RTL and constraints of release 1.0. The flow extracts
+its routed stages as sign-off does (the platform's via resistances, the open
+timer's extractor), so the flow's final SPEF is sign-off's. The shift-mode
+crossing hold cells sit where functional setup can pay for them, and the line
+staging macros are clocked 100 ps early. The hand-off SPEF and mean arrivals
+equal sign-off's, and the Liberty views carry the whole reset path at the
+reset pins. Release 1.0, the layout of `5f81359` (`doc/release_1.0.rst`),
+stays buildable from that commit.
 
 Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
 records belong to an earlier line of this history that was not kept; their
@@ -57,47 +51,34 @@ one change made since.
 
 ## Targets and results
 
-Run: `make signoff` on a clean clone of `5f81359`, the release build (sign-off
-figures, and the own scripts on the same build).
+Run: `make signoff` on a clean clone of `a5c481f`, the release 1.1 build
+(sign-off figures, and the own scripts on the same build), and `make handoff`
+on that build.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 | met: worst +6.2 ps (func mode, SS) | sign-off, slack |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 | met: func +25.7 ps at SS, +9.6 ps at FF; shift +3.0 ps at FF | sign-off, slack |
-| routed timing by the flow's own extraction | slack >= 0 | setup +7.1 ps, hold at FF +9.8 ps, shift hold at FF +7.1 ps | flow, final stage |
-| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree; port skew 58.5 ps | sign-off, slack and clocks |
-| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 374.0 ps, host 320.3, fab 320.1 ps; skew 21.2, 17.2, 10.9 ps | clock report |
-| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 50.3 to 70.5 ps early, all within 12.4 ps of intent | offset table |
-| hold buffers | < 7% of cell area | 4.66% (13,596 buffers, 1,066.0 um2) | hold-buffer report |
-| SLVT share | <= 32% of cells | 14.72% | layout figures |
-| starting utilization | 62% | 62.0% at freeze; 69.83% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
-| cells | about 80,000 placed | 129,176 synthesized, 158,552 placed standard cells | sign-off, layout figures |
+| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 (aim +20 ps) | met: worst +27.0 ps (`u_dispatch.bank_issued_1[0]`, func mode) | sign-off, slack |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 (aim +5 ps at FF) | met: func +14.8 ps at SS, +6.1 ps at FF; shift +5.8 ps at FF | sign-off, slack |
+| flow against sign-off | worst endpoints within 3 ps | the flow's final SPEF is sign-off's; setup +26.7 ps, hold at FF +6.2 ps (func) and +6.0 ps (shift) in the flow; 49 of 50 endpoints within 3 ps, one explained in `runs/correlation_gaps.tsv` | flow, final stage; slack correlation |
+| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree; port skew 43.9 ps | sign-off, slack and clocks |
+| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 355.9 ps, host 323.0, fab 329.0 ps; skew 17.5, 18.4, 13.8 ps | clock report |
+| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 53.3 to 96.1 ps early, all within 8.3 ps of intent | offset table |
+| hold buffers | < 7% of cell area | 2.81% (8,089 buffers, 630.4 um2) | hold-buffer report |
+| SLVT share | <= 32% of cells | 19.62% | layout figures |
+| starting utilization | 62% | 62.0% at freeze; 69.19% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
+| cells | about 80,000 placed | 129,176 synthesized, 152,837 placed standard cells | sign-off, layout figures |
 | die area (goal) | <= 83,171 um2 | 83,170.8 um2 (302 x 275.4 um bounding box) | sign-off, goals |
 | router violations | 0 | 0 | flow, route check |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | met in both modes; every port buffered | sign-off, electrical |
-| static IR drop | <= 3% per rail | 1.01% (7.1 mV) at 155.8 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
+| static IR drop | <= 3% per rail | 1.01% (7.1 mV) at 155.7 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
 | throughput, both links | >= 2000 requests per 1000 cycles | 2000 | sign-off, bench |
 | coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | sign-off, coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off, mutants |
 | decision within six cycles, uncontended | <= 6 core_clk cycles | RTL assertion, holds in every testbench run | testbench |
 | equivalence | proved | routed netlist proved equal to the synthesized one; the RTL check passes (3,685 of 79,483 compare points by 20,000 random cycles) | sign-off, equiv and rtl |
 | scan shift and four-state reset | every chain shifts, no control output unknown | pass on the routed netlist | own scripts |
+| hand-off views | mean arrivals within 2 ps of sign-off's, Liberty within 10 ps of the netlist per port group | 0.0 ps at SS, TT and FF; port groups within 5.4 ps, reset pins within 9.3 ps | `make handoff` |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples | `make model` |
-
-Layout of `a5c481f`, the release 1.1 candidate (flow figures from its
-build, sign-off figures from `signoff run --only slack,clocks,electrical` on
-the identical layout of trial `run2`, whose clocks check was stopped before it
-ended):
-
-| target | specification | measured | source |
-|---|---|---|---|
-| setup at SS | slack >= 0, aim +20 ps | +27.0 ps (`u_dispatch.bank_issued_1[0]`); flow +26.7 ps | sign-off, slack |
-| hold at FF, both modes | slack >= 0, aim +5 ps | func +6.1 ps, shift +5.8 ps; flow +6.2 and +6.0 ps | sign-off, slack |
-| flow against sign-off | mean arrivals within 2 ps, worst endpoints within 3 ps | the flow's SPEF equals sign-off's; 49 of 50 endpoints within 3 ps, one explained (`runs/correlation_gaps.tsv`) | correlation |
-| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 355.9, host 323.0, fab 329.0 ps; skew 17.5, 18.4, 13.8 ps, on sign-off's extraction | clock report |
-| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 53.3 to 96.1 ps early, within 8.3 ps of intent | clock report |
-| hold buffers | < 7% of cell area | 2.81% (8,089 buffers, 630.4 um2) | hold-buffer report |
-| hand-off mean arrivals, reset pins in the views | within 2 ps, within 10 ps | 0.0 ps at SS, TT and FF; within 0.7 ps (release 1.0 layout) | `runs/handoff.rst` |
 
 What is closed: every target in the table, the hand-off views
 (`make handoff`), the offset table (`doc/offset_table.rst`), the hold-buffer
@@ -106,32 +87,28 @@ report (`doc/hold_buffers.rst`) and the integration notes
 
 What is open:
 
-- Release 1.1 itself. The release run and `make handoff` on the build of
-  `a5c481f`, the renewal of the integration notes and pin tables from it, and
-  `doc/release_1.1.rst` are still to come. The offset table and hold-buffer
-  report are from that build.
 - Macro timing, power and IR drop rest on the typical-only SRAM views and are
   estimates.
-- L utilization after routing of `a5c481f` is 69.19%, against the 70% that
-  our own layout figures allow.
+- Hold at FF (+6.1 ps func, +5.8 ps shift) is about the flow's routed hold
+  margin of 6 ps, with little left for the chip's flat timing.
+- L utilization after routing is 69.19%, against the 70% that our own layout
+  figures allow.
 - Size. The block synthesizes to about 129,000 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
-  `runs/size_cuts.rst`). The whole sign-off run of release 1.0 took 3
-  hours 8 minutes at 4 jobs on this machine.
+  `runs/size_cuts.rst`). The whole sign-off run of release 1.1 took 3 hours
+  23 minutes at 8 jobs on this machine.
 - Mutant 3 survives as a miss. A directed test puts the edit at every entry
   that a socket request can take (0 to 6) and passes on the mutant, which
   changes only entry 11; 3 is argued unreachable at the ports but has no
   proof. 8, 93, 94 and 108 are argued equivalent at the ports
   (`runs/mutants.rst`). Fabric requests can starve behind a full forward
   channel, which the specification allows but which is a weakness.
-- With the new test the testbench's twelve runs took 39.9 s on a loaded
-  machine, against the 40 s that the bench is allowed in all.
+- The RTL simulation of the testbench took 38.0 s in the release build's
+  sign-off and 39.9 s on a loaded machine, against the 40 s that the bench is
+  allowed in all.
 - One shift hold endpoint (`u_fab_link.u_request_fifo.g_output_reg.u_output.q[44]`)
   reads 3.1 ps less slack in the flow than at sign-off on the same SPEF; the
   difference in the two timers' delay calculation was not traced.
-- Each routed extraction now runs in the open timer and takes about two
-  minutes on one thread, so the flow and CI are longer than for release 1.0;
-  CI time of the new flow was not measured before this landing.
 
 ## Repository
 
@@ -145,7 +122,7 @@ What is open:
 | `tools/` | synthesis script, layout hooks, tool-specific make includes; see `tools/README.rst` |
 | `scripts/` | floorplan check, clock report, layout figures, route check, GDS merge, layout picture, CI driver |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | design plan, interface specification, design review, integration notes for the chip (`doc/integration.rst`), release note (`doc/release_1.0.rst`) |
+| `doc/` | design plan, interface specification, design review, integration notes for the chip (`doc/integration.rst`), release notes (`doc/release_1.0.rst`, `doc/release_1.1.rst`) |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -163,11 +140,10 @@ the floorplan and scan check, the clock report, the layout figures, the
 offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
-The steps use fixed thread counts within 15 cores. The CI run of `5f81359` on
-a clean checkout passed in 1,369 s (23 minutes). `.ci/run` on a clean clone
-of `2814b6a` with an empty HOME, on the slower machine of the release build,
-passed all 15 steps in 2,387 s; its longest step was the early sign-off run
-on the placed DEF (1,380 s).
+The steps use fixed thread counts within 15 cores. The CI run of `315a2d8`,
+whose flow extracts each routed stage in the open timer, passed on a clean
+checkout in 3,059 s (51 minutes). The CI run of `5f81359`, before that
+change, passed in 1,369 s (23 minutes).
 
 The sign-off of the design is one command, run outside CI on a clean
 checkout:
@@ -185,9 +161,10 @@ sign-off timer (within 3 ps, or explained in `runs/correlation_gaps.tsv`).
 `SIGNOFF_JOBS` sets the sign-off run's jobs (default 4); the run of
 `a5c481f` used 8. Its last line names the verdict and the
 count of own scripts passed and failed. The whole sign-off run took 3 hours
-8 minutes for the release build, most of it in the timing audits at SS and
-the DRC decks. Memory in use on the machine reached 28 GB of 47 in samples
-taken during that run, so it runs alone.
+23 minutes for the release 1.1 build at 8 jobs (3 hours 8 minutes for
+release 1.0 at 4), most of it in the timing audits at SS and the DRC decks.
+Memory in use on the machine reached 28 GB of 47 in samples taken during the
+release 1.0 run and 32 GB during the release run of 1.1, so it runs alone.
 
 A release is one more whole run on the same build, with its own output
 folder so that the reports of `make signoff` stay:
@@ -208,7 +185,7 @@ sign-off run's own SPEF (`SIGNOFF_OUT`, default `build/signoff/kdir`; use
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make views`, `make figures`, `make clocks`,
 `make clocks_routed`, `make offset_table`, `make hold_buffers`,
-`make pin_tables`,
+`make pin_tables`, `make reset_paths`,
 `make equiv_routed`, `make scan_shift`, `make reset_sim`, `make early`,
 `make check_floorplan`, `make picture`, and `make model` (the Murphi protocol
 models, outside CI, which needs the Debian package `rumur`). Each flow stage
