@@ -15,7 +15,7 @@ with two asynchronous link clocks (`host_clk` 1.2 GHz, `fab_clk` 1.25 GHz),
 scan in a shift mode on `scan_clk`, and 20 SRAM macros in an L-shaped
 outline.
 
-![Routed kdir](doc/images/kdir_routed.png)
+![Routed kdir, release 1.1](doc/images/kdir_routed.png)
 
 The design is **signed off** and released as **release 1.1**, the routed
 layout of commit `a5c481f` (see `doc/release_1.1.rst`). On a clean clone of
