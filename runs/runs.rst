@@ -125,7 +125,9 @@ layout as ``run2``
 The release run of ``a5c481f`` (``signoff run signoff/kdir.toml --release -j 8 --out
 build/signoff_release``, from 15:41 on 2026-12-23) on the build of the 07:30 row ended
 ``SIGNOFF PASS kdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its
-record check 17 of 17 items passed, after 10,741 s. This is release 1.1.
+record check 17 of 17 items passed, after 10,741 s. This is release 1.1. At 19:10, ``.ci/run`` on
+a clean clone of ``609eb4f`` rebuilt the same routed DEF (MD5 ``c43c5f1da229fce0ba96f80dc0d439e4``,
+the third build to give it) and passed all 15 steps in 3,016 s.
 
 From ``run1`` on, the flow's extraction is sign-off's (``runs/closure.rst``, section "Extraction
 matched to sign-off"), so its slacks are sign-off's slacks less at most a picosecond. The rows

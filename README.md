@@ -142,8 +142,12 @@ netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
 The steps use fixed thread counts within 15 cores. The CI run of `315a2d8`,
 whose flow extracts each routed stage in the open timer, passed on a clean
-checkout in 3,059 s (51 minutes). The CI run of `5f81359`, before that
-change, passed in 1,369 s (23 minutes).
+checkout in 3,059 s (51 minutes). `.ci/run` on a clean clone of `609eb4f`
+with an empty HOME passed all 15 steps in 3,016 s, and its flow rebuilt the
+routed DEF of release 1.1 (MD5 `c43c5f1da229fce0ba96f80dc0d439e4`) in
+1,494 s. The longest step was the early sign-off run on the placed DEF
+(1,521 s). The CI run of `5f81359`, before the extraction change, passed in
+1,369 s (23 minutes).
 
 The sign-off of the design is one command, run outside CI on a clean
 checkout:
