@@ -103,14 +103,17 @@ What survives
   look up the home cache, not a tag bank. Socket requests issue on lane 0
   and take the lowest free general entry. The dispatcher admits one only
   while at least ``ENTRY_RESERVE`` + 2 = 6 general entries are free, net of
-  those issued in the last two cycles. At most three more can be taken
-  before the allocation (the entry of a host reply, which is counted free a
-  cycle early, and two neighbour updates that overflow into the general
-  pool). At least three of the twelve general entries are then free, so a
-  socket request sits at entry 9 or lower and no tag word names entry 11. A
-  probe in a scratch copy of the table saw no socket request above entry 6
-  in the twelve runs with seed 1. The case below puts the edit at each
-  entry that a socket request reaches.
+  those issued in the last two cycles. Only neighbour updates that overflow
+  into the general pool escape that count, one a cycle on lane 1, so at most
+  two more entries are taken before the allocation. The entry of a host
+  reply is counted free a cycle early, but it is already releasing when the
+  allocation picks the lowest free entry. At least four of the twelve
+  general entries are then free, so a socket request sits at entry 8 or
+  lower and no tag word names entry 11. A probe in a scratch copy of the
+  table saw no socket request above entry 6 in the twelve runs with seeds 1
+  to 3 (63,744 allocations), and no forward that found a busy way owned by
+  an entry above 6. The cases below put the edit at entries 0 to 6 and try
+  the arrangement that entry 11 would need.
 - 8 is equivalent. The home cache's write buffer holds two words at most,
   never two for the same set and way, because a commit to a buffered word
   merges into it, and every lookup reads both buffer entries before the
@@ -147,10 +150,38 @@ bench also checks that the purge sent no snoop of its own and that the edit's
 ``H_SNP_INV`` carries the intended entry in its ``txn``.
 
 Misses held at their homes put the edit at entries 0 to 6, one round each.
-These are all the entries that a socket request takes under the local limit
-of seven. The misses end one at a time from entry 0 before the purge, so the
-entry whose number differs from the edit's in bit 1 is free when the purge
-comes.
+Entry 6 is the highest that a socket request can take while the admission
+count is exact, because six general entries are then still free when it is
+allocated. Entries 7 and 8 would need neighbour updates to overflow into the
+general pool in the two cycles before the allocation, which the bench cannot
+time at the ports, and no run has put a socket request there. The misses end
+one at a time from entry 0 before the purge, so the entry whose number
+differs from the edit's in bit 1 is free when the purge comes.
+
+Mutant 3 needs the edit at entry 11, with entry 9 free when the purge comes.
+Entries 0 to 10 must then be open when the socket request is allocated, for
+example six socket edits at entries 0 to 5 and five fabric edits at 6 to 10.
+That state is never reached. Fabric requests take the highest free general
+entry and are admitted only while at least three general entries are free,
+so behind six socket edits they stop at four, in entries 11 down to 8. A
+socket request that finds fewer than six free entries is not admitted. It
+waits in the host window and then takes the lowest free entry.
+
+The last round of the test builds this arrangement at the ports. Six misses
+take entries 0 to 5, and four ``F_RD_SHARED`` of home lines from nodes 2 to
+4, whose ``F_DONE`` the bench holds, take entries 11 to 8. Socket 1's read
+and socket 0's crossing ``H_EVICT`` are then sent. The bench checks that no
+snoop of socket 0 is sent while two general entries are free, nor after the
+reads at entries 11 and 9 have ended (four free). Once the reads at 10 and
+8 end, the edit starts, and its ``H_SNP_INV`` must carry entry 6. The purge
+follows as in the other rounds. The probe showed the four reads and the
+edit where the bench expects them::
+
+    PROBE 19508.626 alloc lane 1 cls 1 opcode 01 entry 11 gen_free 6
+    PROBE 19606.682 alloc lane 1 cls 1 opcode 01 entry 10 gen_free 5
+    PROBE 19706.642 alloc lane 1 cls 1 opcode 01 entry 9 gen_free 4
+    PROBE 19841.826 alloc lane 1 cls 1 opcode 01 entry 8 gen_free 3
+    PROBE 20355.906 alloc lane 0 cls 0 opcode 01 entry 6 gen_free 6
 
 We built the testbench in Verilator with three versions of the transaction
 table, the changed ones as copies outside the repository:
@@ -173,6 +204,25 @@ seven data checks of the older purge cases::
 
     BENCH FAIL 14573.458 ns forward: F_PURGE of line 0801b104c0 answered while the edit at entry 0 waits for its snoop
     BENCH FAIL 19119.258 ns forward: F_PURGE of line 0801b134f0 answered while the edit at entry 6 waits for its snoop
+
+With the round of fabric reads the three tables gave:
+
+======================  ==============  ==========================
+Table                   ``cases`` run   Result
+======================  ==============  ==========================
+RTL                     seeds 1 to 8    pass
+mutant 3, own copy      seeds 1 to 4    pass, not caught
+mutant 3, sign-off's    seeds 1 to 8    pass, not caught
+every entry             seeds 1 to 4    fail, 15 checks each seed
+======================  ==============  ==========================
+
+The sign-off's build is ``mutants/bench0`` of the run below with
+``+signoff_mutant=3``. Its netlist reads the entry at address
+``{2'h2, 1'h1 ^ on[3], 1'h1}`` and uses only bit 227 of it, the valid bit,
+so the change is the one described above. The fifteenth failure of the
+every-entry table is the new round::
+
+    BENCH FAIL 20742.418 ns forward: F_PURGE of line 0801b13cf8 answered while the edit at entry 6 waits for its snoop
 
 The ``cases`` run gave the same three results in the simulator, with seeds 1
 to 3. The sign-off command's own build of mutant 3 (``+signoff_mutant=3``)
@@ -205,6 +255,28 @@ Other findings
   to the same socket, which then answers two ``H_SNP_INV`` for the line, the
   second with state I. The specification allows this, since a socket answers
   every snoop.
+- The single-error walk of ``ecc`` arms ``ECC_INJECT`` 1,824 times, but a
+  probe in a scratch copy of the configuration block saw 169 arms replaced
+  by the next one before a write took them (seed 1). They were 99 of the 696
+  reads and 70 of the 672 evictions of socket 1, and none of the 456
+  neighbour updates. About half of the writes come 8 to 12 cycles after the
+  arm and the rest 16 to 21, while the next arm lands 16 to 19 cycles after
+  the one before. We take the slow ones for lookups that first correct the
+  error that the arm before left in the set, but did not trace them. About
+  9% of the bit, way and bank cases are therefore never injected, and
+  nothing at the ports shows it. A wait of 18 cycles instead of 12 lost no
+  arm but adds about 8,400 cycles (1 s). The walk is unchanged.
+- The throughput figure sits at the rounding edge. Over the 10,500-cycle
+  window one request is worth 0.1 per 1000 cycles. At seed 1, which the
+  sign-off uses, the block accepts all 21,000 requests, but seeds 2 to 4
+  accept 20,994 to 20,999. In the simulator listed in ``tools/`` seed 2
+  fails, with the release 1.1 testbench as with this one::
+
+      STATS workload: 10495 host requests and 10499 fabric forwards accepted in 10500 core_clk cycles
+      BENCH FAIL 13578.723 ns throughput: 1999 requests per 1000 core_clk cycles, the specification's goal is 2000
+
+  We did not trace whether the bench or the block leaves the gap. The
+  window was kept at 10,500 cycles.
 
 Run times
 ---------
@@ -222,3 +294,92 @@ The bench check's twelve runs took 39.9 s of simulation on a machine with a
 load average of about 8 from other work, against 34.4 s in CI before the
 change. The 40 s of ``design.json`` therefore has little margin on a busy
 machine.
+
+Bench time
+----------
+
+The sign-off's bench check builds the testbench in Verilator and runs the
+twelve plusargs entries of ``design.json`` three at a time, each with
+``+period_ns=0.952``. Its figure ``rtl_simulation_s`` is the sum of the wall
+times that Verilator prints at the end of each run, so the load of the
+machine enters it. The release 1.1 tree gave 29.5 s and 24.0 s in two
+sign-off runs on this machine. We therefore ran the old and the new
+testbench side by side, three times each, and compare the medians. ``ecc``
+takes 29% of the time, and its single-error walk (1,824 arms in about 44,000
+core_clk cycles) most of that.
+
+We shortened windows and waits where the checks keep their margin:
+
+- ``ecc``: the stuck-bit check settles for 100 cycles instead of 200 and
+  counts lookups over 200 cycles, where bank 2 had 1,000 and the others 300.
+  A bank answers about 127 lookups in 200 cycles without errors and 48 to 94
+  with the bit stuck, against the bound of a quarter (32). The walks are
+  unchanged.
+- Reset runs: 1,500 to 2,500 cycles of traffic before the reset (2,500 to
+  4,000), 2,000 after it (3,000) and 800 after each later link reset
+  (1,200).
+- ``credits``: windows of 1,000 cycles instead of 2,500, with the same rate
+  bound (80 answers instead of 200), recovery of 300 cycles (600) and 2,500
+  cycles of bank 3 traffic (4,000). A window now holds 500 to 535 forward
+  and 667 to 676 host answers (seeds 1 to 4).
+- ``protocol``: 5,000 cycles in each phase (8,000).
+- ``config``: bank 3 is disabled 500 cycles into the traffic (1,500). After
+  1,500 cycles most lines were already held, and 2 of 6 seeds met no refused
+  miss. Now all 6 do.
+- ``table_full``: 600 cycles for the socket misses to fill the table
+  (1,500).
+- ``evict``: the busy-set rounds hold the homes for 200 to 300 cycles after
+  the last request (400 to 600).
+
+The workload keeps its 1,500 cycles of warm-up, because with 500 the window
+at seed 1 lost two accepted requests. The 200 cycles that the held-way
+rounds wait for a wrong ``F_PURGE`` answer also stay: the every-entry table
+answers after 40 to 120 cycles, and a wait of 80 caught 6 of 8 rounds.
+
+==========  =============  ========  =============  ========
+Run         cycles before  s before  cycles after   s after
+==========  =============  ========  =============  ========
+workload    14,611         1.87      14,611         1.84
+reset_core  11,692         1.19      8,083          0.80
+reset_host  10,077         0.99      7,262          0.70
+reset_fab   10,260         1.04      7,767          0.78
+table_full  6,532          0.74      5,650          0.63
+credits     12,191         1.38      7,081          0.80
+memory      9,954          1.09      9,954          1.07
+evict       22,302         2.44      19,360         2.09
+ecc         59,107         6.67      54,481         6.00
+config      9,907          1.04      8,865          0.93
+protocol    17,134         1.79      11,158         1.12
+cases       25,490         2.75      27,090         2.87
+total       209,257        22.99     181,362        19.63
+==========  =============  ========  =============  ========
+
+The runs take 14.6% less time, the new round of ``cases`` (1,600 cycles,
+0.12 s) included. Against the 38.0 s of the release 1.1 sign-off that is
+about 32.5 s. The watchdogs were left at their values, now 1.4 to 2.6 times
+the runs' lengths. All twelve runs pass with seeds 1 to 4 in Verilator and
+with seeds 1 and 2 in the simulator listed in ``tools/``, except the
+throughput case above.
+
+We then ran ``signoff run signoff/kdir.toml --only coverage,mutants -j 4``
+on the branch. Both passed, with the same survivors::
+
+    PASS  coverage     3 of 3 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 794 s
+            note: survivor 3 (all): rtl/kdir_txn_table.sv:1720: bit 1 of a constant inverted in 'table_q[entry]', in the logic of u_table.s5_pass_live (Yosys's $memrd_v2, pin ADDR, bit 1 of 4)
+            note: survivor 8 (all): rtl/kdir_home_cache.sv:231: the value after 'if (drain) begin' stuck at 0 in 'if (merge) begin', in the logic of u_home_cache.buf_oldest
+            note: survivor 93 (control): rtl/kdir_txn_table.sv:1891: u_table.cand_load stuck at 1 as the condition of 'if (cand_load) begin', in the logic of u_table.cand_pointer
+            note: survivor 94 (control): rtl/kdir_tag_bank.sv:367: g_bank[5].u_bank.s3_run stuck at 1
+            note: survivor 108 (control): rtl/kdir_home_cache.sv:213: u_home_cache.replace_toggle stuck at 1
+
+==============================  ==================  ========================
+Figure                          Before              After
+==============================  ==================  ========================
+line coverage                   98.1%               98.4% (2,851 of 2,898)
+branch coverage                 97.5%               97.8% (1,029 of 1,052)
+mutants caught, all modules     28 of 30 (93.3%)    28 of 30 (93.3%)
+mutants caught, control logic   17 of 20 (85.0%)    17 of 20 (85.0%)
+mutant check                    1,129 s             794 s
+==============================  ==================  ========================
+
+Gate-level simulation was not run with the shorter testbench.
