@@ -1005,6 +1005,11 @@ Where requests meet
    * - requests for one home line from several nodes
      - Served at the home one after the other in arrival order at the home.
        The home's own sockets' requests take part in the same order.
+   * - forwards and fabric requests waiting together
+     - Forwards go first, but from release 1.2 on a waiting fabric request
+       is served after at most ``FORWARD_RUN`` (3) forwards, as section
+       "Fabric requests under a full forward channel" states. ``F_DONE``
+       still goes ahead of both.
    * - forward meeting a local edit on the same line
      - The forward is served first, at once. The local edit continues from
        the new entry (for example a member that is purged while its own
@@ -1038,6 +1043,40 @@ Where requests meet
        entries. Responses and configuration packets are never held.
    * - two requests from one socket for one line
      - Not allowed (one outstanding request per line per socket).
+
+Fabric requests under a full forward channel
+--------------------------------------------
+
+From release 1.2 on, fabric requests keep a bounded share of the fabric lane
+while forwards keep arriving. The bound holds under these conditions:
+
+- the forward channel is kept full, and the neighbour returns every credit at
+  once;
+- the home memory is ready (``mem_req_ready`` high) and answers within its
+  usual latency;
+- at most four fabric requests for lines homed here are open at a time (the
+  table keeps five general entries for fabric requests);
+- the node's sockets may send requests for home lines at the same time,
+  including requests that hit the home directory cache.
+
+Under these conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - wait of a fabric request, from its last flit on ``fab_rx`` to the first
+       flit of the home's answer on ``fab_tx``
+     - at most 200 core_clk cycles
+   * - fabric requests answered, per 100 forwards answered, with four kept
+       open
+     - at least 2
+
+The dispatcher serves at most ``FORWARD_RUN`` forwards (3) on the fabric lane
+while a fabric request is admissible and waits, and a data answer is never held
+behind a stream of one-flit answers. Release 1.1 gives no such bound: with the
+forward channel kept full, a fabric request can wait until the forwards stop.
 
 Throughput
 ----------

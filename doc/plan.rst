@@ -180,7 +180,9 @@ The outcome of every case where two requests meet on one line or resource is
 given in the interface specification, section "Where requests meet". In short:
 requests for one line are served in arrival order at the table (or at the
 home, for list edits), forwards go first and never wait, and a socket request
-that finds its sharer bit clear is served as if the socket had no copy.
+that finds its sharer bit clear is served as if the socket had no copy. From
+release 1.2 on, forwards go first only up to ``FORWARD_RUN`` grants while a
+fabric request waits (section "Fabric request share").
 
 Entry pools
 ~~~~~~~~~~~
@@ -822,6 +824,58 @@ The macros need 50 ps of hold at 2,644 inputs. An early macro clock of 60 to
 macro reach the S3 registers sooner, which costs hold margin there at FF.
 Hold buffers must stay under 7% of cell area, which is 882 um2 at the
 estimate, or about 10,000 of the smallest buffers (0.087 um2).
+
+Fabric request share
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, lane 1 counts the forward grants it makes while its
+request window holds a request. After ``FORWARD_RUN`` (3) of them the turn goes
+to the request window and stays there until a request issues. While the turn is
+up and a request is admissible, the forward offers are masked (first and second
+choice) and lane 0 gives way on a bank conflict, which matters because every
+fabric request and every socket request for a home line wants the home
+directory cache. ``F_DONE`` keeps first place and is not counted. A request that
+is not admissible leaves the turn up and lets forwards go, so forwards never
+wait behind a request that cannot enter the table.
+
+The output path needed a change of its own. A data answer (``F_DATA``, five
+flits) waits for room for all its flits in the fabric send queue, and one-flit
+answers of the same channel entered that queue every cycle, so the room never
+showed. A gathered data message now holds back the one-flit messages of its
+channel until it is sent. Other channels go on, so responses never wait behind
+requests.
+
+The interface figures follow from the path of one request, in core_clk
+cycles, with four requests open and the forward channel full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - fabric receive queue and synchronizer
+     - 4
+   * - turn at the dispatcher: three requests ahead, each after at most three
+       forward grants, one ``F_DONE`` each, and one idle cycle per grant for
+       bank room
+     - 40
+   * - S1 to S5 and the home directory cache
+     - 6
+   * - memory request queue, behind the other three reads
+     - 30
+   * - memory latency (the memory's usual bound)
+     - 40
+   * - gather from the staging buffer, room for five flits, send queue
+     - 40
+   * - total
+     - 160
+
+The interface states 200, which leaves 40 cycles. Each of the four requesters
+then gets an answer at least every 200 cycles, while lane 1 grants at most one
+forward a cycle, so at least 4 requests are answered per 200 forwards, or 2 per
+100. The bench measured a worst wait of 131 to 152 cycles and a share of 5 to 6
+per 100 (seeds 1 to 4) on the patched RTL, and 140 cycles and 5 per 100 in the
+sign-off bench run.
 
 Table occupancy and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
