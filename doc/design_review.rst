@@ -232,3 +232,98 @@ Second review
        and this node's remote requests wait for HOME_READY too.
      - bench case "core reset and HOME_READY"
      - reset_core passes
+
+Functional ECO 1
+----------------
+
+The plan's section on the request turn (release 1.2) was reviewed in the same
+way. The results come from the bench runs of the patched RTL on the working
+tree of this commit (``signoff run signoff/kdir_eco1.toml --only design,bench``)
+and from the first ECO trials on the routed database of release 1.1
+(``runs/eco1.rst``). The ECO sign-off has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - ECO-1
+     - The bound fails whenever lane 0 uses the home directory cache. With
+       the forward channel full and the turn up, the sockets' home-line
+       lookups and the fabric request meet on the home cache, lane 1 gives way
+       with a forward on a tag bank, and the request never issues.
+     - serious
+     - While the turn is up, lane 1 offers no forward as first or second
+       choice and keeps its request on a conflict. Lane 0 takes its second
+       choice or waits. The turn holds until a request issues.
+     - bench case "fabric share" in the ``protocol`` run, with socket
+       home-line hits throughout
+     - passes on the patched RTL (worst wait 140 cycles, share 5 per 100);
+       fails on release 1.1 (3,147 cycles, share 0)
+   * - ECO-2
+     - The new select arrives with the worst path of release 1.1, the count
+       and turn are new deep endpoints, and copying whole fan-in cones would
+       replace the repaired cells of the selection logic by raw synthesis
+       output.
+     - serious
+     - Placed trial of the patched cones with every changed endpoint listed.
+       The RTL change is written as a mask on the forward offers and an OR
+       into ``lane0_yields``, kept through synthesis, so that the database
+       can take the change at those nets.
+     - placed trial (``flow/eco1.tcl``), sign-off goal on setup slack
+     - open: the first trial, with whole cones copied, missed by 113 ps at
+       SS on 881 endpoints (``runs/eco1.rst``)
+   * - ECO-3
+     - ``[frozen]`` placement fails in the frozen repair rounds, which resize
+       old cells and run an unlocked detailed placement after the copy.
+     - serious
+     - Every start cell is dont_touch from the copy on and locked around
+       each legalization of the ECO stage. Fill is named under ``except``.
+     - ``frozen`` check of the ``kdir_eco1`` sign-off
+     - not run yet
+   * - ECO-4
+     - The bound was stated in the dispatcher's terms, which a testbench
+       written from the specification cannot see.
+     - serious
+     - Stated at the ports: worst wait and share of answers under a full
+       forward channel, with the conditions and ``FORWARD_RUN``.
+     - the same bench case, its figures as goals of ``kdir_eco1``
+     - bench figures met; goals not yet judged by a whole run
+   * - ECO-5
+     - The changed cones reach three clock-gate enables.
+     - minor
+     - Clock-gate cells stay and only their enables are rewired.
+     - ``frozen`` check (clock_tree)
+     - not run yet; the ECO stage rewires the enables only
+   * - ECO-6
+     - "Forwards keep three grants of four" was false, since ``F_DONE`` and
+       second choices also take lane-1 grants.
+     - minor
+     - Restated as at most ``FORWARD_RUN`` forwards ahead of a waiting,
+       admissible request, and as a share at the ports.
+     - bench case "fabric share" (share figure)
+     - passes
+   * - ECO-7
+     - Every scan flop's output is inverted, so an odd number of added flops
+       inverts the rest of its chain.
+     - minor
+     - The scan shift test reads its expected values from the ECO netlist.
+       The ECO stage writes the chain list with the new lengths.
+     - scan shift simulation on the ECO netlist
+     - not run yet
+   * - ECO-8
+     - Found by the new bench case: with the dispatcher fixed, a fabric read's
+       ``F_DATA`` still waited thousands of cycles, because one-flit answers
+       of the response channel entered the fabric send queue every cycle and
+       the room for five flits never showed.
+     - serious
+     - A gathered data message holds back the one-flit messages of its
+       channel until it is sent (``kdir_msg_out``, second patch).
+     - bench case "fabric share"
+     - passes with both patches; with the dispatcher patch alone the first
+       version of the case answered no fabric request in 3,000 cycles
