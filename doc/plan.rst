@@ -877,6 +877,12 @@ forward a cycle, so at least 4 requests are answered per 200 forwards, or 2 per
 per 100 (seeds 1 to 4) on the patched RTL, and 140 cycles and 5 per 100 in the
 sign-off bench run.
 
+The protocol models were not run again for this change. The pipeline model
+lets S1 serve either link in any cycle both wait, and its fabric input carries
+forwards only, so it holds every choice the request turn can make and has no
+fabric request to starve. The message model has no dispatcher. The bound is
+therefore covered by the bench case alone.
+
 Table occupancy and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
