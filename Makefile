@@ -91,6 +91,7 @@ clocks_routed: $(FLOW_BUILD)/6_final.odb
 # HAND-OFF
 include flow/handoff.mk
 include scripts/handoff_reports.mk
+include eco/eco1.mk
 
 # CHECKS
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
