@@ -1,6 +1,6 @@
 --- a/rtl/kdir_msg_out.sv
 +++ b/rtl/kdir_msg_out.sv
-@@ -313,18 +313,25 @@
+@@ -313,18 +313,32 @@
    end
  
    // A reply from S5 goes first, except in the cycle after it held back
@@ -12,22 +12,32 @@
    logic direct_yield;
    logic direct_blocked;
    logic [INDEX_BITS-1:0] direct_index;
+-  logic want_gathered;
+-  logic want_cfg;
+-  logic want_offer;
 +  logic gathered_waiting;
-   logic want_gathered;
-   logic want_cfg;
-   logic want_offer;
++  (* keep *) logic direct_held;
++  (* keep *) logic offer_held;
++  (* keep *) logic cfg_held;
++  (* keep *) logic want_gathered;
++  (* keep *) logic want_cfg;
++  (* keep *) logic want_offer;
  
 -  assign want_gathered = fab_gathering && !gather_drop && gather_done && fab_send_data_ready[gather_vc];
 -  assign want_cfg      = cfg_ack_valid && fab_send_ready[VC_RSP];
 -  assign want_offer    = offer_valid && !out_drop[offer_entry] && !offer_data && fab_send_ready[offer_vc];
 -  assign direct_sent   = direct_valid && fab_link_up && fab_send_ready[direct_vc] && !direct_yield;
 +  assign gathered_waiting = fab_gathering && !gather_drop && gather_done;
++  assign direct_held   = gathered_waiting && gather_vc == direct_vc;
++  assign offer_held    = gathered_waiting && gather_vc == offer_vc;
++  assign cfg_held      = gathered_waiting && gather_vc == VC_RSP;
 +  assign want_gathered = gathered_waiting && fab_send_data_ready[gather_vc];
-+  assign want_cfg      = cfg_ack_valid && fab_send_ready[VC_RSP] && !(gathered_waiting && gather_vc == VC_RSP);
++  assign want_cfg      = cfg_ack_valid && fab_send_ready[VC_RSP] && !cfg_held;
 +  assign want_offer    = offer_valid && !out_drop[offer_entry] && !offer_data && fab_send_ready[offer_vc]
-+                      && !(gathered_waiting && gather_vc == offer_vc);
-+  assign direct_sent   = direct_valid && fab_link_up && fab_send_ready[direct_vc] && !direct_yield
-+                      && !(gathered_waiting && gather_vc == direct_vc);
++                      && !offer_held;
++  (* keep *) logic direct_send;
++  assign direct_send   = direct_valid && fab_link_up && fab_send_ready[direct_vc] && !direct_yield && !direct_held;
++  assign direct_sent   = direct_send;
    assign direct_blocked = direct_sent && (want_gathered || want_cfg || want_offer);
  
    assign fab_start     = offer_valid && !out_drop[offer_entry] && offer_data && gather_free;
