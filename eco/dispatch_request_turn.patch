@@ -60,16 +60,19 @@
                                                        || fwd_cand[index].target != pick1_target);
        other1_ok[6 + index] = req_ok[index] && (req_cand[index].target == TARGET_NONE
                                                 || req_cand[index].target != pick1_target);
-@@ -631,7 +646,7 @@
+@@ -631,16 +646,16 @@
    logic        conflict;
    logic        alt0_any;
    logic        alt1_any;
 -  logic        lane0_yields;
+-  logic [5:0]  issue0_onehot;
+-  logic [10:0] issue1_onehot;
 +  (* keep *) logic lane0_yields;
-   logic [5:0]  issue0_onehot;
-   logic [10:0] issue1_onehot;
++  (* keep *) logic [5:0] issue0_onehot;
++  (* keep *) logic [10:0] issue1_onehot;
    logic        issue0;
-@@ -640,7 +655,7 @@
+   logic        issue1;
+ 
    assign alt0_any     = alt0 != '0;
    assign alt1_any     = alt1 != '0;
    assign conflict     = (pick0 != '0) && (pick1 != '0) && pick0_target != TARGET_NONE && pick0_target == pick1_target;

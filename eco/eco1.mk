@@ -56,13 +56,15 @@ ECO_ADDED_STATE := 'u_dispatch.fwd_run*=0' 'u_dispatch.req_turn*=0' 'net:u_msg_o
 ECO_INSERT := 'u_dispatch.fwd_offer*=and_not:u_dispatch.req_first' 'u_dispatch.lane0_yields=or:u_dispatch.req_first' \
   'u_msg_out.direct_send=and_not:u_msg_out.direct_held' 'u_msg_out.want_offer=and_not:u_msg_out.offer_held' \
   'u_msg_out.want_cfg=and_not:u_msg_out.cfg_held'
+ECO_SUBSTITUTE := 'u_dispatch.issue0_onehot*' 'u_dispatch.issue1_onehot*'
 ECO_PROVE := 'u_msg_out.*' 'u_fab_link.*' 'u_table.*' 'u_host_link.*'
 ECO_PATCH_RUN = python3 scripts/eco_patch.py --target $(ECO_BUILD)/synth/kdir.v --liberty $(ECO_LIBERTY) \
   --ignore-ports 'scan_out*' --added-state $(ECO_ADDED_STATE) --prove-points $(ECO_PROVE)
 
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/synth/kdir.v $(FLOW_BUILD)/6_final.odb scripts/eco_patch.py
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(ECO_PATCH_RUN) --start $(FLOW_BUILD)/6_final.v --splice --insert $(ECO_INSERT) --prefix eco1a_ \
+	$(ECO_PATCH_RUN) --start $(FLOW_BUILD)/6_final.v --splice --insert $(ECO_INSERT) \
+	  --substitute $(ECO_SUBSTITUTE) --prefix eco1a_ \
 	  --tcl $(ECO_BUILD)/eco_edits_splice.tcl --netlist $(ECO_BUILD)/eco_spliced.v \
 	  --swept-list $(ECO_BUILD)/eco_swept_splice.txt --report $(ECO_BUILD)/reports/eco_splice.txt \
 	  > $(ECO_BUILD)/logs/5_5_splice.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/5_5_splice.log; exit 1)

@@ -1047,7 +1047,7 @@ def main():
             found = 0
             for inverted, wanted in ((False, value), (True, ~value & start_sim.mask)):
                 for net in all_values.get(wanted, ()):
-                    if net in substitute:
+                    if net in substitute or net in inserted:
                         continue
                     if prover.equal_under(prover.literal(start, net), -literal if inverted else literal,
                                           assumptions):
