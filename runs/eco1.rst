@@ -6,7 +6,7 @@ Release 1.2 takes the request turn on the fabric lane and the output-path fix
 the routed database of release 1.1 as a functional ECO. The start is the routed
 database that ``make route`` rebuilt from ``809f85d`` on 2026-12-23 (DEF MD5
 ``c43c5f1da229fce0ba96f80dc0d439e4``, the release checksum). This record covers
-the first three trials of the ECO stage. None of them reached routing with
+the first four trials of the ECO stage. None of them reached routing with
 timing near the aim, and the ECO has not been signed off.
 
 Bench
@@ -83,6 +83,12 @@ changed endpoint at SS beside the same figure of the start (the placed trial).
      - 3,369
      - -201.3 ps
      - 1,281
+   * - 4
+     - as 3, and the issue vectors of both lanes take the new ones
+     - 3,361
+     - 2,383
+     - -257.7 ps
+     - 1,284
 
 In the start, read the same way (placement estimates on the routed cells),
 the worst of trial 3's endpoints was -20.8 ps and three were below zero; the
@@ -97,6 +103,15 @@ the incremental global route left an overflow of 199, and the detailed route
 stopped with 14,091 violations, most of them "more nets than tracks" at
 166 to 173 um by 145 to 147 um, over the dispatcher. Its first repair round
 added 3,874 cells, and the run was stopped there.
+
+Trial 4 named the issue vectors of both lanes as well (``issue0_onehot``,
+``issue1_onehot``) and gave every start net equal to one of them, under the reset
+state of the new registers, the new vector: 229 start nets. Its first pass added
+599 cells and swept 274, after which 51,280 of 51,638 points equalled the new
+netlist in random simulation. The SAT proofs of the second pass found 1,361
+points still different in rare cases, and it copied 2,762 cells for them. The
+placed trial legalized 245 cells over more than 12 rows (up to 31.8 um) and
+missed by 257.7 ps; it was stopped before routing.
 
 Causes
 ------
@@ -125,10 +140,11 @@ Causes
 Next
 ----
 
-- Name and keep the remaining terms of the selection (the forward and request
-  picks, the second choices and the take vectors) so that the first pass takes
-  in the whole change at nets of the start, and the second pass has no cones
-  left to copy.
+- Trace the points that trial 4's second pass still found different, from a
+  counterexample of their proof, to the start terms that compute the selection
+  outside the issue vectors, and name those terms too, so that the first pass
+  takes in the whole change at nets of the start and the second pass has no
+  cones left to copy.
 - Only then place and route. The placed trial must reach +20 ps at SS on every
   changed endpoint before detailed routing.
 
