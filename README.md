@@ -39,6 +39,21 @@ equal sign-off's, and the Liberty views carry the whole reset path at the
 reset pins. Release 1.0, the layout of `5f81359` (`doc/release_1.0.rst`),
 stays buildable from that commit.
 
+Release 1.2, in work, is a functional ECO on the routed database of release
+1.1: fabric requests keep a bounded share of the fabric lane while forwards
+keep arriving (`doc/interface.rst`, "Fabric requests under a full forward
+channel"; derivation in `doc/plan.rst`, "Fabric request share"). The RTL and
+testbench changes are patches in `eco/`, which `make eco_src` applies to a copy
+in `build/eco1`. The patched bench passes the sign-off command's design and
+bench checks of the ECO level (`signoff run signoff/kdir_eco1.toml --only
+design,bench`: worst wait 140 core_clk cycles, 5 fabric answers per 100
+forwards, bench runs 20.6 s), and the same bench fails on the RTL of release
+1.1 (3,147 cycles, no fabric request answered). The ECO stage (`make eco`,
+`scripts/eco_patch.py`, `flow/eco1.tcl`) is not closed: its placed trials
+miss setup at SS, and the ECO level is not signed off (`runs/eco1.rst`).
+Release 1.1 stays the signed-off layout, and its routed DEF rebuilds from this
+commit with its checksum.
+
 Commits named `85ffc95`, `85ea707`, `5c3d947` and `73196ea` in the run
 records belong to an earlier line of this history that was not kept; their
 changes stand in the commits from `de0a0b1` on (see `runs/closure.rst`).
@@ -123,6 +138,7 @@ What is open:
 | `scripts/` | floorplan check, clock report, layout figures, route check, GDS merge, layout picture, CI driver |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | design plan, interface specification, design review, integration notes for the chip (`doc/integration.rst`), release notes (`doc/release_1.0.rst`, `doc/release_1.1.rst`) |
+| `eco/` | patches of the functional ECO of release 1.2 and its make rules (`eco/eco1.mk`) |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -139,7 +155,9 @@ the route check (no router violation at all, no negative slack that
 the floorplan and scan check, the clock report, the layout figures, the
 offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
-the routed netlist, side by side. It ends with a line `N passed, N failed`.
+the routed netlist, side by side. It also applies the ECO patches to their
+copy and runs the ECO level's design and bench checks. It ends with a line
+`N passed, N failed`.
 The steps use fixed thread counts within 15 cores. The CI run of `315a2d8`,
 whose flow extracts each routed stage in the open timer, passed on a clean
 checkout in 3,059 s (51 minutes). `.ci/run` on a clean clone of `609eb4f`
@@ -191,7 +209,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make clocks_routed`, `make offset_table`, `make hold_buffers`,
 `make pin_tables`, `make reset_paths`,
 `make equiv_routed`, `make scan_shift`, `make reset_sim`, `make early`,
-`make check_floorplan`, `make picture`, and `make model` (the Murphi protocol
+`make check_floorplan`, `make picture`, the ECO level's `make eco_src`,
+`make eco_synth`, `make eco_patch`, `make eco` (the ECO stage),
+`make eco_route`, `make eco_gds` and `make eco_frozen`, and `make model` (the Murphi protocol
 models, outside CI, which needs the Debian package `rumur`). Each flow stage
 keeps a checksum of its inputs and is redone only when their content
 changes.
@@ -201,5 +221,6 @@ Tools the project needs: the `signoff` command (the project's sign-off; only
 equivalence tools named in `tools/README.rst`, OpenROAD (timing extraction of
 the routed stages and the hand-off SPEF, floorplan check, layout figures and
 pictures, with ImageMagick for `make picture`), KLayout's
-Python module (the GDS merge, `$PYTHON_EXE`), Verilator, and `rumur` for the
-models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+Python module (the GDS merge, `$PYTHON_EXE`), Verilator, `rumur` for the
+models, and the PyPI package `python-sat` (1.9.dev24 was used) for the ECO
+netlist comparison. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
