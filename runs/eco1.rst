@@ -148,6 +148,16 @@ Next
 - Only then place and route. The placed trial must reach +20 ps at SS on every
   changed endpoint before detailed routing.
 
+Own checks seen to fail
+-----------------------
+
+- The comparison's own check of the patched netlist failed on the netlists of
+  earlier versions of the script, at 93, 271 and 13 points, before the causes
+  (unproved net matches, a swept driver that a rewire still used, points
+  missed by simulation) were mended. It passed on trials 3 and 4.
+- ``scripts/eco_design.py`` stops when the copy lacks a file that the design
+  description names (tried on a copy holding only ``design.json``).
+
 What was not run
 ----------------
 
