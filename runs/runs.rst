@@ -166,3 +166,20 @@ matched SPEF, reset arcs with ideal clocks          0.0 ps              +0.6 ps 
 15:43, release 1.1 build (``a5c481f``), against     0.0 ps              -9.3 to -0.1 ps
 ``make signoff``; 19:03 against the release run                         (+2.4 at TT)
 ==================================================  ==================  ======================
+
+ECO trials of release 1.2
+-------------------------
+
+Each trial takes the routed database of release 1.1 rebuilt from ``809f85d``
+(DEF MD5 ``c43c5f1da229fce0ba96f80dc0d439e4``) and the netlist synthesized from
+the patched copy, on 2026-12-23 and 24, at eight threads. Details in
+``runs/eco1.rst``.
+
+=======================================  ===========  ===========  ==============  =========
+Trial                                    Cells added  Cells swept  Placed, SS      Router
+=======================================  ===========  ===========  ==============  =========
+1, the new netlist's cones               2,681        2,819        -113.1 ps       14,091
+2, drivers rewired where they can        1,891        2,122        not placed      -
+3, named terms, then cones               4,760        3,369        -201.3 ps       17,889
+4, named terms and issue vectors         3,361        2,383        -257.7 ps       -
+=======================================  ===========  ===========  ==============  =========
