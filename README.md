@@ -112,15 +112,18 @@ What is open:
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
   `runs/size_cuts.rst`). The whole sign-off run of release 1.1 took 3 hours
   23 minutes at 8 jobs on this machine.
-- Mutant 3 survives as a miss. A directed test puts the edit at every entry
-  that a socket request can take (0 to 6) and passes on the mutant, which
-  changes only entry 11; 3 is argued unreachable at the ports but has no
+- Mutant 3 survives as a miss. It changes only entry 11, and socket
+  admission leaves at least four general entries free, so a socket edit sits
+  at entry 8 or lower. The directed rounds put the edit at entries 0 to 6, the
+  ECO bench adds one with fabric reads at entries 8 to 11 and the edit at 6,
+  and both pass on the mutant; 3 is argued unreachable at the ports but has no
   proof. 8, 93, 94 and 108 are argued equivalent at the ports
-  (`runs/mutants.rst`). Fabric requests can starve behind a full forward
-  channel, which the specification allows but which is a weakness.
+  (`runs/mutants.rst`). In release 1.1 fabric requests can starve behind a
+  full forward channel, which the specification allows but which is a
+  weakness; the patches of release 1.2 bound it (above).
 - The RTL simulation of the testbench took 38.0 s in the release build's
   sign-off and 39.9 s on a loaded machine, against the 40 s that the bench is
-  allowed in all.
+  allowed in all. The shortened bench of the ECO patches took 20.9 s.
 - One shift hold endpoint (`u_fab_link.u_request_fifo.g_output_reg.u_output.q[44]`)
   reads 3.1 ps less slack in the flow than at sign-off on the same SPEF; the
   difference in the two timers' delay calculation was not traced.
