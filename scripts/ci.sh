@@ -45,13 +45,16 @@ step() {
 ( step coverage signoff run signoff/kdir.toml -j 4 --only coverage,mutants --out build/signoff/ci_coverage ) &
 
 # LAYOUT AT FULL SIZE
+# The early sign-off run needs only the placed DEF, so it starts as soon as placement ends and
+# runs beside the rest of the flow.
+step place make place FLOW_THREADS="$FLOW_THREADS"
+( step early signoff run signoff/kdir.toml -j 2 --early build/flow/3_3_place.def --out build/signoff/ci_early ) &
 step flow make route FLOW_THREADS="$FLOW_THREADS"
 step route_check python3 scripts/route_check.py build/flow/logs/6_final.log signoff/pending \
   build/flow/logs/5_2_droute.log build/flow/logs/5_4_shift.log build/flow/logs/5_5_eco.log
 
 # LAYOUT AND NETLIST CHECKS
 # These read the routed database and netlist and start once the flow has ended.
-( step early signoff run signoff/kdir.toml -j 2 --early build/flow/3_3_place.def --out build/signoff/ci_early ) &
 ( step floorplan make check_floorplan; step figures make figures; step offset_table make offset_table \
     OFFSET_TABLE=build/ci/offset_table.rst; step hold_buffers make hold_buffers HOLD_BUFFERS=build/ci/hold_buffers.rst ) &
 ( step clocks make clocks_routed FLOW_THREADS=2 ) &
