@@ -161,7 +161,10 @@ netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It also applies the ECO patches to their
 copy and runs the ECO level's design and bench checks. It ends with a line
 `N passed, N failed`.
-The steps use fixed thread counts within 15 cores. The CI run of `315a2d8`,
+The steps use fixed thread counts within 15 cores. `.ci/run` on a clean
+clone of `d7f4866` with an empty HOME passed all 17 steps in 892 s, with the
+early sign-off run (696 s) beside routing, and rebuilt the routed DEF of
+release 1.1 with its checksum. The CI run of `315a2d8`,
 whose flow extracts each routed stage in the open timer, passed on a clean
 checkout in 3,059 s (51 minutes). `.ci/run` on a clean clone of `609eb4f`
 with an empty HOME passed all 15 steps in 3,016 s, and its flow rebuilt the
