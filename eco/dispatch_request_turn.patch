@@ -81,7 +81,19 @@
  
    always_comb begin
      issue0_onehot = pick0;
-@@ -786,6 +801,8 @@
+@@ -688,7 +703,10 @@
+   logic wb_start;
+ 
+   assign wb_start     = issue0_onehot[5] && host_incoming_wb;
+-  assign host_take    = wb_start ? 5'd0 : issue0_onehot[5:1];
++  (* keep *) logic [4:0] host_take_next;
++
++  assign host_take_next = wb_start ? 5'd0 : issue0_onehot[5:1];
++  assign host_take    = host_take_next;
+   assign fwd_take     = issue1_onehot[5:1];
+   assign req_take     = issue1_onehot[10:6];
+   assign rep_taken    = issue0_onehot[0];
+@@ -786,6 +804,8 @@
        slot_issued_2 <= '0;
        lane_bubble   <= '0;
        priority1     <= 1'b0;
@@ -90,7 +102,7 @@
      end else begin
        // The second cycle of a corrected lookup counts as another lookup
        bank_issued_1 <= bank_issue_now | bank_blocked;
-@@ -810,6 +827,14 @@
+@@ -810,6 +830,14 @@
        if (conflict) begin
          priority1 <= !priority1;
        end

@@ -56,7 +56,8 @@ ECO_ADDED_STATE := 'u_dispatch.fwd_run*=0' 'u_dispatch.req_turn*=0' 'net:u_msg_o
 ECO_INSERT := 'u_dispatch.fwd_offer*=and_not:u_dispatch.req_first' 'u_dispatch.lane0_yields=or:u_dispatch.req_first' \
   'u_msg_out.direct_send=and_not:u_msg_out.direct_held' 'u_msg_out.want_offer=and_not:u_msg_out.offer_held' \
   'u_msg_out.want_cfg=and_not:u_msg_out.cfg_held'
-ECO_SUBSTITUTE := 'u_dispatch.issue0_onehot*' 'u_dispatch.issue1_onehot*'
+ECO_SUBSTITUTE := 'u_dispatch.issue0_onehot*' 'u_dispatch.issue1_onehot*' 'u_dispatch.host_take_next*' \
+  'u_msg_out.send_gathered' 'u_msg_out.send_offer' 'u_msg_out.send_cfg'
 ECO_PROVE := 'u_msg_out.*' 'u_fab_link.*' 'u_table.*' 'u_host_link.*'
 ECO_PATCH_RUN = python3 scripts/eco_patch.py --target $(ECO_BUILD)/synth/kdir.v --liberty $(ECO_LIBERTY) \
   --ignore-ports 'scan_out*' --added-state $(ECO_ADDED_STATE) --prove-points $(ECO_PROVE)
