@@ -6,7 +6,7 @@ Release 1.2 takes the request turn on the fabric lane and the output-path fix
 the routed database of release 1.1 as a functional ECO. The start is the routed
 database that ``make route`` rebuilt from ``809f85d`` on 2026-12-23 (DEF MD5
 ``c43c5f1da229fce0ba96f80dc0d439e4``, the release checksum). This record covers
-the first four trials of the ECO stage. None of them reached routing with
+the first five trials of the ECO stage. None of them reached routing with
 timing near the aim, and the ECO has not been signed off.
 
 Bench
@@ -89,6 +89,12 @@ changed endpoint at SS beside the same figure of the start (the placed trial).
      - 2,383
      - -257.7 ps
      - 1,284
+   * - 5
+     - as 4, and lane 0's take vector and the fabric send selects
+     - 2,232
+     - 1,686
+     - -278.6 ps
+     - 1,289
 
 In the start, read the same way (placement estimates on the routed cells),
 the worst of trial 3's endpoints was -20.8 ps and three were below zero; the
@@ -112,6 +118,17 @@ netlist in random simulation. The SAT proofs of the second pass found 1,361
 points still different in rare cases, and it copied 2,762 cells for them. The
 placed trial legalized 245 cells over more than 12 rows (up to 31.8 um) and
 missed by 257.7 ps; it was stopped before routing.
+
+Trial 5 named lane 0's take vector and the three send selects of the output
+path as well. Its first pass added 613 cells and swept 303, after which
+50,751 points equalled the new netlist in simulation (fewer than in trial 4,
+so some of the new substitutions take in terms that the routed netlist also
+uses in their old sense, which the second pass then mends); the second pass
+copied 1,624 cells for 1,211 points. The patch is the smallest so far, but the
+placed trial missed by 278.6 ps at ``u_dispatch.bank_issued_1[0]``: the new
+issue vectors come from copied, unrepaired selection logic and now drive the
+routed windows and S2 registers over long wires. It was stopped before
+routing.
 
 Causes
 ------
@@ -145,6 +162,13 @@ Next
   outside the issue vectors, and name those terms too, so that the first pass
   takes in the whole change at nets of the start and the second pass has no
   cones left to copy.
+- Trials 3 to 5 show that the patch shrinks as more terms are named, while
+  the placed slack gets worse, because the copied selection logic is the
+  slowest part of the design and is placed where sites are free. The new
+  selection cells need the frozen flow's repair strength (sizing, SLVT,
+  buffering of their large fanouts) and sites next to their loads, or a
+  restructured turn logic that adds no depth to the issue vectors (the turn
+  decided a cycle ahead from registered window state).
 - Only then place and route. The placed trial must reach +20 ps at SS on every
   changed endpoint before detailed routing.
 

@@ -182,4 +182,5 @@ Trial                                    Cells added  Cells swept  Placed, SS   
 2, drivers rewired where they can        1,891        2,122        not placed      -
 3, named terms, then cones               4,760        3,369        -201.3 ps       17,889
 4, named terms and issue vectors         3,361        2,383        -257.7 ps       -
+5, as 4 and take and send selects        2,232        1,686        -278.6 ps       -
 =======================================  ===========  ===========  ==============  =========
