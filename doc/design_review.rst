@@ -276,8 +276,8 @@ and from the first ECO trials on the routed database of release 1.1
        into ``lane0_yields``, kept through synthesis, so that the database
        can take the change at those nets.
      - placed trial (``flow/eco1.tcl``), sign-off goal on setup slack
-     - open: the first trial, with whole cones copied, missed by 113 ps at
-       SS on 881 endpoints (``runs/eco1.rst``)
+     - open: five placed trials missed by 113 to 279 ps at SS on 881 to
+       1,289 endpoints (``runs/eco1.rst``)
    * - ECO-3
      - ``[frozen]`` placement fails in the frozen repair rounds, which resize
        old cells and run an unlocked detailed placement after the copy.
