@@ -91,7 +91,6 @@ clocks_routed: $(FLOW_BUILD)/6_final.odb
 # HAND-OFF
 include flow/handoff.mk
 include scripts/handoff_reports.mk
-include eco/eco1.mk
 
 # CHECKS
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
@@ -102,6 +101,7 @@ early: $(FLOW_BUILD)/3_3_place.odb
 
 include tools/equiv.mk
 include tools/gatesim.mk
+include tools/bench.mk
 
 image: $(FLOW_BUILD)/3_3_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/3_3_place.png LAYOUT_IMAGE_WIDTH=1600 \

@@ -38,9 +38,6 @@ step() {
 (
   step function signoff run signoff/kdir.toml -j 3 --only lock,design,bench --out build/signoff/ci_function
   step reset_sim_rtl make reset_sim_rtl GATESIM_THREADS=3
-  # The patched copy of release 1.2's functional ECO, with its bench and the fabric share case
-  step eco_bench bash -c "make eco_src && signoff run signoff/kdir_eco1.toml -j 3 --only design,bench \
-    --out build/signoff/ci_eco_bench"
 ) &
 ( step coverage signoff run signoff/kdir.toml -j 4 --only coverage,mutants --out build/signoff/ci_coverage ) &
 

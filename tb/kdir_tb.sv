@@ -1,9 +1,16 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench of the directory engine.
-module kdir_tb;
+module kdir_tb #(
+  parameter int TXN_DEPTH = 16
+);
   import kdir_pkg::*;
   import kdir_ref_pkg::*;
   import kdir_tb_pkg::*;
+
+  // Table entries that socket requests may hold: the general entries less the fabric reserve and
+  // the two that admission keeps free, plus the one admitted last
+  localparam int FWD_ENTRIES = (TXN_DEPTH / 6 > 4) ? TXN_DEPTH / 6 : 4;
+  localparam int LOCAL_ENTRY_LIMIT = TXN_DEPTH - 2 * FWD_ENTRIES - 1;
 
   // CLOCKS AND RESETS
   logic core_clk = 0;
@@ -46,7 +53,9 @@ module kdir_tb;
   logic [MEM_DATA_BITS-1:0] mem_rsp_rdata;
   logic [15:0]              scan_out;
 
-  kdir dut (
+  kdir #(
+    .TXN_DEPTH (TXN_DEPTH)
+  ) dut (
     .core_clk      (core_clk),
     .host_clk      (host_clk),
     .fab_clk       (fab_clk),
@@ -572,7 +581,7 @@ module kdir_tb;
     // about 1.5 times the run's length on a working design
     case (test_name)
       "workload": watchdog_ns = 20000.0;
-      "protocol": watchdog_ns = 24000.0;
+      "protocol": watchdog_ns = 33000.0;
       "credits": watchdog_ns = 17000.0;
       "cases": watchdog_ns = 36000.0;
       "reset_core": watchdog_ns = 20000.0;

@@ -33,6 +33,7 @@ module kdir_tb_fabric
   bit          home_refuse[line_t];      // requests for these lines are answered F_ERR REFUSED
   bit          forward_refuse[line_t];   // forwards for these lines are answered F_ERR REFUSED
   int unsigned done_hold[line_t];        // extra fab_clk cycles before a bench F_DONE for these lines
+  bit          done_wait[line_t];        // bench F_DONE for these lines waits while set
   bit          config_junk = 0;          // unused fields of F_CFG_WR carry nonzero values
   bit          edit_pause[line_t];       // bench edits of these lines stop after taking their turn
   int unsigned wait_limit = 8000;        // fab_clk cycles an exchange may take
@@ -864,6 +865,8 @@ module kdir_tb_fabric
       repeat (done_hold[line])
         @(posedge fab_clk);
     end
+    while (done_wait.exists(line) && epoch == my_epoch)
+      @(posedge fab_clk);
     if (epoch != my_epoch)
       return;
     bench_edit_active[line]--;

@@ -15,7 +15,6 @@ package kdir_tb_pkg;
   localparam longint unsigned DIR_REGION_BEATS = 64'h1_0000_0000;
   localparam longint unsigned RC_REGION_BEATS  = 64'd16384;
 
-  localparam int LOCAL_ENTRY_LIMIT = 7;  // table entries local requests may hold at TXN_DEPTH 16
   localparam int REQUEST_WINDOW = 4;     // dispatcher window of each link
 
   // Receive slots of the block per VC (request, forward, response)
