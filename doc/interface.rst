@@ -408,7 +408,7 @@ Host link messages
      - socket to block
      - if the socket held M
      - socket, line, txn (of the snoop), state (socket's state before the
-       snoop)
+       snoop, not used by the block)
      - none
    * - 0x11
      - ``H_DATA``
@@ -788,9 +788,10 @@ leaves the lists as they stand. The home entry keeps
 its last applied value. Repair is left to the management software. An error
 reply to a socket ends that socket's request. An error report is an ``F_ERR``
 with state 3, ptr = the node whose edit failed and the failing request's line
-and ``txn``. A report received by this block is passed to socket 0 as
-``H_ERR`` with state 3 and the same ptr, line and status. It is not a reply
-and does not count against the outstanding limit.
+and ``txn`` (for a socket's request, the socket's ``txn``). A report received
+by this block is passed to socket 0 as ``H_ERR`` with state 3 and the same
+ptr, line and status. It is not a reply and does not count against the
+outstanding limit.
 
 The home matches ``F_DONE`` by line, ``src`` and ``txn``. An ``F_DONE`` that
 matches no open edit (a late one after a timeout) is dropped.
@@ -934,9 +935,10 @@ Resets
 ------
 
 Each reset is active low, asserted asynchronously and released synchronously
-to its own clock. Every reset pulse must last at least 8 ns with all clocks
-running. The outputs ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid``
-and ``mem_rsp_ready`` are forced to 0 directly by the reset pins behind them,
+to its own clock. Every reset pulse must last at least 8 ns with every clock
+running at the period given under Clocks and modes. The outputs
+``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid`` and
+``mem_rsp_ready`` are forced to 0 directly by the reset pins behind them,
 with no clock edge needed. Every other output reaches its reset value within
 three rising edges of its clock after the assertion, because the reset first
 passes a two-flop synchronizer, and must be ignored while its own reset is
@@ -985,9 +987,11 @@ after it.
 
 An access in the first cycle after a reset ends is not accepted on a ready
 port (ready is still 0 behind the synchronizer) and must be held by its
-sender. A fabric neighbour cannot send before it has credits. A message whose
-head was cleared by a core reset is dropped whole on the link side, also its
-flits that arrive after the release.
+sender. A pulse on ``fab_tx_credit`` in the first fab_clk cycle after
+``fab_rst_n`` rises is not counted, so the neighbour starts returning its
+credits one cycle later. A fabric neighbour cannot send before it has
+credits. A message whose head was cleared by a core reset is dropped whole on
+the link side, also its flits that arrive after the release.
 
 Where requests meet
 -------------------
@@ -1022,7 +1026,7 @@ Where requests meet
        ``H_ERR`` (REFUSED) when the node has lost the line (a purge or an
        eviction).
    * - ``H_EVICT`` or ``H_UPGRADE`` crossing a snoop
-     - The snoop is answered with state I. ``H_EVICT`` is acknowledged.
+     - The snoop is answered without data. ``H_EVICT`` is acknowledged.
        ``H_UPGRADE`` is answered ``H_DATA`` (M).
    * - two neighbours unlinking one line
      - The home grants one unlink at a time. The second sees the pointers
@@ -1054,8 +1058,9 @@ while forwards keep arriving. The bound holds under these conditions:
   once;
 - the home memory is ready (``mem_req_ready`` high) and answers within its
   usual latency;
-- at most four fabric requests for lines homed here are open at a time (the
-  table keeps five general entries for fabric requests);
+- at most four fabric requests for lines homed here are open at a time, each
+  for its own line, a request being open from its first flit until its
+  ``F_DONE`` arrives;
 - the node's sockets may send requests for home lines at the same time,
   including requests that hit the home directory cache.
 
