@@ -489,7 +489,7 @@ module kdir_dispatch
   logic [4:0]  req_admit;
   logic [4:0]  fwd_admit;
   logic [4:0]  host_ok;
-  (* keep *) logic [4:0] req_ok;
+  logic [4:0]  req_ok;
   logic [4:0]  fwd_ok_vector;
   logic        replay_ok;
   logic        done_ok;
@@ -560,8 +560,8 @@ module kdir_dispatch
   // conflict. F_DONE keeps first place and is not counted.
   logic        req_turn;
   logic [1:0]  fwd_run;
-  (* keep *) logic req_first;
-  (* keep *) logic [4:0] fwd_offer;
+  logic        req_first;
+  logic [4:0]  fwd_offer;
 
   assign req_first = req_turn && req_ok != 5'd0;
   assign fwd_offer = fwd_ok_vector & ~{5{req_first}};
@@ -646,9 +646,9 @@ module kdir_dispatch
   logic        conflict;
   logic        alt0_any;
   logic        alt1_any;
-  (* keep *) logic lane0_yields;
-  (* keep *) logic [5:0] issue0_onehot;
-  (* keep *) logic [10:0] issue1_onehot;
+  logic        lane0_yields;
+  logic [5:0]  issue0_onehot;
+  logic [10:0] issue1_onehot;
   logic        issue0;
   logic        issue1;
 
@@ -703,10 +703,7 @@ module kdir_dispatch
   logic wb_start;
 
   assign wb_start     = issue0_onehot[5] && host_incoming_wb;
-  (* keep *) logic [4:0] host_take_next;
-
-  assign host_take_next = wb_start ? 5'd0 : issue0_onehot[5:1];
-  assign host_take    = host_take_next;
+  assign host_take    = wb_start ? 5'd0 : issue0_onehot[5:1];
   assign fwd_take     = issue1_onehot[5:1];
   assign req_take     = issue1_onehot[10:6];
   assign rep_taken    = issue0_onehot[0];

@@ -267,9 +267,9 @@ module kdir_msg_out
   logic [1:0]           offer_vc;
   logic [1:0]           gather_vc;
   logic                 fab_gathering;
-  (* keep *) logic       send_gathered;
-  (* keep *) logic       send_offer;
-  (* keep *) logic       send_cfg;
+  logic       send_gathered;
+  logic       send_offer;
+  logic       send_cfg;
   logic                 drop_offer;
   logic                 gather_drop;
 
@@ -321,12 +321,12 @@ module kdir_msg_out
   logic direct_blocked;
   logic [INDEX_BITS-1:0] direct_index;
   logic gathered_waiting;
-  (* keep *) logic direct_held;
-  (* keep *) logic offer_held;
-  (* keep *) logic cfg_held;
-  (* keep *) logic want_gathered;
-  (* keep *) logic want_cfg;
-  (* keep *) logic want_offer;
+  logic direct_held;
+  logic offer_held;
+  logic cfg_held;
+  logic want_gathered;
+  logic want_cfg;
+  logic want_offer;
 
   assign gathered_waiting = fab_gathering && !gather_drop && gather_done;
   assign direct_held   = gathered_waiting && gather_vc == direct_vc;
@@ -336,7 +336,9 @@ module kdir_msg_out
   assign want_cfg      = cfg_ack_valid && fab_send_ready[VC_RSP] && !cfg_held;
   assign want_offer    = offer_valid && !out_drop[offer_entry] && !offer_data && fab_send_ready[offer_vc]
                       && !offer_held;
-  (* keep *) logic direct_send;
+
+  logic direct_send;
+
   assign direct_send   = direct_valid && fab_link_up && fab_send_ready[direct_vc] && !direct_yield && !direct_held;
   assign direct_sent   = direct_send;
   assign direct_blocked = direct_sent && (want_gathered || want_cfg || want_offer);
