@@ -558,6 +558,7 @@ module kdir_tb #(
   initial begin wait (test_started); if (test_name == "config")     begin known_test = 1; test_config();     test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "protocol")   begin known_test = 1; test_protocol();   test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "cases")      begin known_test = 1; test_cases();      test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "error_src")  begin known_test = 1; error_src();       test_finished = 1; end end
 
   initial begin
     #1;
@@ -572,6 +573,7 @@ module kdir_tb #(
     case (test_name)
       "workload", "config": return 16'h0100;
       "reset_core", "reset_host", "reset_fab": return 16'd4;
+      "error_src": return 16'd0;
       default: return 16'd0;
     endcase
   endfunction
@@ -588,6 +590,7 @@ module kdir_tb #(
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
       "evict": watchdog_ns = 30000.0;
+      "error_src": watchdog_ns = 1200.0;
       "ecc": watchdog_ns = 75000.0;
       "config", "memory": watchdog_ns = 18000.0;
       default: watchdog_ns = 10000.0;

@@ -382,9 +382,6 @@ module kdir_tb_host
 
     if (header.line != request.line)
       fail("host reply", $sformatf("%s for line %010h is answered for line %010h", label, request.line, header.line));
-    if (header.src != model.this_node || header.dst != 0)
-      fail("host reply", $sformatf("%s: src %0d dst %0d, expected %0d and 0", label, header.src, header.dst,
-                                   model.this_node));
 
     refuse_possible = refusal_possible(request, entry, refuse_required);
     if (request.opcode == H_WB) begin
@@ -478,6 +475,9 @@ module kdir_tb_host
   function automatic void receive(message_t message);
     if (trace)
       $display("TRACE %0.3f ns host in  %s", $realtime, describe(message.header));
+    if (message.header.src != model.this_node || message.header.dst != 0)
+      fail("host message", $sformatf("src %0d dst %0d, expected %0d and 0: %s", message.header.src,
+                                     message.header.dst, model.this_node, describe(message.header)));
     case (message.header.opcode)
       H_SNP_INV: answer_snoop(message);
       H_DATA, H_ACK, H_ERR: check_reply(message);

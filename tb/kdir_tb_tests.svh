@@ -1954,6 +1954,38 @@
     end
   endtask
 
+  // ERROR REPORTS PASSED ON TO SOCKET 0
+  // Each report must reach socket 0 as H_ERR with state 3, the report's
+  // ptr, line and status, src NODE_ID and dst 0.
+  task automatic error_src();
+    node_t senders[2];
+    logic [1:0] statuses[2];
+    senders[0] = 1;
+    senders[1] = 4;
+    statuses[0] = STATUS_TIMEOUT;
+    statuses[1] = STATUS_ECC;
+    for (int k = 0; k < 2; k++) begin
+      line_t line;
+      header_t got;
+      int unsigned reports_before;
+      int unsigned waited;
+      line = make_line(2 + k, 4, 8'h90, 14300 + k);
+      reports_before = u_host.reports;
+      u_fabric.send_report(senders[k], line, statuses[k]);
+      waited = 0;
+      while (u_host.reports == reports_before && waited < 500) begin
+        wait_cycles(1);
+        waited++;
+      end
+      got = u_host.last_report;
+      if (u_host.reports != reports_before + 1 || got.opcode != H_ERR || got.socket != 0 || got.src != THIS_NODE ||
+          got.dst != 0 || got.state != 2'd3 || got.ptr != senders[k] || got.line != line ||
+          got.status != statuses[k] || got.has_data)
+        fail("error report", $sformatf("report of node %0d for line %010h, status %0d: %0d reached socket 0, last %s",
+                                       senders[k], line, statuses[k], u_host.reports - reports_before, describe(got)));
+    end
+  endtask
+
   task automatic test_cases();
     line_t lines[$];
     line_t victim;
@@ -2142,6 +2174,7 @@
       u_fabric.home_read(3, line, ok);
     end
 
+    error_src();
     snoop_limit();
     forward_snoop_reads();
     purged_victim_rounds();
