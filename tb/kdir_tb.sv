@@ -558,6 +558,7 @@ module kdir_tb #(
   initial begin wait (test_started); if (test_name == "config")     begin known_test = 1; test_config();     test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "protocol")   begin known_test = 1; test_protocol();   test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "cases")      begin known_test = 1; test_cases();      test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "evict_purge") begin known_test = 1; evict_purge();   test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "error_src")  begin known_test = 1; error_src();       test_finished = 1; end end
 
   initial begin
@@ -573,7 +574,7 @@ module kdir_tb #(
     case (test_name)
       "workload", "config": return 16'h0100;
       "reset_core", "reset_host", "reset_fab": return 16'd4;
-      "error_src": return 16'd0;
+      "evict_purge", "error_src": return 16'd0;
       default: return 16'd0;
     endcase
   endfunction
@@ -589,7 +590,8 @@ module kdir_tb #(
       "reset_core": watchdog_ns = 20000.0;
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
-      "evict": watchdog_ns = 30000.0;
+      "evict": watchdog_ns = 33000.0;
+      "evict_purge": watchdog_ns = 5500.0;
       "error_src": watchdog_ns = 1200.0;
       "ecc": watchdog_ns = 75000.0;
       "config", "memory": watchdog_ns = 18000.0;

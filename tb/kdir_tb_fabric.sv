@@ -513,6 +513,9 @@ module kdir_tb_fabric
           if (!header.has_data && model.current(entry) !== entry.memory)
             fail("data", $sformatf("%s: the node leaves without data while it holds the only copy of the last value",
                                    label));
+          if (header.has_data && entry.node_state[self] == ST_S)
+            fail("fabric done", $sformatf("%s: the node leaves a line it holds in S, expected no data, got %s", label,
+                                          describe(header)));
           model.check_sockets_clear(entry, label);
           model.remove_member(entry, self);
         end

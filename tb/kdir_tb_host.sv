@@ -64,6 +64,8 @@ module kdir_tb_host
   logic [7:0]  next_txn[2];
   int unsigned snoops_open = 0;
   event        reply_taken;
+  event        snoop_received;
+  line_t       last_snoop_line;
 
   message_t    request_queue[$];
   message_t    response_queue[$];
@@ -305,6 +307,8 @@ module kdir_tb_host
     entry = model.get(header.line);
     snoops++;
     snoops_open++;
+    last_snoop_line = header.line;
+    ->snoop_received;
     if (snoops_open > SNOOP_LIMIT)
       fail("snoop limit", $sformatf("%0d snoops outstanding", snoops_open));
 

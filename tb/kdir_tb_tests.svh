@@ -874,6 +874,7 @@
     u_host.tx_ready_percent = 100;
 
     least_recent_victims();
+    evict_purge();
   endtask
 
   // LEAST RECENTLY USED VICTIM
@@ -979,6 +980,100 @@
     wait_cycles(200 + random_below(100));
     u_fabric.home_hold.delete();
     wait_host_idle();
+  endtask
+
+  // DEMOTED VICTIM
+  // Socket 0 holds four lines of one set dirty and a fifth miss evicts one
+  // of them. Node 2 reads the victim 0 to 3 cycles after its snoop leaves,
+  // so the F_INSERT waits for the snoop response (held 20 to 64 host_clk
+  // cycles) and leaves the node in S. Node 3 then takes the line, with its
+  // ownership request ahead of the unlink at the home in the first four
+  // rounds and behind it in the last four. The purge must be answered S
+  // without data, and the unlink's F_DONE must carry no data.
+  task automatic evict_purge();
+    for (int round = 0; round < 8; round++) begin
+      automatic bit purge_first = round < 4;
+      automatic int unsigned offset = round % 4;
+      automatic int unsigned hold = purge_first ? 20 + 14 * offset : 64 - 14 * offset;
+      automatic line_t victim;
+      line_t lines[$];
+      realtime snooped_at;
+      int unsigned snoops_before;
+      int unsigned finished;
+      int unsigned waited;
+
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(make_line(1, 3, 77 + round, 14200 + 10 * round + i));
+        u_host.issue(0, H_RD_OWN, lines[i]);
+      end
+      wait_host_idle();
+      foreach (lines[i])
+        u_host.snoop_hold[lines[i]] = 1;
+      snoops_before = u_host.snoops;
+      u_host.issue(1, H_RD_SHARED, make_line(1, 3, 77 + round, 14200 + 10 * round + 4));
+
+      waited = 0;
+      while (u_host.snoops == snoops_before && waited < 4000) begin
+        @(u_host.snoop_received or posedge core_clk);
+        waited++;
+      end
+      if (u_host.snoops == snoops_before || !(u_host.last_snoop_line inside {lines})) begin
+        fail("eviction", $sformatf("round %0d: a fifth miss to a full set sent no victim snoop", round));
+        u_host.release_snoops();
+        wait_host_idle();
+        continue;
+      end
+      victim = u_host.last_snoop_line;
+      snooped_at = $realtime;
+      note($sformatf("round %0d: victim %010h, node 2 reads after %0d cycles, snoop held %0d host_clk cycles, %s",
+                     round, victim, offset, hold, purge_first ? "purge first" : "unlink first"));
+      fork
+        begin
+          repeat (hold)
+            @(posedge host_clk);
+          u_host.release_snoops();
+        end
+      join_none
+
+      wait_cycles(offset);
+      finished = 0;
+      fork
+        begin
+          bit ok;
+          u_fabric.remote_read(2, victim, ok);
+          finished++;
+        end
+      join_none
+
+      if (purge_first)
+        wait_cycles(2);
+      else begin
+        waited = 0;
+        while (waited < 4000) begin
+          if (u_fabric.request_seen.exists(victim))
+            if (u_fabric.request_seen[victim] > snooped_at)
+              break;
+          wait_cycles(1);
+          waited++;
+        end
+        if (waited >= 4000)
+          fail("eviction", $sformatf("round %0d: no F_UNLINK of the victim %010h reached the home", round, victim));
+      end
+      fork
+        begin
+          bit ok;
+          u_fabric.remote_own(3, victim, ok);
+          finished++;
+        end
+      join_none
+
+      wait_host_idle();
+      waited = 0;
+      while (finished < 2 && waited < 4000) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
   endtask
 
   // ECC ERRORS INJECTED THROUGH ECC_INJECT
