@@ -436,6 +436,7 @@ module kdir_txn_table
     logic [1:0]    word_bits;
     logic [10:0]   h;
     logic          victim_line;
+    logic          victim_data;   // the victim's F_DONE carries the line
     logic          needs_data;
     logic [1:0]    grant;
     logic [NODE_BITS-1:0] victim_home;
@@ -451,6 +452,7 @@ module kdir_txn_table
     h           = r.aux[10:0];
     victim_home = r.aux[28:23];
     victim_line = (r.cont == P_UNLINK);
+    victim_data = r.vstate == ST_M || (r.dirty && r.vstate[1]);
     needs_data  = 1'b0;
     grant       = ST_S;
 
@@ -733,11 +735,11 @@ module kdir_txn_table
             n = fail_with(n, r.rsp_opcode == F_ERR ? r.rsp_status : STATUS_TIMEOUT);
           end else if (r.pb_null) begin
             n = emit(n, 1'b1, VC_RSP, F_DONE, victim_home, r.pa_null ? HOME_UNCACHED : HOME_FRESH, STATUS_OK,
-                     r.pa_null, r.pa, 1'b0, own_tag, r.vstate == ST_M || r.dirty, 1'b1, 1'b0, AFTER_REPLAY);
+                     r.pa_null, r.pa, 1'b0, own_tag, victim_data, 1'b1, 1'b0, AFTER_REPLAY);
             n.phase = P_RESERVE;
           end else begin
             n = emit(n, 1'b1, VC_RSP, F_DONE, victim_home, 2'd3, STATUS_OK, 1'b0, '0, 1'b0, own_tag,
-                     r.vstate == ST_M || r.dirty, 1'b1, 1'b0, AFTER_REPLAY);
+                     victim_data, 1'b1, 1'b0, AFTER_REPLAY);
             n.phase = P_RESERVE;
           end
         end
@@ -1102,9 +1104,11 @@ module kdir_txn_table
           if (r.aux[8] && p.owner_open) begin
             // Wait until the edit's snoops are answered and its data is written
             n.replay = 1'b1;
-          end else if (r.aux[8] && p.owner_victim) begin
+          end else if (r.aux[8] && p.owner_victim && r.vstate[1]) begin
             // An eviction keeps the dirty data in its slot until the home
-            // grants the unlink, which waits for this purge: send from there
+            // grants the unlink, which waits for this purge: send from there.
+            // An F_INSERT that passed the data on has left the entry in S,
+            // and the purge then finds a clean member.
             n.aux[8]  = 1'b0;
             n.slot    = p.owner_slot;
             n.vstate  = ST_M;
