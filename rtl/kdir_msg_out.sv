@@ -243,10 +243,20 @@ module kdir_msg_out
     end
   end
 
+  // A report keeps the fields of the F_ERR it passes on, and like every
+  // host message leaves with src = NODE_ID and dst = 0
+  header_t host_report;
+
+  always_comb begin
+    host_report     = header_t'(report_header);
+    host_report.src = node_id;
+    host_report.dst = '0;
+  end
+
   assign host_send_valid  = host_message_send || host_report_send;
   assign host_send_header = host_message_send
                           ? build(host_sent_fields, line_of(host_fields, entry_line[head_entry], entry_victim[head_entry]), node_id)
-                          : report_header;
+                          : FLIT_BITS'(host_report);
   assign host_send_data   = gather_data;
   assign queue_pop        = host_entry_send || host_discard;
   assign host_sent_valid  = queue_pop;
