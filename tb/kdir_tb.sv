@@ -550,6 +550,7 @@ module kdir_tb #(
   initial begin wait (test_started); if (test_name == "reset_core") begin known_test = 1; test_reset(0);     test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "reset_host") begin known_test = 1; test_reset(1);     test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "reset_fab")  begin known_test = 1; test_reset(2);     test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "reset_phase") begin known_test = 1; test_reset_phase(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "table_full") begin known_test = 1; test_table_full(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "credits")    begin known_test = 1; test_credits();    test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "memory")     begin known_test = 1; test_memory();     test_finished = 1; end end
@@ -571,7 +572,7 @@ module kdir_tb #(
   function automatic logic [15:0] first_timeout();
     case (test_name)
       "workload", "config": return 16'h0100;
-      "reset_core", "reset_host", "reset_fab": return 16'd4;
+      "reset_core", "reset_host", "reset_fab", "reset_phase": return 16'd4;
       default: return 16'd0;
     endcase
   endfunction
@@ -584,7 +585,8 @@ module kdir_tb #(
       "protocol": watchdog_ns = 33000.0;
       "credits": watchdog_ns = 17000.0;
       "cases": watchdog_ns = 36000.0;
-      "reset_core": watchdog_ns = 20000.0;
+      "reset_core": watchdog_ns = 36000.0;
+      "reset_phase": watchdog_ns = 27000.0;
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
       "evict": watchdog_ns = 30000.0;

@@ -38,6 +38,8 @@ module kdir_tb_fabric
   bit          edit_pause[line_t];       // bench edits of these lines stop after taking their turn
   int unsigned wait_limit = 8000;        // fab_clk cycles an exchange may take
   bit          trace = 0;                // print every message
+  bit          early_sample = 0;         // take fab_rx_credit input_path_ns before the edge
+  real         input_path_ns = 0.3;
   node_t       mgmt_node = 0;
 
   // STATISTICS
@@ -1628,6 +1630,17 @@ module kdir_tb_fabric
                                      fab_rx_credit, fab_rst_n, core_rst_n));
   end
 
+  // The neighbour's input path: with early_sample set, it takes the credits
+  // that were on the pins input_path_ns before its clock edge.
+  logic [2:0] credit_delayed;
+
+  always @(fab_rx_credit)
+    credit_delayed <= #(input_path_ns) fab_rx_credit;
+
+  function automatic logic [2:0] credit_seen();
+    return early_sample ? credit_delayed : fab_rx_credit;
+  endfunction
+
   always begin
     @(posedge fab_clk);
     cycle++;
@@ -1653,13 +1666,15 @@ module kdir_tb_fabric
 
     if (fab_rst_n && fab_reset_seen) begin
       // credits from the block
+      automatic logic [2:0] credit_in;
+      credit_in = credit_seen();
       for (int v = 0; v < 3; v++)
-        if (fab_rx_credit[v] === 1'b1) begin
+        if (credit_in[v] === 1'b1) begin
           credits[v]++;
           credit_pulses[v]++;
           if (credits[v] > receive_depth(v))
             fail("fabric credit", $sformatf("the block returns more than %0d credits on VC %0d", receive_depth(v), v));
-        end else if (fab_rx_credit[v] !== 1'b0 && core_rst_n)
+        end else if (credit_in[v] !== 1'b0 && core_rst_n)
           fail("fabric credit", $sformatf("fab_rx_credit[%0d] is unknown", v));
 
       // flits from the block

@@ -27,6 +27,8 @@ module kdir_tb_host
   int unsigned write_percent = 60;       // a socket given E writes at once
   bit          snoop_hold[line_t];       // snoop responses for these lines wait for release_snoops()
   bit          trace = 0;                // print every message
+  bit          early_sample = 0;         // take host_rx_ready input_path_ns before the edge
+  real         input_path_ns = 0.3;
 
   // STATISTICS
   int unsigned requests_accepted = 0;    // request headers taken in the workload window
@@ -227,6 +229,26 @@ module kdir_tb_host
     end
     if (outstanding.size() == 0)
       fail("host link", "requests or responses are still queued and not taken by the block");
+  endfunction
+
+  // A request that the block takes while core_rst_n is low is discarded with
+  // the link queues.
+  function automatic void forget_request(header_t header);
+    int key;
+    kdir_ref_line entry;
+    key = header.socket * 256 + header.txn;
+    if (!outstanding.exists(key))
+      return;
+    entry = model.get(outstanding[key].line);
+    model.mark_unknown(entry, "request taken during a core reset");
+    entry.socket_busy[outstanding[key].socket] = 0;
+    entry.writeback_pending[outstanding[key].socket] = 0;
+    if (outstanding[key].opcode == H_WB)
+      writebacks_open--;
+    line_open[outstanding[key].socket].delete(outstanding[key].line);
+    outstanding.delete(key);
+    forgotten[key] = 1;
+    lost_requests++;
   endfunction
 
   // Requests whose replies the block discards after a reset.
@@ -512,6 +534,17 @@ module kdir_tb_host
                                    host_rx_ready, host_rst_n, core_rst_n));
   end
 
+  // The socket's input path: with early_sample set, the socket takes the
+  // ready that was on the pin input_path_ns before its clock edge.
+  logic ready_delayed;
+
+  always @(host_rx_ready)
+    ready_delayed <= #(input_path_ns) host_rx_ready;
+
+  function automatic logic ready_seen();
+    return early_sample ? ready_delayed : host_rx_ready;
+  endfunction
+
   always begin
     @(posedge host_clk);
 
@@ -573,7 +606,7 @@ module kdir_tb_host
 
     // SOCKET TO BLOCK
     if (host_rst_n && host_reset_seen) begin
-      if (host_rx_valid && host_rx_ready === 1'b1) begin
+      if (host_rx_valid && ready_seen() === 1'b1) begin
         automatic header_t header;
         header = send_flits[0];
         if (!send_started) begin
@@ -583,6 +616,8 @@ module kdir_tb_host
             requests_accepted++;
           if (send_is_response)
             snoops_open--;
+          else if (!core_rst_n)
+            forget_request(header);
         end
         send_flits.pop_front();
         send_started = send_flits.size() > 0;
@@ -645,14 +680,13 @@ module kdir_tb_host
       send_started = 0;
       receive_flits.delete();
     end
-    // A message not yet begun is withdrawn. One already begun is finished
-    // after the reset, and the block drops its remaining flits.
+    // A message not yet begun is withdrawn at the next falling edge. One
+    // already begun is finished after the reset, and the block drops its
+    // remaining flits.
     if (!core_rst_n && core_reset_edges == 1) begin
       forget_open_requests("core reset", 1);
-      if (!send_started) begin
+      if (!send_started)
         send_flits.delete();
-        host_rx_valid = 0;
-      end
     end
 
     @(negedge host_clk);

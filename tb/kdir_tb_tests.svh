@@ -237,23 +237,7 @@
           u_host.issue(0, H_RD_SHARED, probe);
         end
       join
-      model.this_node = 0;
-      u_fabric.mgmt_node = 0;
-      wait_link_up();
-      stop_traffic();
-      u_host.wait_idle(4000);
-      drain(8000);
-      write_registers(16'd4);
-      probe_home_ready();
-      rebuild_after_core_reset();
-      configure(REG_HOME_READY, 1);
-      make_pools(6, 14, 4);
-      foreach (home_pool[i])
-        home_pool[i] = make_line(THIS_NODE, random_below(8), 40 + i % 4, 400 + i);
-      foreach (remote_pool[i])
-        remote_pool[i] = make_line(node_t'(1 + i % BENCH_NODE_COUNT), 2 + i % 3, 40 + i % 4, 600 + i);
-      allow_pool_status(STATUS_TIMEOUT);
-      start_traffic(6, 12, 45, 4);
+      restart_after_core_reset(400, 600);
     end else begin
       pulse_reset(which);
       if (which == 1) begin
@@ -274,6 +258,148 @@
         pulse_reset(which);
         wait_cycles(800);
       end
+
+    if (which == 0)
+      test_reset_phase();
+  endtask
+
+  // Software brings the node back after a core reset, and the traffic goes
+  // on with lines from the given tag numbers up, because lines that the
+  // reset cut are no longer tracked.
+  task automatic restart_after_core_reset(int unsigned home_tag, int unsigned remote_tag);
+    model.this_node = 0;
+    u_fabric.mgmt_node = 0;
+    wait_link_up();
+    stop_traffic();
+    u_host.wait_idle(4000);
+    drain(8000);
+    write_registers(16'd4);
+    probe_home_ready();
+    rebuild_after_core_reset();
+    configure(REG_HOME_READY, 1);
+    make_pools(6, 14, 4);
+    foreach (home_pool[i])
+      home_pool[i] = make_line(THIS_NODE, random_below(8), 40 + i % 4, home_tag + i);
+    foreach (remote_pool[i])
+      remote_pool[i] = make_line(node_t'(1 + i % BENCH_NODE_COUNT), 2 + i % 3, 40 + i % 4, remote_tag + i);
+    allow_pool_status(STATUS_TIMEOUT);
+    start_traffic(6, 12, 45, 4);
+  endtask
+
+  // CORE RESET AT A CHOSEN PHASE
+  // The socket and the neighbour take host_rx_ready and fab_rx_credit
+  // SAMPLE_LEAD_NS before their clock edges, as their input paths would.
+  // Each round waits for a cycle in which one link moves a data flit or a
+  // credit and drops core_rst_n inside that lead, ahead of the edge that ends
+  // the cycle. Both sides must then count the flit or the credit alike: the
+  // neighbour holds exactly 8, 16 and 8 credits when idle, and every later
+  // socket request is answered.
+  localparam real SAMPLE_LEAD_NS = 0.3;
+
+  task automatic core_reset_at_phase(bit on_host, real ahead_ns, output bit found);
+    int unsigned waited;
+    realtime next_edge;
+    found = 0;
+    waited = 0;
+    while (!found && waited < 3000) begin
+      if (on_host) begin
+        @(negedge host_clk);
+        next_edge = $realtime + host_period - $floor(host_period * 500.0) / 1000.0;
+        #0.001;
+        found = u_host.send_started && host_rx_valid && host_rx_ready === 1'b1;
+      end else begin
+        @(negedge fab_clk);
+        next_edge = $realtime + fab_period - $floor(fab_period * 500.0) / 1000.0;
+        #0.001;
+        found = fab_rx_credit != 3'b000;
+      end
+      waited++;
+    end
+    if (!found)
+      return;
+    #(next_edge - ahead_ns - $realtime);
+    core_rst_n = 0;
+    note($sformatf("core_rst_n asserted %0.3f ns before a %s edge that ends a cycle with %s", ahead_ns,
+                   on_host ? "host_clk" : "fab_clk",
+                   on_host ? (u_host.send_is_response ? "a data flit of H_SNP_RSP" : "a data flit of H_WB")
+                           : $sformatf("fab_rx_credit %b", fab_rx_credit)));
+    model.home_ready = 0;
+    model.home_ready_time = $realtime;
+    model.bank_enable = 8'hff;
+    model.bank_enable_time = $realtime;
+  endtask
+
+  task automatic test_reset_phase();
+    real ahead[4] = '{0.04, 0.12, 0.20, 0.28};
+    line_t owned[4];
+    line_t probe;
+    int unsigned probes;
+    int unsigned waited;
+    bit found;
+
+    if (!traffic_on) begin
+      make_pools(6, 14, 4);
+      allow_pool_status(STATUS_TIMEOUT);
+      start_traffic(6, 12, 45, 4);
+      wait_cycles(800);
+    end
+    u_host.input_path_ns = SAMPLE_LEAD_NS;
+    u_fabric.input_path_ns = SAMPLE_LEAD_NS;
+    u_host.early_sample = 1;
+    u_fabric.early_sample = 1;
+
+    for (int round = 0; round < 8; round++) begin
+      automatic bit on_host = round % 2 == 0;
+      probes = u_host.probes_checked;
+
+      // socket 0 takes four lines in M and writes them back around the reset
+      foreach (owned[k]) begin
+        owned[k] = make_line(THIS_NODE, k, 48 + round, 1400 + 8 * round + k);
+        u_host.issue(0, H_RD_OWN, owned[k]);
+      end
+      waited = 0;
+      while ((u_host.is_open(0, owned[0]) || u_host.is_open(0, owned[1]) || u_host.is_open(0, owned[2]) ||
+              u_host.is_open(0, owned[3])) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      fork
+        begin
+          automatic line_t lines[4] = owned;
+          foreach (lines[k])
+            if (core_rst_n)
+              u_host.issue(0, H_WB, lines[k]);
+        end
+      join_none
+
+      core_reset_at_phase(on_host, ahead[round / 2], found);
+      if (!found) begin
+        fail("bench", $sformatf("round %0d: no %s within 3000 cycles", round,
+                                on_host ? "data flit on host_rx" : "credit on fab_rx_credit"));
+        continue;
+      end
+      probe = make_line(THIS_NODE, 1, 9, 801 + round);
+      fork
+        begin
+          #(10.0 + 0.001 * random_below(5000));
+          release_reset(0);
+          note("core_rst_n released");
+        end
+        begin
+          #0.5;
+          traffic_on = 0;
+          #5.0;
+          u_host.issue(0, H_RD_SHARED, probe);
+        end
+      join
+      restart_after_core_reset(2000 + 32 * round, 2016 + 32 * round);
+      wait_cycles(300);
+      if (u_host.probes_checked == probes)
+        fail("bench", "no request was offered in the first cycle after the reset");
+    end
+
+    u_host.early_sample = 0;
+    u_fabric.early_sample = 0;
   endtask
 
   // TABLE FULL, FORWARDS AND REQUESTS FROM ANOTHER NODE
