@@ -7,7 +7,6 @@ module kdir_fab_link
   input  logic                           core_clock,
   input  logic                           test_enable,
   input  logic                           fab_rst_n,               // pin
-  input  logic                           core_rst_n,              // pin
   input  logic                           fab_reset_n,             // fab_clock
   input  logic                           core_reset_at_fab_n,     // fab_clock
   input  logic                           core_reset_n,            // core_clock
@@ -275,12 +274,17 @@ module kdir_fab_link
   // free once it is neither in use by a queued flit nor already returned, so
   // flits that were dropped or cleared return their credits too. A fabric
   // reset starts from the full depth, which is returned once the core is up.
-  // The credit that the reset pins force low is not counted as sent.
+  // The credit that fab_rst_n forces low is not counted as sent.
+  //
+  // core_rst_n must not gate the credit. in_use outlives a core reset, and a
+  // pin edge between the neighbour's sample and this clock edge would leave
+  // the two counts one credit apart until the next fabric reset. A core reset
+  // stops credit_q through fab_stop instead, by the fourth fab_clock edge.
   logic [2:0] credit_q;
   logic [2:0] credit_sent;
   logic [4:0] in_use [VCS];
 
-  assign credit_sent = credit_q & {3{fab_rst_n && core_rst_n}};
+  assign credit_sent = credit_q & {3{fab_rst_n}};
   assign fab_rx_credit = credit_sent;
 
   for (genvar vc = 0; vc < VCS; vc++) begin : g_credit

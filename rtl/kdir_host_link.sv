@@ -7,7 +7,6 @@ module kdir_host_link
   input  logic                      core_clock,
   input  logic                      test_enable,
   input  logic                      host_rst_n,              // pin
-  input  logic                      core_rst_n,              // pin
   input  logic                      host_reset_n,            // host_clock
   input  logic                      core_reset_at_host_n,    // host_clock
   input  logic                      core_reset_n,            // core_clock
@@ -135,16 +134,21 @@ module kdir_host_link
   assign host_link_reset = link_reset_q;
 
   // RECEIVE PORT
-  // Flits are written into the queues straight from the port. The reset pins
-  // force the ready low after its register and also take part in the accept,
-  // so that a flit refused by the forced-low ready is never pushed nor framed.
-  // Storage is written on the registered ready alone, because a slot written
-  // without its push is still free.
+  // Flits are written into the queues straight from the port. host_rst_n
+  // forces the ready low after its register and also takes part in the
+  // accept, so that a flit refused by the forced-low ready is never pushed nor
+  // framed. Storage is written on the registered ready alone, because a slot
+  // written without its push is still free.
+  //
+  // core_rst_n must not gate the ready. The framing outlives a core reset, and
+  // a pin edge between the socket's sample and this clock edge would leave it
+  // one flit off the socket. A core reset lowers rx_ready_q through host_stop
+  // instead, by the fourth host_clock edge.
   logic rx_ready_q;
   logic rx_take;
   logic rx_accept;
 
-  assign host_rx_ready = rx_ready_q && host_rst_n && core_rst_n;
+  assign host_rx_ready = rx_ready_q && host_rst_n;
   assign rx_take = host_rx_valid && rx_ready_q;
   assign rx_accept = host_rx_valid && host_rx_ready;
 

@@ -1622,12 +1622,11 @@ module kdir_tb_fabric
                      block_credits[0], block_credits[1], block_credits[2]);
   endfunction
 
-  // The reset pins force fab_rx_credit low without a clock edge.
-  always @(negedge fab_rst_n or negedge core_rst_n) begin
+  // fab_rst_n forces fab_rx_credit low without a clock edge.
+  always @(negedge fab_rst_n) begin
     #0.001;
-    if ((!fab_rst_n || !core_rst_n) && fab_rx_credit !== 3'b000)
-      fail("fabric reset", $sformatf("fab_rx_credit is %b right after a reset falls (fab_rst_n %b core_rst_n %b)",
-                                     fab_rx_credit, fab_rst_n, core_rst_n));
+    if (!fab_rst_n && fab_rx_credit !== 3'b000)
+      fail("fabric reset", $sformatf("fab_rx_credit is %b right after fab_rst_n falls", fab_rx_credit));
   end
 
   // The neighbour's input path: with early_sample set, it takes the credits
@@ -1646,11 +1645,12 @@ module kdir_tb_fabric
     cycle++;
 
     // RESET RULES
-    if (!fab_rst_n || !core_rst_n) begin
-      if (fab_rx_credit !== 3'b000)
-        fail("fabric reset", $sformatf("fab_rx_credit is %b while a reset is asserted (fab_rst_n %b core_rst_n %b)",
-                                       fab_rx_credit, fab_rst_n, core_rst_n));
-    end
+    // After core_rst_n falls, credits may still come up to the fourth
+    // fab_clk edge.
+    if (!fab_rst_n && fab_rx_credit !== 3'b000)
+      fail("fabric reset", $sformatf("fab_rx_credit is %b while fab_rst_n is asserted", fab_rx_credit));
+    if (!core_rst_n && core_reset_edges >= 4 && fab_rx_credit !== 3'b000)
+      fail("core reset", $sformatf("fab_rx_credit is %b after the fourth fab_clk edge of a core reset", fab_rx_credit));
     if (!fab_rst_n) begin
       fab_reset_seen = 1;
       fab_reset_edges++;

@@ -526,12 +526,11 @@ module kdir_tb_host
   logic [FLIT_BITS-1:0] tx_last_flit = '0;
   realtime     core_period = 0.952;
 
-  // The reset pins force host_rx_ready low without a clock edge.
-  always @(negedge host_rst_n or negedge core_rst_n) begin
+  // host_rst_n forces host_rx_ready low without a clock edge.
+  always @(negedge host_rst_n) begin
     #0.001;
-    if ((!host_rst_n || !core_rst_n) && host_rx_ready !== 1'b0)
-      fail("host reset", $sformatf("host_rx_ready is %b right after a reset falls (host_rst_n %b core_rst_n %b)",
-                                   host_rx_ready, host_rst_n, core_rst_n));
+    if (!host_rst_n && host_rx_ready !== 1'b0)
+      fail("host reset", $sformatf("host_rx_ready is %b right after host_rst_n falls", host_rx_ready));
   end
 
   // The socket's input path: with early_sample set, the socket takes the
@@ -549,11 +548,12 @@ module kdir_tb_host
     @(posedge host_clk);
 
     // RESET RULES
-    if (!host_rst_n || !core_rst_n) begin
-      if (host_rx_ready !== 1'b0)
-        fail("host reset", $sformatf("host_rx_ready is %b while a reset is asserted (host_rst_n %b core_rst_n %b)",
-                                     host_rx_ready, host_rst_n, core_rst_n));
-    end
+    // After core_rst_n falls, host_rx_ready may still take flits up to the
+    // fourth host_clk edge.
+    if (!host_rst_n && host_rx_ready !== 1'b0)
+      fail("host reset", $sformatf("host_rx_ready is %b while host_rst_n is asserted", host_rx_ready));
+    if (!core_rst_n && core_reset_edges >= 4 && host_rx_ready !== 1'b0)
+      fail("core reset", $sformatf("host_rx_ready is %b after the fourth host_clk edge of a core reset", host_rx_ready));
     if (!host_rst_n) begin
       host_reset_seen = 1;
       host_reset_edges++;

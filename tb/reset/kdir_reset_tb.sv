@@ -194,15 +194,16 @@ module kdir_reset_tb;
   endfunction
 
   // Outputs gated by the reset pins themselves are 0 without a clock edge, from the start to
-  // the end of each pulse.
-  task automatic check_forced_low(string when, bit core, bit host, bit fab);
+  // the end of each pulse. core_rst_n lowers host_rx_ready and fab_rx_credit on their own
+  // clocks, so these two are checked for it at the end of the pulse only.
+  task automatic check_forced_low(string when, bit core, bit host, bit fab, bit clocked);
     bit failed = 0;
     string line = $sformatf("RESET %s:", when);
-    if (core || host) begin
+    if (host || (core && clocked)) begin
       line = {line, $sformatf(" host_rx_ready %b", host_rx_ready)};
       failed |= host_rx_ready !== 1'b0;
     end
-    if (core || fab) begin
+    if (fab || (core && clocked)) begin
       line = {line, $sformatf(" fab_rx_credit %b", fab_rx_credit)};
       failed |= fab_rx_credit !== 3'b000;
     end
@@ -220,9 +221,9 @@ module kdir_reset_tb;
       "host": host_rst_n = 0;
       "fab":  fab_rst_n = 0;
     endcase
-    #0.05 check_forced_low({name, "_rst_n just asserted"}, name == "core", name == "host", name == "fab");
+    #0.05 check_forced_low({name, "_rst_n just asserted"}, name == "core", name == "host", name == "fab", 0);
     #(reset_ns - 0.1) check_forced_low({name, "_rst_n at the end of the pulse"}, name == "core",
-                                       name == "host", name == "fab");
+                                       name == "host", name == "fab", 1);
     #0.05 release_reset(name);
   endtask
 
@@ -245,8 +246,8 @@ module kdir_reset_tb;
 
     // POWER-UP
     // Every register and memory starts at X, with all three resets asserted from time zero.
-    #0.05 check_forced_low("power-up, just asserted", 1, 1, 1);
-    #(reset_ns - 0.1) check_forced_low("power-up, at the end of the pulse", 1, 1, 1);
+    #0.05 check_forced_low("power-up, just asserted", 1, 1, 1, 0);
+    #(reset_ns - 0.1) check_forced_low("power-up, at the end of the pulse", 1, 1, 1, 1);
     #0.05;
     foreach (names[i]) begin
       if (i > 0) #(release_gap_ns);
