@@ -688,10 +688,11 @@ What one reset does alone is given in the Interface specification, section
      - on the clock
      - after the release
    * - ``core_rst_n``
-     - ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid``,
-       ``mem_rsp_ready``
-     - a message begun on ``host_tx`` or ``fab_tx`` finishes, and none
-       starts after the fourth edge of that link's clock
+     - ``mem_req_valid``, ``mem_rsp_ready``
+     - ``host_rx_ready`` and ``fab_rx_credit`` low from the third or fourth
+       edge of their link clock, a message begun on ``host_tx`` or
+       ``fab_tx`` finishes, and none starts after the fourth edge of that
+       link's clock
      - tag banks and home cache swept in 256 cycles, HOME_READY 0, credits
        of discarded fabric flits returned, ``host_rx_ready`` high within 320
        core_clk cycles
@@ -734,9 +735,13 @@ Reset pins in the timing views
 ``fab_rst_n``. Each is active low, asserted asynchronously and released
 through a two-flop ``kdir_reset_sync`` in every clock domain that uses it, so
 no flop of the block has an asynchronous clear. Some logic sees a raw pin as
-well. The pin itself forces the ready and credit outputs low, and the fabric
-credit counters, the host receive framing and the memory response capture take
-it into their load enables.
+well. ``host_rst_n`` forces ``host_rx_ready`` low and reaches the host receive
+framing and queue pointers through the accept, ``fab_rst_n`` forces
+``fab_rx_credit`` low and reaches the fabric credit counters, and
+``core_rst_n`` forces ``mem_req_valid`` and ``mem_rsp_ready`` low and reaches
+the memory response capture. Besides its synchronizers, each pin reaches
+only registers whose contents its own reset discards. ``core_rst_n`` reaches
+no register of the link adapters.
 
 Sign-off bounds assertion inside the block by one exception and leaves
 release out of the hold checks (``constraints/kdir_func.sdc``):
@@ -848,6 +853,10 @@ prints, timed on the hand-off netlist, SPEF and constraints of each corner.
 Each input is driven by a ``BUFx2_ASAP7_75t_R``, as in the hand-off
 constraints.
 
+The ``core_rst_n`` rows end at paths that the current RTL no longer has,
+because ``core_rst_n`` now reaches only the reset synchronizers and the memory
+port. Its worst paths and slack will change at the next hand-off.
+
 What the views carry
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -857,9 +866,10 @@ each reset pin:
 - a setup arc against each clock whose registers the pin reaches (all three
   clocks at ``core_rst_n``, ``core_clk`` and ``host_clk`` at ``host_rst_n``,
   ``core_clk`` and ``fab_clk`` at ``fab_rst_n``)
-- combinational arcs to the outputs that the pin forces low, which are
-  ``host_rx_ready``, ``fab_rx_credit[2:0]``, ``mem_rsp_ready`` and
-  ``mem_req_valid``
+- combinational arcs to the outputs that the pin forces low:
+  ``host_rx_ready`` at ``host_rst_n``, ``fab_rx_credit[2:0]`` at
+  ``fab_rst_n``, and ``mem_rsp_ready`` and ``mem_req_valid`` at
+  ``core_rst_n``
 - no hold, recovery or removal arc
 
 A setup arc holds the whole path from the pin to the register and the setup
@@ -952,8 +962,16 @@ The reasons are these:
   134.7 ps for ``core_rst_n``, 163.6 ps for ``fab_rst_n`` and 430.2 ps for
   ``host_rst_n`` (``make handoff`` of ``a5c481f``).
 - Release must not be checked for hold. The synchronizers take up any release
-  edge, and a register that sees the raw pin may go metastable when the edge
-  falls in its setup window, which the Interface specification accepts.
+  edge, and on every other path the released pin meets a register that the
+  synchronized reset still holds at 0 (``rx_ready_q``, ``credit_q``, and the
+  synchronized core reset in the memory port's response room), so no register
+  sees it change.
+- At assertion, a register that sees a raw pin can take a wrong or metastable
+  value when the edge falls in its setup window. The same reset clears every
+  such register (the host queue pointers through the link clear that follows
+  it) and also resets the socket link layer, the fabric neighbour or the
+  memory controller at the other end of the port, so the value does not
+  outlive the reset.
 
 In shift mode the tester holds the three pins high. The views are written in
 functional mode and carry nothing for shift mode.

@@ -564,8 +564,9 @@ Link flow control
 Host link
 ~~~~~~~~~
 
-``host_rx_ready`` is 0 while ``host_rst_n`` or ``core_rst_n`` is asserted,
-and until the core has finished its sweep after a core reset. Otherwise the
+``host_rx_ready`` is 0 while ``host_rst_n`` is asserted, from early in a core
+reset (section "Resets") until the core has finished its sweep after it.
+Otherwise the
 block can hold it low at any flit when its request queue is full. Responses
 (``H_SNP_RSP``) are always sunk. Requests never block responses, because the
 adapter keeps them in separate queues behind the link. The outstanding limit of
@@ -579,8 +580,9 @@ The fabric link carries three virtual channels (0 request, 1 forward,
 gets one credit for every pulse of that VC's credit bit. The block sends a
 message only when it holds credits for all its flits. After a reset of the
 link both sides hold zero credits, and each receiver returns its full depth,
-one pulse per cycle per VC. ``fab_rx_credit`` is 0 while ``fab_rst_n`` or
-``core_rst_n`` is asserted. A flit received without a credit breaks the
+one pulse per cycle per VC. ``fab_rx_credit`` is 0 while ``fab_rst_n`` is
+asserted and from early in a core reset (section "Resets") until the core is
+up again. A flit received without a credit breaks the
 protocol, and the outcome is undefined.
 
 .. list-table:: Block's receive depth
@@ -935,15 +937,35 @@ Resets
 
 Each reset is active low, asserted asynchronously and released synchronously
 to its own clock. Every reset pulse must last at least 8 ns with all clocks
-running. The outputs ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid``
-and ``mem_rsp_ready`` are forced to 0 directly by the reset pins behind them,
-with no clock edge needed. Every other output reaches its reset value within
-three rising edges of its clock after the assertion, because the reset first
-passes a two-flop synchronizer, and must be ignored while its own reset is
-asserted. No port accepts a transfer while the logic behind
-it is in reset. A reset of any domain clears both sides of every link FIFO
-that touches that domain, and both sides stop before either side's pointers
-are cleared.
+running. Four outputs are forced to 0 directly by a reset pin, with no clock
+edge needed:
+
+- ``host_rx_ready`` by ``host_rst_n``
+- ``fab_rx_credit`` by ``fab_rst_n``
+- ``mem_req_valid`` and ``mem_rsp_ready`` by ``core_rst_n``
+
+The same reset clears the state on both sides of the port that counts its
+transfers (the socket link layer, the fabric neighbour's credits and the
+memory controller are reset with it), so a transfer that the pin edge cuts
+is forgotten on both sides. Every other output reaches its reset value
+within three rising edges of its clock after the assertion, because the reset
+first passes a two-flop synchronizer, and must be ignored while its own reset
+is asserted.
+
+``core_rst_n`` does not force ``host_rx_ready`` or ``fab_rx_credit``, because
+the host receive framing and the count of fabric receive credits outlive a
+core reset and must stay equal to the socket's and the neighbour's. Both
+outputs are 0 from a rising edge of their own link clock on: the third after
+``core_rst_n`` falls, or the fourth when the pin falls inside the setup window
+of the first. Up to that edge a flit on ``host_rx`` is taken and a credit
+pulse on ``fab_rx_credit`` is given as in any other cycle, and both sides
+count it.
+
+No port accepts a transfer while the logic behind it is in reset. The flits
+that ``host_rx`` takes after ``core_rst_n`` falls go to the link side of the
+host adapter, which ``core_rst_n`` does not reset, and are discarded there. A
+reset of any domain clears both sides of every link FIFO that touches that
+domain, and both sides stop before either side's pointers are cleared.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -952,17 +974,21 @@ are cleared.
      - during the reset
      - after it ends
    * - ``core_rst_n``
-     - ``host_rx_ready``, ``fab_rx_credit``, ``mem_req_valid`` and
-       ``mem_rsp_ready`` are 0. A message that the block has begun on
-       ``host_tx`` or ``fab_tx`` is finished, and no message starts later than
-       the fourth rising edge of that link's clock after ``core_rst_n``
-       falls. Flits received on the fabric are discarded. Fabric transmit
-       credits are kept.
+     - ``mem_req_valid`` and ``mem_rsp_ready`` are 0. ``host_rx_ready`` and
+       ``fab_rx_credit`` are 0 from their third or fourth link clock edge on,
+       as given above. A message that the block has begun on ``host_tx`` or
+       ``fab_tx`` is finished, and no message starts later than the fourth
+       rising edge of that link's clock after ``core_rst_n`` falls. Flits
+       received on the fabric and flits taken on ``host_rx`` are discarded,
+       and so are the messages queued in the block. The host receive framing
+       goes on counting the socket's flits, so a message that the socket has
+       begun is finished after the reset. Fabric transmit credits are kept.
      - The tag banks and home cache are swept (256 cycles). Every tag entry
        is invalid and HOME_READY is 0. Credits for every discarded fabric flit
-       are returned, so the neighbour again holds 8, 16 and 8.
-       ``host_rx_ready`` rises after the sweep, within 320 core_clk cycles of
-       the release. Registers hold their reset values.
+       are returned, so the neighbour again holds 8, 16 and 8 whatever the
+       phase of the pin edge. The socket's next message is framed from its
+       header. ``host_rx_ready`` rises after the sweep, within 320 core_clk
+       cycles of the release. Registers hold their reset values.
    * - ``host_rst_n``
      - ``host_rx_ready`` is 0 and ``host_tx_valid`` is 0.
      - The core drops any message cut by the reset. Replies to requests

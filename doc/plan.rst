@@ -1046,6 +1046,15 @@ block, 2 and 3 for other nodes, and HOME_READY is written 1 after reset.
        dropped whole, credits for discarded flits return (8, 16 and 8), and an
        access in the first cycle after the release is held off and then
        accepted.
+   * - core reset at a link clock phase
+     - interface
+     - Let the socket and the neighbour take ``host_rx_ready`` and
+       ``fab_rx_credit`` 0.3 ns before their clock edge. In mid-traffic, drop
+       ``core_rst_n`` 0.04 to 0.28 ns ahead of a ``host_clk`` edge that ends a
+       cycle with a data flit of ``H_WB`` or ``H_SNP_RSP``, and ahead of a
+       ``fab_clk`` edge that ends a cycle with a credit pulse. Check that the
+       neighbour holds 8, 16 and 8 credits when idle and that every later
+       socket request is answered.
    * - core reset and HOME_READY
      - second review case 6
      - After a core reset, check that socket requests and ``F_RD_SHARED``
