@@ -75,21 +75,21 @@ scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "host_rst_n"]
 to = ["u_host_link.rx_ready_q", "u_host_link.message_response", "u_host_link.message_keep", "u_host_link.data_left", "u_host_link.u_request_header_fifo.write_binary", "u_host_link.u_request_header_fifo.write_gray", "u_host_link.u_request_line_fifo.write_binary", "u_host_link.u_request_line_fifo.write_gray", "u_host_link.u_response_header_fifo.write_binary", "u_host_link.u_response_header_fifo.write_gray", "u_host_link.u_response_line_fifo.write_binary", "u_host_link.u_response_line_fifo.write_gray"]
-reason = "either raw reset forces host_rx_ready low at once, as the interface requires, so the receive framing and the pushes into the host receive queues see the pin. A pin edge inside the setup window can leave one of these registers metastable, which the specification accepts."
+reason = "in this RTL either raw reset forces host_rx_ready low at once and takes part in the accept, so the receive framing, rx_ready_q and the pushes into the host receive queues see the pin. A pin edge inside the setup window can leave one of these registers wrong or metastable. host_rst_n clears them by the fourth host_clk edge (the queue pointers with the link clear that follows) and resets the socket link layer, so for it such a value does not outlive the reset. The framing outlives core_rst_n, so a core_rst_n edge between the socket's sample and the block's edge can leave the framing one flit off the socket. That is a fault of release 1.1's RTL, whose reset logic this ECO does not change. The main RTL no longer gates host_rx_ready with core_rst_n."
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "fab_rst_n"]
 to = ["u_fab_link.in_use", "u_fab_link.credit_q"]
-reason = "either raw reset forces fab_rx_credit low at once, so the fabric credit counters see the pin and count the credits that left the block as the far end does. A pin edge inside the setup window can leave a counter metastable, which the specification accepts."
+reason = "in this RTL either raw reset forces fab_rx_credit low at once, and in_use counts as sent only the credits that leave the block, so the fabric credit counters see the pin. A pin edge inside the setup window can leave a counter wrong or metastable. fab_rst_n resets in_use and credit_q by the fourth fab_clk edge and the neighbour's credits with them, so for it such a count does not outlive the reset. in_use outlives core_rst_n, so a core_rst_n edge between the neighbour's sample and the block's edge can leave the two counts one credit apart until the next fabric reset. That is a fault of release 1.1's RTL, whose reset logic this ECO does not change. The main RTL no longer gates fab_rx_credit with core_rst_n."
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_mem_port.rsp_data", "u_mem_port.rsp_tag", "u_mem_port.rsp_count"]
-reason = "the raw core reset forces mem_rsp_ready low at once, because the synchronized reset lags the pin by up to three edges, so the response capture registers see the pin through their load enable"
+reason = "the raw core reset forces mem_rsp_ready low at once, because the synchronized reset lags the pin by up to three edges, so the response capture registers see the pin through their load enable. A pin edge inside the setup window can leave rsp_count or a captured word wrong or metastable. core_rst_n clears rsp_count by the fourth core_clk edge, rsp_tag and rsp_data are read only in entries that rsp_count holds, and the memory controller is reset with the same pin, so a response taken in the edge's cycle does not outlive the reset."
 
 [[crossing]]
 scheme = "reset"
