@@ -585,8 +585,8 @@ module kdir_tb #(
       "protocol": watchdog_ns = 33000.0;
       "credits": watchdog_ns = 17000.0;
       "cases": watchdog_ns = 36000.0;
-      "reset_core": watchdog_ns = 36000.0;
-      "reset_phase": watchdog_ns = 27000.0;
+      "reset_core": watchdog_ns = 20000.0;
+      "reset_phase": watchdog_ns = 12000.0;
       "table_full": watchdog_ns = 13000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
       "evict": watchdog_ns = 30000.0;

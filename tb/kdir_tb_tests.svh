@@ -334,7 +334,6 @@
     line_t owned[4];
     line_t probe;
     int unsigned probes;
-    int unsigned waited;
     bit found;
 
     if (!traffic_on) begin
@@ -352,25 +351,22 @@
       automatic bit on_host = round % 2 == 0;
       probes = u_host.probes_checked;
 
-      // socket 0 takes four lines in M and writes them back around the reset
-      foreach (owned[k]) begin
-        owned[k] = make_line(THIS_NODE, k, 48 + round, 1400 + 8 * round + k);
-        u_host.issue(0, H_RD_OWN, owned[k]);
-      end
-      waited = 0;
-      while ((u_host.is_open(0, owned[0]) || u_host.is_open(0, owned[1]) || u_host.is_open(0, owned[2]) ||
-              u_host.is_open(0, owned[3])) && waited < 2000) begin
-        wait_cycles(1);
-        waited++;
-      end
-      fork
-        begin
-          automatic line_t lines[4] = owned;
-          foreach (lines[k])
-            if (core_rst_n)
-              u_host.issue(0, H_WB, lines[k]);
+      // Socket 0 takes four lines in M and writes them back around the reset.
+      // Each H_WB waits in the socket until its line's H_RD_OWN is answered.
+      if (on_host) begin
+        foreach (owned[k]) begin
+          owned[k] = make_line(THIS_NODE, k, 48 + round, 1400 + 8 * round + k);
+          u_host.issue(0, H_RD_OWN, owned[k]);
         end
-      join_none
+        fork
+          begin
+            automatic line_t lines[4] = owned;
+            foreach (lines[k])
+              if (core_rst_n)
+                u_host.issue(0, H_WB, lines[k]);
+          end
+        join_none
+      end
 
       core_reset_at_phase(on_host, ahead[round / 2], found);
       if (!found) begin
@@ -393,7 +389,6 @@
         end
       join
       restart_after_core_reset(2000 + 32 * round, 2016 + 32 * round);
-      wait_cycles(300);
       if (u_host.probes_checked == probes)
         fail("bench", "no request was offered in the first cycle after the reset");
     end
