@@ -25,11 +25,11 @@ Test
 
 The socket and neighbour models can now take ``host_rx_ready`` and
 ``fab_rx_credit`` 0.3 ns before their clock edge. The ``reset_phase`` run, also
-called at the end of ``reset_core``, makes eight core resets in mid-traffic.
-Each waits for a cycle in which a data flit of ``H_WB`` or ``H_SNP_RSP`` is
-offered with the ready high, or a credit pulse is on ``fab_rx_credit``, and
-drops ``core_rst_n`` 0.04, 0.12, 0.20 or 0.28 ns ahead of the edge that ends
-that cycle. After each reset the neighbour must hold 8, 16 and 8 credits when
+called at the end of ``reset_core``, makes eight core resets in mid-traffic,
+four aimed at each link. Each waits for a cycle in which a data flit of
+``H_WB`` or ``H_SNP_RSP`` is offered with the ready high, or a credit pulse is
+on ``fab_rx_credit``, and drops ``core_rst_n`` 0.04, 0.12, 0.20 or 0.28 ns
+ahead of the edge that ends that cycle. After each reset the neighbour must hold 8, 16 and 8 credits when
 idle and never more, and every later socket request must be answered.
 
 On the old RTL the neighbour counts a credit that the block does not, and the
@@ -37,20 +37,17 @@ socket counts a flit that the block does not take:
 
 .. code-block:: text
 
-   NOTE 4034.520 ns core_rst_n asserted 0.040 ns before a fab_clk edge that ends a cycle with fab_rx_credit 100
-   BENCH FAIL 4299.360 ns fabric credit: the block returns more than 8 credits on VC 2
-   BENCH FAIL 4602.381 ns fabric credit: VC 2 holds 9 credits when idle, expected 8
+   NOTE 1151.320 ns core_rst_n asserted 0.040 ns before a fab_clk edge that ends a cycle with fab_rx_credit 100
+   BENCH FAIL 1412.960 ns fabric credit: the block returns more than 8 credits on VC 2
+   BENCH FAIL 1710.205 ns fabric credit: VC 2 holds 9 credits when idle, expected 8
 
-   NOTE 1542.895 ns core_rst_n asserted 0.040 ns before a host_clk edge that ends a cycle with a data flit of H_SNP_RSP
-   ERROR: rtl/kdir_host_link.sv:353: host opcode 1d is not a request
-   BENCH FAIL 5138.996 ns host reply: socket 0 request 04 for line 240033c980 (txn 3f, sent at 1543.768 ns) has no reply
+   NOTE 1230.520 ns core_rst_n asserted 0.040 ns before a host_clk edge that ends a cycle with a data flit of H_SNP_RSP
+   BENCH FAIL 4823.289 ns host reply: socket 0 request 01 for line 2400210848 (txn 21, sent at 1236.020 ns) has no reply
 
-The second case is at depth 64. The framing took the socket's next header as
-the last data flit of the cut message and then read the H_WB's data flits as
-headers. The first host round at depth 16 passed on the old RTL because the
-flit lost there was a snoop response without data, which the block discards
-after a core reset anyway. In both runs the progress check ended the run after
-the first round that broke the host framing.
+The framing took the socket's next header (the probe request) as the last
+data flit of the cut message. The progress check then ends the run, so on the
+old RTL only the first host round runs. The fabric lines come from the same
+run with the host rounds left out.
 
 Fix
 ---
@@ -64,33 +61,37 @@ rising edge of their link clock after ``core_rst_n`` falls (the fourth when
 the pin meets the first edge's setup window). Everything that they carry
 until then is counted by both sides. Flits taken on ``host_rx`` in those
 cycles are written or dropped on the link side and cleared with the queues,
-and the framing keeps counting them. The four-state reset test and
-the models check the new rule (0 after the fourth edge and at the end of the
+and the framing keeps counting them. The four-state reset test and the
+models check the new rule (0 after the fourth edge and at the end of the
 pulse).
 
 Results
 -------
 
-The "before" column is the testbench of 2dcf9b9 on the RTL of 6f48835.
+The "before" column is the final testbench on the RTL of 6f48835.
 
 ===============================  =====  ======================  ==============
 Run                              Depth  Before                  After
 ===============================  =====  ======================  ==============
-``reset_phase``                  16     fail, 42 checks         pass
+``reset_phase``                  16     fail, 3 checks          pass
 ``reset_phase``                  64     fail, 3 checks          pass
-``reset_core``                   16     fail, 6 checks          pass
-``reset_core``                   64     fail, 4 checks          pass
-``make bench``, 12 runs          16     12 pass (6f48835)       12 pass
-``make bench``, 12 runs          64     6 pass (6f48835)        6 pass
-``make reset_sim_rtl``           -      pass (6f48835)          pass
+``reset_core``                   16     fail, 3 checks          pass
+``reset_core``                   64     fail, 3 checks          pass
+``make bench``, 12 runs          16     12 pass                 12 pass
+``make bench``, 12 runs          64     6 pass                  6 pass
+``make reset_sim_rtl``           -      pass                    pass
 ===============================  =====  ======================  ==============
 
 At depth 64 the same six runs fail before and after (``table_full``,
 ``reset_fab``, ``memory``, ``config``, ``protocol``, ``cases``), with the same
 messages. At depth 16 every ``FIGURE`` line of the other runs is unchanged
 (workload 2000 requests per 1000 cycles). ``reset_core`` grows from 8,175 to
-24,758 core cycles and ``reset_phase`` alone takes 18,433 (13,293 at depth
-64). The whole bench at depth 16 took 13.2 s with four jobs.
+14,003 core cycles and ``reset_phase`` alone takes 7,760 (7,900 at depth
+64). The whole bench at depth 16 took 11.8 s with four jobs.
+
+The first version of the rounds took about 2 us each, mostly waiting, and
+made ``reset_core`` 24,758 cycles long. The rounds now skip the H_WB lines
+on the fabric rounds and no longer wait after the restart.
 
 With ``+seed=2``, ``5`` and ``7`` the old RTL fails ``reset_phase`` as well,
 and with ``+seed=2``, ``5``, ``7`` and ``11`` the new RTL passes ``reset_phase``
