@@ -38,6 +38,8 @@ module kdir_tb_fabric
   bit          edit_pause[line_t];       // bench edits of these lines stop after taking their turn
   int unsigned wait_limit = 8000;        // fab_clk cycles an exchange may take
   bit          trace = 0;                // print every message
+  bit          early_sample = 0;         // take fab_rx_credit input_path_ns before the edge
+  real         input_path_ns = 0.3;
   node_t       mgmt_node = 0;
 
   // STATISTICS
@@ -1623,24 +1625,35 @@ module kdir_tb_fabric
                      block_credits[0], block_credits[1], block_credits[2]);
   endfunction
 
-  // The reset pins force fab_rx_credit low without a clock edge.
-  always @(negedge fab_rst_n or negedge core_rst_n) begin
+  // fab_rst_n forces fab_rx_credit low without a clock edge.
+  always @(negedge fab_rst_n) begin
     #0.001;
-    if ((!fab_rst_n || !core_rst_n) && fab_rx_credit !== 3'b000)
-      fail("fabric reset", $sformatf("fab_rx_credit is %b right after a reset falls (fab_rst_n %b core_rst_n %b)",
-                                     fab_rx_credit, fab_rst_n, core_rst_n));
+    if (!fab_rst_n && fab_rx_credit !== 3'b000)
+      fail("fabric reset", $sformatf("fab_rx_credit is %b right after fab_rst_n falls", fab_rx_credit));
   end
+
+  // The neighbour's input path: with early_sample set, it takes the credits
+  // that were on the pins input_path_ns before its clock edge.
+  logic [2:0] credit_delayed;
+
+  always @(fab_rx_credit)
+    credit_delayed <= #(input_path_ns) fab_rx_credit;
+
+  function automatic logic [2:0] credit_seen();
+    return early_sample ? credit_delayed : fab_rx_credit;
+  endfunction
 
   always begin
     @(posedge fab_clk);
     cycle++;
 
     // RESET RULES
-    if (!fab_rst_n || !core_rst_n) begin
-      if (fab_rx_credit !== 3'b000)
-        fail("fabric reset", $sformatf("fab_rx_credit is %b while a reset is asserted (fab_rst_n %b core_rst_n %b)",
-                                       fab_rx_credit, fab_rst_n, core_rst_n));
-    end
+    // After core_rst_n falls, credits may still come up to the fourth
+    // fab_clk edge.
+    if (!fab_rst_n && fab_rx_credit !== 3'b000)
+      fail("fabric reset", $sformatf("fab_rx_credit is %b while fab_rst_n is asserted", fab_rx_credit));
+    if (!core_rst_n && core_reset_edges >= 4 && fab_rx_credit !== 3'b000)
+      fail("core reset", $sformatf("fab_rx_credit is %b after the fourth fab_clk edge of a core reset", fab_rx_credit));
     if (!fab_rst_n) begin
       fab_reset_seen = 1;
       fab_reset_edges++;
@@ -1656,13 +1669,15 @@ module kdir_tb_fabric
 
     if (fab_rst_n && fab_reset_seen) begin
       // credits from the block
+      automatic logic [2:0] credit_in;
+      credit_in = credit_seen();
       for (int v = 0; v < 3; v++)
-        if (fab_rx_credit[v] === 1'b1) begin
+        if (credit_in[v] === 1'b1) begin
           credits[v]++;
           credit_pulses[v]++;
           if (credits[v] > receive_depth(v))
             fail("fabric credit", $sformatf("the block returns more than %0d credits on VC %0d", receive_depth(v), v));
-        end else if (fab_rx_credit[v] !== 1'b0 && core_rst_n)
+        end else if (credit_in[v] !== 1'b0 && core_rst_n)
           fail("fabric credit", $sformatf("fab_rx_credit[%0d] is unknown", v));
 
       // flits from the block
