@@ -558,6 +558,7 @@ module kdir_tb #(
   initial begin wait (test_started); if (test_name == "config")     begin known_test = 1; test_config();     test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "protocol")   begin known_test = 1; test_protocol();   test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "cases")      begin known_test = 1; test_cases();      test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "socket_wait") begin known_test = 1; test_socket_wait(); test_finished = 1; end end
 
   initial begin
     #1;
@@ -570,7 +571,7 @@ module kdir_tb #(
   // EDIT_TIMEOUT at bring-up and the watchdog of each test
   function automatic logic [15:0] first_timeout();
     case (test_name)
-      "workload", "config": return 16'h0100;
+      "workload", "config", "socket_wait": return 16'h0100;
       "reset_core", "reset_host", "reset_fab": return 16'd4;
       default: return 16'd0;
     endcase
@@ -585,11 +586,12 @@ module kdir_tb #(
       "credits": watchdog_ns = 17000.0;
       "cases": watchdog_ns = 36000.0;
       "reset_core": watchdog_ns = 20000.0;
-      "table_full": watchdog_ns = 13000.0;
+      "table_full": watchdog_ns = 18000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
       "evict": watchdog_ns = 30000.0;
       "ecc": watchdog_ns = 75000.0;
       "config", "memory": watchdog_ns = 18000.0;
+      "socket_wait": watchdog_ns = 6000.0;
       default: watchdog_ns = 10000.0;
     endcase
     bring_up(first_timeout());

@@ -26,7 +26,8 @@ module kdir_tb_fabric
   int unsigned send_gap_percent = 0;     // idle cycles inside a message
   int unsigned home_delay_min = 0;
   int unsigned home_delay_max = 10;
-  int unsigned done_delay_max = 6;       // cycles before a bench requester sends F_DONE
+  int unsigned done_delay_min = 0;       // cycles before a bench requester sends F_DONE
+  int unsigned done_delay_max = 6;
   int unsigned write_percent = 50;       // a bench node granted E writes at once
   bit          home_hold[line_t];        // requests for these lines wait at their home
   bit          home_drop[line_t];        // requests for these lines are never answered
@@ -858,7 +859,7 @@ module kdir_tb_fabric
       model.check_shared(entry, HOLDER_NODE + node, label);
     done.header.state = granted == ST_E ? HOME_GONE : HOME_FRESH;
     done.header.ptr = node;
-    pause(0, done_delay_max);
+    pause(done_delay_min, done_delay_max);
     if (done_hold.exists(line)) begin
       // the home may end its edit with an error reply before the F_DONE
       aborted_keys[key_of(node, txn)] = 1;
@@ -949,7 +950,7 @@ module kdir_tb_fabric
     done.header = new_header(F_DONE, line, txn, node, model.this_node);
     done.header.state = HOME_GONE;
     done.header.ptr = node;
-    pause(0, done_delay_max);
+    pause(done_delay_min, done_delay_max);
     if (epoch != my_epoch)
       return;
     bench_edit_active[line]--;
@@ -1027,7 +1028,7 @@ module kdir_tb_fabric
       end else
         done.header.state = 2'd3;
     end
-    pause(0, done_delay_max);
+    pause(done_delay_min, done_delay_max);
     if (epoch != my_epoch)
       return;
     bench_edit_active[line]--;

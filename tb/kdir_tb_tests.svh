@@ -410,6 +410,10 @@
       fail("deadlock", $sformatf("%0d of 26 reads from other nodes were not served while the general entries were full",
                                  26 - finished));
     u_fabric.done_hold.delete();
+
+    // socket requests while fabric requests hold the table
+    configure(REG_EDIT_TIMEOUT, 16'h0100);
+    test_socket_wait();
   endtask
 
   // CREDITS WITHHELD AND ONE BANK HAMMERED
@@ -2475,4 +2479,211 @@
     if (unanswered > 0)
       fail("fabric share", $sformatf("%0d fabric requests unanswered %0d core_clk cycles after the window",
                                      unanswered, SHARE_WAIT_LIMIT));
+  endtask
+
+  // SOCKET REQUESTS WHILE FABRIC REQUESTS HOLD THE TABLE
+  localparam int SOCKET_WAIT_WINDOW = 800;   // core_clk cycles at each number of open fabric requests
+  localparam int SOCKET_WAIT_PHASES = 4;
+  localparam int SOCKET_WAIT_DONE = 75;      // fab_clk cycles from an answer to its F_DONE (60 ns)
+  // Open fabric requests that leave a socket request too few general entries or general
+  // staging slots, which is as many as socket requests may hold of each: 7 at TXN_DEPTH 16,
+  // 23 at 48 and 64. The phases keep two fewer to one more open.
+  localparam int LOCAL_SLOT_LIMIT = STAGE_SLOTS - 4 - 4 - 1;   // less forward slots, SLOT_RESERVE and one
+  localparam int SOCKET_SHORT_LEVEL = LOCAL_ENTRY_LIMIT < LOCAL_SLOT_LIMIT ? LOCAL_ENTRY_LIMIT : LOCAL_SLOT_LIMIT;
+  localparam int SOCKET_WAIT_STREAMS = SOCKET_SHORT_LEVEL + 1;
+  // core_clk cycles from host_rx to the first answer flit on host_tx, with at most 8 or 24 open
+  localparam int SOCKET_WAIT_LIMIT = SOCKET_WAIT_STREAMS <= 8 ? 500 : 1000;
+
+  node_t       socket_wait_nodes[7] = '{6'd1, 6'd2, 6'd3, 6'd5, 6'd17, 6'd33, 6'd62};
+  int unsigned socket_wait_levels[SOCKET_WAIT_PHASES] = '{SOCKET_SHORT_LEVEL - 2, SOCKET_SHORT_LEVEL - 1,
+                                                         SOCKET_SHORT_LEVEL, SOCKET_SHORT_LEVEL + 1};
+  line_t       socket_wait_socket_lines[2][2];
+  line_t       socket_wait_fabric_lines[SOCKET_WAIT_STREAMS];
+  bit          socket_wait_on = 0;
+  bit          socket_wait_watch_on = 0;
+  int unsigned socket_wait_open = 0;          // fabric requests kept open now
+  int unsigned socket_wait_phase = 0;
+  realtime     socket_wait_arrival[int];      // by socket * 256 + txn
+  int unsigned socket_wait_arrival_phase[int];
+  real         socket_wait_max[SOCKET_WAIT_PHASES];
+  int unsigned socket_wait_answered[SOCKET_WAIT_PHASES];
+  int unsigned socket_wait_fabric_done[SOCKET_WAIT_PHASES];
+
+  function automatic void socket_wait_record(int key);
+    real waited;
+    int unsigned phase;
+    waited = ($realtime - socket_wait_arrival[key]) / core_period;
+    phase = socket_wait_arrival_phase[key];
+    if (waited > socket_wait_max[phase])
+      socket_wait_max[phase] = waited;
+  endfunction
+
+  // Socket requests and their answers as they pass the host ports
+  task automatic socket_wait_watch();
+    int unsigned rx_left;
+    int unsigned tx_left;
+    rx_left = 0;
+    tx_left = 0;
+    while (socket_wait_watch_on) begin
+      header_t header;
+      int key;
+      @(posedge host_clk);
+      if (host_rx_valid === 1'b1 && host_rx_ready === 1'b1) begin
+        if (rx_left > 0)
+          rx_left--;
+        else begin
+          header = host_rx_flit;
+          rx_left = header.has_data ? DATA_FLITS : 0;
+          key = int'(header.socket) * 256 + int'(header.txn);
+          if (is_request_opcode(header.opcode)) begin
+            socket_wait_arrival[key] = $realtime;
+            socket_wait_arrival_phase[key] = socket_wait_phase;
+          end
+        end
+      end
+      if (host_tx_valid === 1'b1 && host_tx_ready === 1'b1) begin
+        if (tx_left > 0)
+          tx_left--;
+        else begin
+          header = host_tx_flit;
+          tx_left = header.has_data ? DATA_FLITS : 0;
+          key = int'(header.socket) * 256 + int'(header.txn);
+          if (header.opcode inside {H_DATA, H_ACK, H_ERR} && socket_wait_arrival.exists(key)) begin
+            socket_wait_record(key);
+            socket_wait_answered[socket_wait_arrival_phase[key]]++;
+            socket_wait_arrival.delete(key);
+            socket_wait_arrival_phase.delete(key);
+          end
+        end
+      end
+    end
+  endtask
+
+  // One home line, requested by the seven nodes in turn: F_UNLINK from a
+  // member, F_RD_SHARED from any other node
+  task automatic socket_wait_stream(int stream);
+    int unsigned turn;
+    turn = stream;
+    traffic_processes++;
+    while (socket_wait_on) begin
+      if (stream < socket_wait_open) begin
+        line_t line;
+        node_t node;
+        bit ok;
+        line = socket_wait_fabric_lines[stream];
+        node = socket_wait_nodes[turn % 7];
+        turn++;
+        if (model.is_member(model.get(line), node))
+          u_fabric.home_evict(node, line, ok);
+        else
+          u_fabric.home_read(node, line, ok);
+        if (ok)
+          socket_wait_fabric_done[socket_wait_phase]++;
+      end else
+        @(posedge fab_clk);
+    end
+    traffic_processes--;
+  endtask
+
+  // One socket request at a time, each socket on two lines of its own
+  task automatic socket_wait_sockets();
+    int unsigned turn;
+    turn = 0;
+    traffic_processes++;
+    while (socket_wait_on) begin
+      int socket;
+      line_t line;
+      socket = turn % 2;
+      line = socket_wait_socket_lines[socket][(turn / 2) % 2];
+      turn++;
+      if (model.get(line).socket_state[socket] != ST_I)
+        u_host.issue(socket, H_EVICT, line);
+      else
+        u_host.issue(socket, H_RD_SHARED, line);
+      while (u_host.is_open(socket, line) && socket_wait_on)
+        @(posedge host_clk);
+    end
+    traffic_processes--;
+  endtask
+
+  task automatic test_socket_wait();
+    int unsigned waited;
+    int unsigned unanswered;
+    real worst;
+
+    // Sockets given E keep the line clean, because they give it up with H_EVICT
+    u_memory.ready_percent = 100;
+    u_host.write_percent = 0;
+    u_fabric.done_delay_min = SOCKET_WAIT_DONE;
+    u_fabric.done_delay_max = SOCKET_WAIT_DONE;
+    for (int socket = 0; socket < 2; socket++)
+      for (int i = 0; i < 2; i++)
+        socket_wait_socket_lines[socket][i] = make_line(THIS_NODE, 2 * socket + i, 120 + 2 * socket + i,
+                                                        3400 + 2 * socket + i);
+    for (int i = 0; i < SOCKET_WAIT_STREAMS; i++)
+      socket_wait_fabric_lines[i] = make_line(THIS_NODE, i % 8, 128 + i, 3410 + i);
+    for (int phase = 0; phase < SOCKET_WAIT_PHASES; phase++) begin
+      socket_wait_max[phase] = 0.0;
+      socket_wait_answered[phase] = 0;
+      socket_wait_fabric_done[phase] = 0;
+    end
+
+    // four levels of open fabric requests, the sockets asking one at a time
+    socket_wait_watch_on = 1;
+    fork
+      socket_wait_watch();
+    join_none
+    socket_wait_phase = 0;
+    socket_wait_open = socket_wait_levels[0];
+    socket_wait_on = 1;
+    for (int stream = 0; stream < SOCKET_WAIT_STREAMS; stream++)
+      fork
+        automatic int index = stream;
+        socket_wait_stream(index);
+      join_none
+    fork
+      socket_wait_sockets();
+    join_none
+    for (int phase = 0; phase < SOCKET_WAIT_PHASES; phase++) begin
+      socket_wait_phase = phase;
+      socket_wait_open = socket_wait_levels[phase];
+      wait_cycles(SOCKET_WAIT_WINDOW);
+    end
+
+    // no new requests; the open ones get the wait limit to be answered
+    socket_wait_on = 0;
+    waited = 0;
+    while ((socket_wait_arrival.size() > 0 || traffic_processes > 0) && waited < SOCKET_WAIT_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    unanswered = socket_wait_arrival.size();
+    foreach (socket_wait_arrival[key])
+      socket_wait_record(key);
+    socket_wait_watch_on = 0;
+
+    worst = 0.0;
+    for (int phase = 0; phase < SOCKET_WAIT_PHASES; phase++) begin
+      $display("STATS socket wait: %0d fabric requests open, %0d socket and %0d fabric requests answered in %0d core_clk cycles, worst socket wait %0.0f cycles",
+               socket_wait_levels[phase], socket_wait_answered[phase], socket_wait_fabric_done[phase],
+               SOCKET_WAIT_WINDOW, socket_wait_max[phase]);
+      if (socket_wait_max[phase] > worst)
+        worst = socket_wait_max[phase];
+    end
+    $display("FIGURE socket_wait_max %0d", int'(worst));
+
+    if (worst > SOCKET_WAIT_LIMIT)
+      fail("socket wait", $sformatf("a socket request waited %0.0f core_clk cycles for its answer, the limit is %0d",
+                                    worst, SOCKET_WAIT_LIMIT));
+    if (unanswered > 0)
+      fail("socket wait", $sformatf("%0d socket requests unanswered %0d core_clk cycles after the fabric requests stopped",
+                                    unanswered, SOCKET_WAIT_LIMIT));
+    if (traffic_processes > 0)
+      fail("socket wait", $sformatf("%0d fabric or socket requests still open %0d core_clk cycles after the fabric requests stopped",
+                                    traffic_processes, SOCKET_WAIT_LIMIT));
+
+    u_memory.ready_percent = 85;
+    u_host.write_percent = 60;
+    u_fabric.done_delay_min = 0;
+    u_fabric.done_delay_max = 6;
   endtask
