@@ -292,6 +292,8 @@ module kdir
   logic                        fwd_spec_ok;
   logic [1:0]                  fwd_spec_busy;
   logic [5:0]                  slot_free;
+  logic [6:0]                  gen_fab_held;
+  logic [5:0]                  slot_fab_held;
   logic [8:0][2:0]             bank_occupancy;
   logic [7:0]                  bank_drainable;
   logic [5:0]                  wb_alloc_entry;
@@ -383,6 +385,8 @@ module kdir
     .fwd_spec_ok     (fwd_spec_ok),
     .fwd_spec_busy   (fwd_spec_busy),
     .slot_free       (slot_free),
+    .gen_fab_held    (gen_fab_held),
+    .slot_fab_held   (slot_fab_held),
     .bank_occupancy  (bank_occupancy),
     .bank_drainable  (bank_drainable),
     .s2_alloc_entry  (wb_alloc_entry),
@@ -538,6 +542,8 @@ module kdir
     .fwd_bound_free    (fwd_bound_free),
     .fwd_spec_ok       (fwd_spec_ok),
     .fwd_spec_busy     (fwd_spec_busy),
+    .gen_fab_held      (gen_fab_held),
+    .slot_fab_held     (slot_fab_held),
     .match_valid       (match_valid),
     .match_found       (match_found),
     .match_entry       (match_entry),

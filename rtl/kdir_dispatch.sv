@@ -67,6 +67,8 @@ module kdir_dispatch
   input  logic                     fwd_spec_ok,
   input  logic [1:0]               fwd_spec_busy,
   input  logic [5:0]               slot_free,
+  input  logic [6:0]               gen_fab_held,
+  input  logic [5:0]               slot_fab_held,
   input  logic [8:0][2:0]          bank_occupancy,
   input  logic [7:0]               bank_drainable,
 
@@ -364,6 +366,10 @@ module kdir_dispatch
   logic [1:0] slot_issued_1;
   logic [1:0] slot_issued_2;
   logic [1:0] lane_bubble;
+  logic       host_issued_1;
+  logic       req_issued_1;
+  logic       fab_hold;
+  logic       fab_owed;
 
   logic [7:0] gen_avail;
   logic [7:0] fwd_avail;
@@ -409,10 +415,33 @@ module kdir_dispatch
   assign slot_ok_host = !slot_avail[7] && slot_avail >= 8'(2 + SLOT_RESERVE);
   // Fabric requests leave two general entries for neighbour updates that
   // miss their forward entry (at most two before the pool is counted again)
-  assign gen_ok_fab   = !gen_avail[7] && gen_avail >= 8'd3;
+  assign gen_ok_fab   = !gen_avail[7] && gen_avail >= 8'd3 && !fab_hold;
   assign slot_ok_fab  = !slot_avail[7] && slot_avail >= 8'd1;
   assign fwd_ok       = (!fwd_avail[7] && fwd_avail >= 8'd1) || (fwd_spec_ok && spec_avail >= 8'd1);
   assign bound_ok     = !bound_avail[7] && bound_avail >= 8'd1;
+
+  // SOCKET TURN
+  // A socket request short of general entries or staging slots holds fabric
+  // requests back from the next cycle, while they hold more than the
+  // ENTRY_RESERVE + 1 entries kept for them and would leave enough once their
+  // edits end. Those edits need no admission here, so the hold cannot close a
+  // loop between two nodes. It ends in the cycle after a socket request
+  // issues and starts again only after a waiting fabric request has issued.
+  logic       socket_short;
+  logic       fab_room;
+  logic       req_waiting;
+  logic       hold_next;
+  logic [7:0] gen_after;
+  logic [7:0] slot_after;
+
+  assign gen_after    = gen_avail + {1'b0, gen_fab_held};
+  assign slot_after   = slot_avail + {2'b0, slot_fab_held};
+  assign fab_room     = gen_fab_held >= 7'(2 + ENTRY_RESERVE)
+                     && !gen_after[7] && gen_after >= 8'(2 + ENTRY_RESERVE)
+                     && !slot_after[7] && slot_after >= 8'(2 + SLOT_RESERVE);
+  assign socket_short = (host_valid != 4'd0 || host_incoming.valid) && !(gen_ok_host && slot_ok_host);
+  assign req_waiting  = req_valid != 4'd0 || req_incoming.valid;
+  assign hold_next    = socket_short && fab_room && !host_issued_1 && (fab_hold || !fab_owed);
 
   function automatic logic admit(input candidate_t cand, input logic [8:0] room, input logic bubble,
                                  input logic gen_host, input logic slot_host, input logic gen_fab,
@@ -806,6 +835,10 @@ module kdir_dispatch
       priority1     <= 1'b0;
       fwd_run       <= '0;
       req_turn      <= 1'b0;
+      host_issued_1 <= 1'b0;
+      req_issued_1  <= 1'b0;
+      fab_hold      <= 1'b0;
+      fab_owed      <= 1'b0;
     end else begin
       // The second cycle of a corrected lookup counts as another lookup
       bank_issued_1 <= bank_issue_now | bank_blocked;
@@ -827,6 +860,10 @@ module kdir_dispatch
       slot_issued_1 <= {1'b0, issue0 && !chosen0.replay && chosen0.need_slot}
                      + {1'b0, issue1 && !chosen1.replay && chosen1.need_slot};
       slot_issued_2 <= slot_issued_1;
+      host_issued_1 <= issue0_onehot[5:1] != 5'd0;
+      req_issued_1  <= issue1_onehot[10:6] != 5'd0;
+      fab_hold      <= hold_next;
+      fab_owed      <= req_waiting && !req_issued_1 && (fab_owed || fab_hold);
       if (conflict) begin
         priority1 <= !priority1;
       end

@@ -68,6 +68,8 @@ module kdir_txn_table
   output logic [6:0]                    fwd_bound_free,
   output logic                          fwd_spec_ok,     // forward pool holds only neighbour updates in flight
   output logic [1:0]                    fwd_spec_busy,
+  output logic [6:0]                    gen_fab_held,    // general entries held by fabric requests
+  output logic [5:0]                    slot_fab_held,   // staging slots held by fabric requests
 
   // F_DONE MATCH
   output logic                          match_valid,
@@ -1268,9 +1270,12 @@ module kdir_txn_table
 
   // FREE ENTRIES
   logic [TXN_DEPTH-1:0] free_vector;
+  logic [TXN_DEPTH-1:0] fab_vector;
   logic [6:0]           gen_sum;
   logic [6:0]           fwd_sum;
   logic [6:0]           bound_sum;
+  logic [6:0]           fab_sum;
+  logic [5:0]           fab_slot_sum;
 
   // The general entry of a host reply taken in this cycle is counted free
   // already, because it can be taken again from the cycle after next. That
@@ -1281,14 +1286,19 @@ module kdir_txn_table
                     && table_q[host_sent_entry[INDEX_BITS-1:0]].out_after == AFTER_RELEASE;
 
   always_comb begin
-    gen_sum   = '0;
-    fwd_sum   = '0;
-    bound_sum = '0;
+    gen_sum      = '0;
+    fwd_sum      = '0;
+    bound_sum    = '0;
+    fab_sum      = '0;
+    fab_slot_sum = '0;
     for (int entry = 0; entry < TXN_DEPTH; entry++) begin
       // An entry in the second step of its release can be taken again
       free_vector[entry] = !table_q[entry].valid || table_q[entry].releasing;
+      fab_vector[entry]  = !free_vector[entry] && table_q[entry].cls == CLS_REQ;
       if (entry < FWD_BASE) begin
-        gen_sum = gen_sum + {6'd0, free_vector[entry]};
+        gen_sum      = gen_sum + {6'd0, free_vector[entry]};
+        fab_sum      = fab_sum + {6'd0, fab_vector[entry]};
+        fab_slot_sum = fab_slot_sum + {5'd0, fab_vector[entry] && table_q[entry].slot_valid};
       end else begin
         fwd_sum = fwd_sum + {6'd0, free_vector[entry]};
         if (entry < FWD_BASE + FWD_SLOTS) begin
@@ -1303,10 +1313,14 @@ module kdir_txn_table
       gen_free       <= '0;
       fwd_free       <= '0;
       fwd_bound_free <= '0;
+      gen_fab_held   <= '0;
+      slot_fab_held  <= '0;
     end else begin
       gen_free       <= gen_sum + {6'd0, reply_taken};
       fwd_free       <= fwd_sum;
       fwd_bound_free <= bound_sum;
+      gen_fab_held   <= fab_sum;
+      slot_fab_held  <= fab_slot_sum;
     end
   end
 
