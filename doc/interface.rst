@@ -1039,8 +1039,10 @@ Where requests meet
    * - table full
      - New requests wait (``host_rx_ready`` low, request-VC credits not
        returned). Local requests hold at most a fixed share of the general
-       entries, so fabric requests always find one. Forwards use their own
-       entries. Responses and configuration packets are never held.
+       entries, so fabric requests always find one. A socket request that
+       waits holds fabric requests back, as section "Socket requests under
+       fabric requests" states. Forwards use their own entries. Responses
+       and configuration packets are never held.
    * - two requests from one socket for one line
      - Not allowed (one outstanding request per line per socket).
 
@@ -1077,6 +1079,45 @@ The dispatcher serves at most ``FORWARD_RUN`` forwards (3) on the fabric lane
 while a fabric request is admissible and waits, and a data answer is never held
 behind a stream of one-flit answers. Release 1.1 gives no such bound: with the
 forward channel kept full, a fabric request can wait until the forwards stop.
+
+Socket requests under fabric requests
+-------------------------------------
+
+Socket requests keep a bounded wait while other nodes keep the table busy with
+requests for lines homed here. The bound holds under these conditions:
+
+- the home memory is ready (``mem_req_ready`` high) and answers within its
+  usual latency;
+- every requesting node sends its ``F_DONE`` within 100 core_clk cycles of the
+  last flit of the home's answer on ``fab_tx``, and returns every credit at
+  once;
+- each open fabric request is for a home line of its own, and no forwards
+  arrive;
+- the sockets keep one request open at a time, for a home line that no other
+  node holds.
+
+Under these conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TXN_DEPTH``
+     - fabric requests open
+     - wait of a socket request, from its last flit on ``host_rx`` to the
+       first flit of its answer on ``host_tx``
+   * - 16
+     - at most 8
+     - at most 500 core_clk cycles
+   * - 48 and 64
+     - at most 24
+     - at most 1,000 core_clk cycles
+
+A socket request that finds too few general entries or staging slots holds
+new fabric requests back until it is admitted. It does so only while fabric
+requests hold more general entries than the share that socket requests never
+take, and only when their release alone would make room. After such a hold a
+waiting fabric request is admitted before the next hold starts, so fabric
+requests are never held behind a stream of socket requests.
 
 Throughput
 ----------

@@ -203,6 +203,12 @@ other's ``F_RD_SHARED`` (second review case 1, message model fault 4). The
 fabric forward channel has its own dispatcher window, so a stalled request VC
 never holds a forward back.
 
+The cap does not work the other way. Fabric requests are admitted down to two
+free general entries and one free staging slot, so they can keep a socket
+request out for as long as they keep coming. A socket request that waits
+therefore holds fabric requests back while they hold more than their share
+(section "Socket request wait").
+
 .. list-table::
    :header-rows: 1
 
@@ -873,15 +879,107 @@ cycles, with four requests open and the forward channel full:
 The interface states 200, which leaves 40 cycles. Each of the four requesters
 then gets an answer at least every 200 cycles, while lane 1 grants at most one
 forward a cycle, so at least 4 requests are answered per 200 forwards, or 2 per
-100. The bench measured a worst wait of 131 to 152 cycles and a share of 5 to 6
-per 100 (seeds 1 to 4) on the patched RTL, and 140 cycles and 5 per 100 in the
-sign-off bench run.
+100. The bench measures a worst wait of 132 to 142 cycles and a share of 5 to 6
+per 100 at ``TXN_DEPTH`` 16 (seeds 1 to 4).
 
 The protocol models were not run again for this change. The pipeline model
 lets S1 serve either link in any cycle both wait, and its fabric input carries
 forwards only, so it holds every choice the request turn can make and has no
 fabric request to starve. The message model has no dispatcher. The bound is
 therefore covered by the bench case alone.
+
+Socket request wait
+~~~~~~~~~~~~~~~~~~~
+
+Socket requests need ``ENTRY_RESERVE`` + 2 free general entries and
+``SLOT_RESERVE`` + 2 free staging slots, fabric requests three entries and one
+slot. Fabric requests alone leave a socket request short from 7 open at
+``TXN_DEPTH`` 16 (the general entries less ``ENTRY_RESERVE`` + 1) and from 23
+at 48 and 64, where the 28 general staging slots run out first. The dispatcher
+therefore gives a waiting socket request a turn, built from these signals:
+
+- ``socket_short``: a socket request waits in the host window or at its input,
+  and the host test on entries or slots fails.
+- ``fab_room``: fabric requests hold at least ``ENTRY_RESERVE`` + 2 general
+  entries, and the free entries and slots plus those held by fabric requests
+  reach the socket thresholds. The table registers the latter
+  (``gen_fab_held``, ``slot_fab_held``) in the same cycle as the free counts.
+  Fabric requests admitted in the last two cycles are missing from them, which
+  can only start a hold later.
+- ``fab_hold`` (register): set for the next cycle when both hold, no socket
+  request issued in the last cycle and no fabric request is owed. While it is
+  set no fabric request is admitted. Forwards, ``F_DONE`` and replays go on.
+- ``fab_owed`` (register): set while a hold is up and a fabric request waits,
+  cleared once a fabric request issues or none waits. No hold starts while it
+  is set.
+
+Every condition comes from registers and the free counts, so admission sees
+only ``fab_hold``, through one more AND in ``gen_ok_fab``. In a trial
+synthesis at 16 the worst dispatcher path still ends at ``bank_issued_1`` from
+the request window, and the paths from ``fab_hold`` end about 100 ps earlier.
+
+The hold cannot deadlock two nodes. A fabric request is always for a home
+line. Its edit waits for memory, for forwards that other nodes serve from
+their forward entries, for its requester's ``F_DONE``, and behind home-line
+edits of the same line, which wait for the same things. None of these needs
+an admission here, so the edits that a hold waits for always end, and then
+``fab_room`` leaves the socket request its entries and slots. It issues and
+the hold ends. Local edits that wait at other homes are not counted: with
+local requests at their cap, free plus fabric-held entries come to at most
+``ENTRY_RESERVE`` + 1, ``fab_room`` is false and fabric requests are admitted
+as before, so the two nodes of the second review's case 1 still serve each
+other. Fabric requests do not starve either. A hold ends at the first socket
+admission and the next one waits for a fabric admission, so under a stream of
+socket requests the two alternate at worst. With four fabric requests open,
+as the fabric request share assumes, a hold needs two more fabric entries,
+which are there only while earlier ``F_DONE`` messages are on their way. The
+figures of that section are measured with the turn in place.
+
+A requester that never sends its ``F_DONE`` keeps its entry until
+``EDIT_TIMEOUT`` ends the edit. With ``EDIT_TIMEOUT`` 0 such entries count
+towards ``fab_room`` for good, and a socket request that they keep short holds
+fabric requests back until it is answered.
+
+The wait of a socket request has three parts: until the hold is up, until the
+fabric edits release what it needs, and its own edit. The fabric edits that
+hold entries when the hold starts run side by side, each on its own line, so
+all of them end within one fabric edit's life from admission to release. That
+life and the socket request's own edit both grow with the number of open
+edits, because the table serves replay passes and memory jobs round robin: a
+pass of the socket request waited about 8 cycles with 8 open and about 50
+with 24. The table takes the longest fabric edit life and own edit that the
+bench measured over seeds 1 to 10, with the life raised by 37 cycles for an
+``F_DONE`` at 100 cycles instead of the bench's 63 (core_clk cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 16, 8 open
+     - 48 and 64, 24 open
+   * - host receive queue and synchronizer
+     - 4
+     - 4
+   * - turn taken up: window slot, registered hold, fabric requests of the
+       last two cycles, one owed fabric request
+     - 6
+     - 6
+   * - release of what it needs, one fabric edit life (251 and 513 measured)
+     - 288
+     - 550
+   * - its own edit, to the first flit on ``host_tx``
+     - 141
+     - 302
+   * - total
+     - 439
+     - 862
+
+The interface states 500 and 1,000 cycles. The bench measured a worst wait of
+231 cycles at 16 (5 to 8 open) and 417 at 64 (21 to 24 open) over seeds 1 to
+10, and the same waits at 48 on the seeds run there. The protocol models were
+not run again for this change. The pipeline model has no fabric requests and
+the message model no dispatcher, so the turn rests on the argument above and
+on the bench runs ``socket_wait`` and ``table_full``.
 
 Table occupancy and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
