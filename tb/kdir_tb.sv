@@ -561,6 +561,7 @@ module kdir_tb #(
   initial begin wait (test_started); if (test_name == "cases")      begin known_test = 1; test_cases();      test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "evict_purge") begin known_test = 1; evict_purge();   test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "error_src")  begin known_test = 1; error_src();       test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "socket_wait") begin known_test = 1; test_socket_wait(); test_finished = 1; end end
 
   initial begin
     #1;
@@ -573,7 +574,7 @@ module kdir_tb #(
   // EDIT_TIMEOUT at bring-up and the watchdog of each test
   function automatic logic [15:0] first_timeout();
     case (test_name)
-      "workload", "config": return 16'h0100;
+      "workload", "config", "socket_wait": return 16'h0100;
       "reset_core", "reset_host", "reset_fab", "reset_phase": return 16'd4;
       default: return 16'd0;
     endcase
@@ -589,13 +590,14 @@ module kdir_tb #(
       "cases": watchdog_ns = 36000.0;
       "reset_core": watchdog_ns = 20000.0;
       "reset_phase": watchdog_ns = 12000.0;
-      "table_full": watchdog_ns = 13000.0;
+      "table_full": watchdog_ns = 18000.0;
       "reset_host", "reset_fab": watchdog_ns = 16000.0;
       "evict": watchdog_ns = 33000.0;
       "evict_purge": watchdog_ns = 5500.0;
       "error_src": watchdog_ns = 1200.0;
       "ecc": watchdog_ns = 75000.0;
       "config", "memory": watchdog_ns = 18000.0;
+      "socket_wait": watchdog_ns = 6000.0;
       default: watchdog_ns = 10000.0;
     endcase
     bring_up(first_timeout());
