@@ -53,9 +53,8 @@ module kdir_tb #(
   logic [MEM_DATA_BITS-1:0] mem_rsp_rdata;
   logic [15:0]              scan_out;
 
-  kdir #(
-    .TXN_DEPTH (TXN_DEPTH)
-  ) dut (
+  // The design keeps its default depth here. kdir_tb_depth sets another for runs outside sign-off.
+  kdir dut (
     .core_clk      (core_clk),
     .host_clk      (host_clk),
     .fab_clk       (fab_clk),
