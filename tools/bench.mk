@@ -10,7 +10,7 @@ BENCH_FILES = $(shell python3 -c 'import json; d=json.load(open("design.json"));
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_RUN = timeout $(BENCH_TIMEOUT_S) $(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps -Irtl -Itb \
   $(BENCH_FILES) $(wildcard model/cells/*.sv) model/sram/fakeram_256x128.sv model/sram/fakeram_256x64.sv model/sram/fakeregfile_128x64.sv \
-  --top kdir_tb -G TXN_DEPTH=$(BENCH_DEPTH) --seed $(BENCH_SEED)
+  tb/kdir_tb_depth.sv --top kdir_tb --top kdir_tb_depth -G TXN_DEPTH=$(BENCH_DEPTH) --seed $(BENCH_SEED)
 
 .PHONY: bench
 
