@@ -823,10 +823,11 @@
                                     lines.size()));
     $display("STATS fabric data: fab_tx busy in %0d of %0d fab_clk cycles", busy, cycles);
 
-    // The link runs at about 82% here. A send queue that takes two flits
-    // longer to admit a message runs it at 75%.
-    if (cycles < 100 || busy * 100 < cycles * 78)
-      fail("fabric data", $sformatf("fab_tx busy in %0d of %0d fab_clk cycles while replies wait, expected at least 78%%",
+    // The link runs at 77 to 81% here, because a gathered F_DATA holds the
+    // one-flit messages of its channel back until the queue has room for it.
+    // A send queue that admits a message one flit later runs it at 72 to 74%.
+    if (cycles < 100 || busy * 100 < cycles * 75)
+      fail("fabric data", $sformatf("fab_tx busy in %0d of %0d fab_clk cycles while replies wait, expected at least 75%%",
                                     busy, cycles));
     u_memory.latency_min = 6;
     u_memory.latency_max = 40;
