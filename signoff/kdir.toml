@@ -117,3 +117,21 @@ reason = "receive queue words are written in the link clock and read in core_clk
 scheme = "qualified"
 from = ["u_host_link.u_send_fifo.g_slot*", "u_fab_link.u_send_fifo.g_slot*"]
 reason = "send queue words are written in core_clk and read in the link clock only in slots that the synchronized write pointer shows as filled"
+
+# GOALS
+# Fabric requests under a full forward channel (interface specification, "Fabric requests under a
+# full forward channel": at most 200 core_clk cycles, at least 2 fabric answers per 100 forwards
+# answered), from the bench's fabric share case.
+[[goal]]
+figure = "bench_fabric_request_share_pct"
+min = 2
+
+[[goal]]
+figure = "bench_fabric_request_wait_max"
+max = 200
+
+# Socket requests under fabric requests (interface specification, "Socket requests under fabric
+# requests": at most 500 core_clk cycles at TXN_DEPTH 16), from the bench's socket wait case.
+[[goal]]
+figure = "bench_socket_wait_max"
+max = 500
