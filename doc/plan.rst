@@ -1032,6 +1032,17 @@ Changes after freeze:
   and the tag bank's updated pair) are written as constant slices. Yosys
   read them as shifts by a negative amount, so every testbench run failed on
   the RTL as the mutant check builds it. The behaviour is unchanged.
+- The request turn of the dispatcher and the data reserve of the message
+  builder (section "Fabric request share").
+- Four mends at the ports: the socket request turn (section "Socket request
+  wait"), the link outputs no longer forced by ``core_rst_n`` (interface
+  specification, section "Resets"), the evicting edit's forward answer and
+  ``F_DONE`` by tag state, and ``src`` = NODE_ID on a forwarded error report.
+  The run records are ``runs/fault_socket_wait.rst``,
+  ``runs/fault_reset_phase.rst`` and ``runs/fault_evict_purge.rst``.
+
+The outline is kept. Synthesis of ``e00921b`` gives 126,688 cells, against
+129,196 at release 1.1.
 
 Timing is flat
 --------------
