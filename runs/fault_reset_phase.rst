@@ -115,10 +115,13 @@ Commands:
 Not run
 -------
 
-- The gate-level reset simulation with routed delays, the crossing check and
-  the reset path timing (``make reset_paths``) need a layout of the new RTL.
-  The crossing waivers for the raw pins were rewritten from the RTL alone.
-- Synthesis, the equivalence check and the layout flow of the new RTL.
+- The gate-level reset simulation with routed delays and the reset path
+  timing (``make reset_paths``). The layout of ``e00921b`` exists, but
+  neither was run on it.
+- The crossing waivers for the raw pins were rewritten from the RTL. The
+  crossing check of ``make signoff`` on ``e00921b`` then passed, with 30 paths
+  from ``host_rst_n``, 18 from ``fab_rst_n`` and none from ``core_rst_n`` into
+  the link adapters (``runs/runs.rst``).
 - The bench models only the neighbours' input paths. The other direction, in
   which the block's own pin arrival at the counter trails its arrival at the
   output and the neighbour ends with 7 credits, is closed by the same change

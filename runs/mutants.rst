@@ -383,3 +383,14 @@ mutant check                    1,129 s             794 s
 ==============================  ==================  ========================
 
 Gate-level simulation was not run with the shorter testbench.
+
+Mutants of the present RTL
+--------------------------
+
+With the request turn, the data reserve and the port mends in the RTL, the
+check draws its mutants anew. ``signoff run signoff/kdir.toml --only
+coverage,mutants`` on ``e00921b``'s RTL and the whole sign-off run of its
+``make signoff`` caught 28 of 30 and 18 of 20. The survivors 3, 8, 94 and 95
+are the mutations that earlier draws numbered 3, 8, 93 and 94 (the same
+lines and faults), and 108 of those draws is not drawn now. The arguments
+above stand for them.

@@ -167,6 +167,66 @@ matched SPEF, reset arcs with ideal clocks          0.0 ps              +0.6 ps 
 ``make signoff``; 19:03 against the release run                         (+2.4 at TT)
 ==================================================  ==================  ======================
 
+Runs of the present RTL
+-----------------------
+
+The request turn and the data reserve entered the RTL, and then the four port
+mends, so the layout was built again from synthesis on 2026-12-24. The first
+trial still carried the keep attributes that the ECO had needed to find its
+terms in the netlist. Synthesis estimated it 449 ps short of core_clk (the
+RTL of release 1.1: 294 ps), and placement missed by 27.5 ps, so it was
+stopped after the tree. Without the attributes the estimate was 286 ps and
+every later run met at placement.
+
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+Run (2026-12-24, commit)             Stage           WNS ps   TNS ns   Hold  Overflow  DRC  Area um2
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+15:21, ``6f48835``, request turn     placement       -27.5    -1.197   -     -         -    n/a
+and data reserve, terms kept
+15:27, ``1f00715``, terms not        placement       +18.0    0.0      -     -         -    n/a
+kept, four threads                   detailed route  +23.1    0.0      +5.5  -         0    n/a
+                                     final           +23.1    0.0      +6.3  -         0    n/a
+16:05, ``b871c7b``, three port       placement       -11.1    -0.043   -     -         -    n/a
+mends, eight threads                 detailed route  +18.0    0.0      +6.1  -         0    n/a
+16:35, ``make signoff`` of           placement       +14.1    0.0      -     -         -    n/a
+``e00921b``, clean clone, all four   global route    -31.7    -0.764   +2.4  0         -    n/a
+mends                                detailed route  +21.6    0.0      +4.5  -         0    n/a
+                                     final           +21.6    0.0      +6.5  -         0    47,015 (68.98%)
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+
+The ``b871c7b`` run was stopped in its shift-mode round, once the last mend
+was ready. Hold is the worst functional hold at FF of the stage.
+
+The whole sign-off run of ``make signoff`` on the ``e00921b`` build (8 jobs, 17:30 to 20:40)
+ended ``SIGNOFF PASS kdir: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record``, with setup +21.9 ps at SS and hold +6.5 ps (func) and +5.4 ps (shift) at FF. Eight
+of the nine own scripts passed. The slack correlation failed on 14 rows over 3 ps and one stale
+explanation::
+
+    setup SS  fab_clk   u_fab_link.u_forward_fifo.g_slot[6].g_lanes.g_lane[0].u_lane.u_gate.u_icg/ENA  37.5  32.2  -5.3  over 3 ps
+    setup SS  host_clk  u_host_link.u_response_line_fifo.g_slot[0].g_lanes.g_lane[1].u_lane.u_gate.u_icg/ENA  62.0  59.0  -3.0  over 3 ps
+    hold FF   shift     u_fab_link.u_request_fifo.g_output_reg.u_output.q[28]$_DFF_P_/D  6.3  11.7  +5.4  over 3 ps
+
+The setup rows start at ``fab_rx_valid`` and ``host_rx_valid``. Their input delay counts from the
+register that ``at_mean_arrival`` gives as ``-reference_pin``. The final stage reads the SDC before
+it reads its SPEF and propagates the clocks, so a path report in a session that loads the stage as
+the flow does shows ``u_fab_link.u_request_fifo.g_slot[6].g_lanes.g_lane[0].u_lane.q[10]`` at
+338.5 ps as reference, where sign-off's effective SDC names
+``u_fab_link.u_forward_fifo.g_slot[8].g_lanes.g_lane[0].u_lane.q[6]`` at 343.3 ps. The host rows
+differ the same way. Register-to-register rows agree within 1 ps. The two hold rows are the timers'
+difference on one FIFO slot path each: the flow's worst path to ``q[28]`` starts at slot 7 (6.3 ps)
+and sign-off's at slot 6 (11.7 ps, 11.9 ps in the flow). The rows are explained in
+``runs/correlation_gaps.tsv``, the stale release 1.1 row is removed, and the script run again on
+the same build with that file passes (36 of 50 within 3 ps, 14 explained). The flow was not
+changed to read its SDC after the SPEF, and no ``make signoff`` of a commit holding the
+explanations was run.
+
+Beside the sign-off run the same build passed the equivalence of the routed netlist with the RTL
+(``make equiv_routed``) and the gate-level self-tests (``make gatesim_selftest``). The crossing
+check took all 9,184 crossings: the raw reset pin entries now hold 30 paths from ``host_rst_n``,
+18 from ``fab_rst_n`` and 526 from ``core_rst_n`` into the memory response registers, against 60
+and 36 link paths from either pin on release 1.1.
+
 ECO trials of release 1.2
 -------------------------
 
