@@ -236,11 +236,13 @@ Second review
 Functional ECO 1
 ----------------
 
-The plan's section on the request turn (release 1.2) was reviewed in the same
-way. The results come from the bench runs of the patched RTL on the working
-tree of this commit (``signoff run signoff/kdir_eco1.toml --only design,bench``)
-and from the first ECO trials on the routed database of release 1.1
-(``runs/eco1.rst``). The ECO sign-off has not been run yet.
+The plan's section on the request turn was reviewed in the same way. The
+change was first planned as an ECO on the routed database of release 1.1, and
+rows ECO-2, ECO-3, ECO-5 and ECO-7 belong to that ECO. Its placed trials
+missed setup (``runs/eco1.rst``), so the change entered the RTL and was laid
+out by a new run, together with the port mends of ``runs/fault_*.rst``. The
+ECO was not closed and its level was not signed off. The bench results below
+come from the sign-off bench of the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +278,9 @@ and from the first ECO trials on the routed database of release 1.1
        into ``lane0_yields``, kept through synthesis, so that the database
        can take the change at those nets.
      - placed trial (``flow/eco1.tcl``), sign-off goal on setup slack
-     - open: five placed trials missed by 113 to 279 ps at SS on 881 to
-       1,289 endpoints (``runs/eco1.rst``)
+     - the ECO was not closed: five placed trials missed by 113 to 279 ps at
+       SS (``runs/eco1.rst``). The new run synthesizes the change without
+       kept terms and meets setup at SS (README, "Targets and results")
    * - ECO-3
      - ``[frozen]`` placement fails in the frozen repair rounds, which resize
        old cells and run an unlocked detailed placement after the copy.
@@ -285,21 +288,22 @@ and from the first ECO trials on the routed database of release 1.1
      - Every start cell is dont_touch from the copy on and locked around
        each legalization of the ECO stage. Fill is named under ``except``.
      - ``frozen`` check of the ``kdir_eco1`` sign-off
-     - not run yet
+     - not run, since the ECO was not closed
    * - ECO-4
      - The bound was stated in the dispatcher's terms, which a testbench
        written from the specification cannot see.
      - serious
      - Stated at the ports: worst wait and share of answers under a full
        forward channel, with the conditions and ``FORWARD_RUN``.
-     - the same bench case, its figures as goals of ``kdir_eco1``
-     - bench figures met; goals not yet judged by a whole run
+     - the same bench case, its figures as goals of ``kdir`` and ``kdir_eco1``
+     - bench figures met and goals passed (``kdir_eco1``: design, bench and
+       goals checks of ``13be3f4``; ``kdir``: whole sign-off run)
    * - ECO-5
      - The changed cones reach three clock-gate enables.
      - minor
      - Clock-gate cells stay and only their enables are rewired.
      - ``frozen`` check (clock_tree)
-     - not run yet; the ECO stage rewires the enables only
+     - not run, since the ECO was not closed
    * - ECO-6
      - "Forwards keep three grants of four" was false, since ``F_DONE`` and
        second choices also take lane-1 grants.
@@ -315,7 +319,7 @@ and from the first ECO trials on the routed database of release 1.1
      - The scan shift test reads its expected values from the ECO netlist.
        The ECO stage writes the chain list with the new lengths.
      - scan shift simulation on the ECO netlist
-     - not run yet
+     - not run, since the ECO was not closed
    * - ECO-8
      - Found by the new bench case: with the dispatcher fixed, a fabric read's
        ``F_DATA`` still waited thousands of cycles, because one-flit answers
@@ -325,5 +329,8 @@ and from the first ECO trials on the routed database of release 1.1
      - A gathered data message holds back the one-flit messages of its
        channel until it is sent (``kdir_msg_out``, second patch).
      - bench case "fabric share"
-     - passes with both patches; with the dispatcher patch alone the first
-       version of the case answered no fabric request in 3,000 cycles
+     - passes with both changes; with the dispatcher change alone the first
+       version of the case answered no fabric request in 3,000 cycles. The
+       data reserve lowers fab_tx use in the memory run's data burst from 81
+       to 83% to 77 to 81% (seeds 1 to 8), and that run's bound was set again
+       at 75%
