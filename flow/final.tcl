@@ -25,7 +25,14 @@ write_verilog -include_pwr_gnd $build_dir/6_final_physical.v
 save_stage 6_final
 
 # ROUTED TIMING
-# The extraction of the ECO stage, in both modes.
+# The extraction of the ECO stage, in both modes. The port delays count from the register that
+# at_mean_arrival picks from the propagated clock arrivals, so the constraints are read again once
+# the routed wires are annotated, and the wires again after them, as sign-off reads them.
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/5_5_eco.spef
+}
+read_sdc constraints/kdir_func.sdc
+set_propagated_clock [all_clocks]
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/5_5_eco.spef
 }
