@@ -230,6 +230,32 @@ from this build, are the same as those of release 1.0 but for the caption.
 The ECO stage of this build passed its design through and ran no router, so
 the script now takes the router count of the stage before it in that case.
 
+Build of b8e1946
+----------------
+
+``make handoff`` (one job, two threads) on the clean clone of ``b8e1946``,
+after the flow and views of its ``make signoff`` and beside that run's whole
+sign-off, from 23:20 to 00:05 on 2026-12-24 and 25. The views, extractions
+and constraints were written by ``make signoff``'s build step; this run
+added the read-backs, the arrival measurements on the sign-off run's SPEF,
+the comparison and the manifest, and passed::
+
+    handoff: 20 files in build/flow/handoff/MANIFEST.md5
+    func  core_clk  SS         359.2     359.2        0.0
+    shift scan_clk  FF         226.6     226.6        0.0
+    kdir_SS.spef equals sign-off's build/signoff/kdir/parasitics/SS.spef.
+    6981 port checks compared, 0 timed on one side only.
+
+Every mean arrival of both modes at SS, TT and FF equals sign-off's
+(0.0 ps). Every view read back clean. Every port group's worst slack in the
+Liberty model lies within 6.3 ps of the routed netlist's, the widest being
+the reset inputs' setup at SS (289.7 ps in the netlist, 283.4 in the model,
+at ``fab_rst_n``); the next port by port is ``mem_rsp_valid`` hold at SS,
+5.3 ps, both with the model the more pessimistic. The routed
+offsets of the scheduled macro clock pins at SS are -102.5 to -95.0 ps
+(intended -100), -55.2 to -54.9 (-60) and -67.1 to -60.0 (-70). The
+netlist read-backs took 373 to 456 s each, the extractions 145 to 213 s.
+
 Not checked
 -----------
 

@@ -221,7 +221,24 @@ the same build with that file passes (36 of 50 within 3 ps, 14 explained). The f
 changed to read its SDC after the SPEF, and no ``make signoff`` of a commit holding the
 explanations was run.
 
-Beside the sign-off run the same build passed the equivalence of the routed netlist with the RTL
+``make signoff`` was run again on a clean clone of ``b8e1946`` (``SIGNOFF_JOBS=8``,
+``SIGNOFF_THREADS=8``), whose final stage reads the constraints again once the routed wires are
+annotated. The flow ran from 22:09 to 23:10 with its views, the whole sign-off from 23:10 to 02:37
+and the own scripts to 02:48 (2026-12-24 and 25). The routed DEF of the ECO stage equals that of
+``e00921b``'s build but for its date line, and every figure that the run recorded in
+``runs/signoff.csv`` is unchanged. The clone lay beside the project tree, so lock was checked::
+
+    make signoff: SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record; own scripts: 9 passed, 0 failed
+    slack correlation: 48 of 50 rows within 3 ps, 2 over it and explained
+
+The twelve port rows now read 2.0 to 2.8 ps higher in the flow than in sign-off; register to
+register rows agree within 1 ps. The two shift hold rows stand as before, with the flow the more
+pessimistic. The bench took 47 s in the sign-off run (40 s allowance, a note). The routing check
+took 11,212 s of the run. ``make handoff`` on the same build passed (``runs/handoff.rst``, "Build
+of b8e1946").
+
+Beside the sign-off run of ``e00921b`` the same build passed the equivalence of the routed netlist with the RTL
 (``make equiv_routed``) and the gate-level self-tests (``make gatesim_selftest``). The crossing
 check took all 9,184 crossings: the raw reset pin entries now hold 30 paths from ``host_rst_n``,
 18 from ``fab_rst_n`` and 526 from ``core_rst_n`` into the memory response registers, against 60
