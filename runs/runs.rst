@@ -235,7 +235,7 @@ and the own scripts to 02:48 (2026-12-24 and 25). The routed DEF of the ECO stag
 The twelve port rows now read 2.0 to 2.8 ps higher in the flow than in sign-off; register to
 register rows agree within 1 ps. The two shift hold rows stand as before, with the flow the more
 pessimistic. The bench took 47 s in the sign-off run (40 s allowance, a note). The routing check
-took 11,212 s of the run. ``make handoff`` on the same build passed (``runs/handoff.rst``, "Build
+ended 11,212 s into the run. ``make handoff`` on the same build passed (``runs/handoff.rst``, "Build
 of b8e1946").
 
 Beside the sign-off run of ``e00921b`` the same build passed the equivalence of the routed netlist with the RTL

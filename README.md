@@ -15,14 +15,14 @@ with two asynchronous link clocks (`host_clk` 1.2 GHz, `fab_clk` 1.25 GHz),
 scan in a shift mode on `scan_clk`, and 20 SRAM macros in an L-shaped
 outline.
 
-![Routed kdir, layout of e00921b](doc/images/kdir_routed.png)
+![Routed kdir, layout of b8e1946](doc/images/kdir_routed.png)
 
-The routed layout of commit `e00921b` is **signed off**. On a clean clone of
+The routed layout of commit `b8e1946` is **signed off**. On a clean clone of
 that commit, `make signoff` rebuilt every stage to the GDS and the views, ran
-the whole sign-off and ended `SIGNOFF PASS kdir: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record` (the clone lay where no locked copy is
-reachable, so lock was not applicable there; `signoff run --only lock` passes
-in the project tree), and 8 of its 9 own scripts passed (below). Its RTL is that of
+the whole sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and all 9 of its own scripts passed (below).
+The layout is the same as that of `e00921b` (same routed DEF); `b8e1946`
+changes only the final stage's timing report. Its RTL is that of
 release 1.1 with these changes:
 
 - Fabric requests keep a bounded share of the fabric lane while forwards keep
@@ -43,9 +43,10 @@ release 1.1 with these changes:
 
 Each change has a testbench case that fails on the RTL before it and passes
 after, at `TXN_DEPTH` 16 and 64. The last release is still release 1.1, the
-layout of `a5c481f` (`doc/release_1.1.rst`), with its hand-off views and
-integration notes. The layout of `e00921b` has had no release run and no
-`make handoff`.
+layout of `a5c481f` (`doc/release_1.1.rst`), with its integration notes.
+The layout of `b8e1946` has had `make handoff` (passed, `runs/handoff.rst`)
+but no release run, and the integration notes' tables are still release
+1.1's.
 
 The fabric request change was first planned as an ECO on the routed database
 of release 1.1. Its five placed trials missed setup at SS (`runs/eco1.rst`),
@@ -67,15 +68,15 @@ changes made since.
 
 ## Targets and results
 
-Run: `make signoff` on a clean clone of `e00921b` (sign-off figures, and the
-own scripts on the same build). Hand-off views were not written for this
-layout; the hand-off row is release 1.1's.
+Run: `make signoff` on a clean clone of `b8e1946` (sign-off figures, and the
+own scripts on the same build), 2026-12-24 and 25, and `make handoff` on the
+same build.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 (aim +20 ps) | met: worst +21.9 ps (`u_host_link.u_request_header_fifo` output clock gate enable, func mode) | sign-off, slack |
 | hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 (aim +5 ps at FF) | met: func +17.5 ps at SS, +6.5 ps at FF; shift +5.4 ps at FF | sign-off, slack |
-| flow against sign-off | worst endpoints within 3 ps | 36 of 50 within 3 ps; 14 over it, 12 of them port paths whose reference register the flow picks before its SPEF (below) | flow, final stage; slack correlation |
+| flow against sign-off | worst endpoints within 3 ps | 48 of 50 within 3 ps; 2 shift hold rows over it, the flow the more pessimistic, explained in `runs/correlation_gaps.tsv` | flow, final stage; slack correlation |
 | port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree; port skew 66.4 ps | sign-off, slack and clocks |
 | insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 371.7 ps, host 321.0, fab 323.9 ps; skew 22.1, 12.4, 10.8 ps | clock report |
 | scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 55.0 to 102.6 ps early, all within 10.0 ps of intent | offset table |
@@ -96,27 +97,27 @@ layout; the hand-off row is release 1.1's.
 | equivalence | proved | routed netlist proved equal to the synthesized one; the RTL check passes | sign-off, equiv and rtl |
 | scan shift and four-state reset | every chain shifts, no control output unknown | pass on the routed netlist | own scripts |
 | crossings | every crossing named with a true reason | 9,184 crossings, all taken; `core_rst_n` reaches only the reset synchronizers and the memory response registers | sign-off, crossings |
-| hand-off views | mean arrivals within 2 ps of sign-off's, Liberty within 10 ps of the netlist per port group | release 1.1 only: 0.0 ps; port groups within 5.4 ps | `make handoff` of `a5c481f` |
+| hand-off views | mean arrivals within 2 ps of sign-off's, Liberty within 10 ps of the netlist per port group | 0.0 ps; port groups within 6.3 ps (reset inputs' setup at SS) | `make handoff` |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples (not run again for the present RTL) | `make model` |
 
-What is closed: every target in the table for the layout of `e00921b`, and
-the offset table (`doc/offset_table.rst`) and hold-buffer report
-(`doc/hold_buffers.rst`) generated from its build.
+What is closed: every target in the table for the layout of `b8e1946`, with
+all nine own scripts of `make signoff` passing, and the offset table
+(`doc/offset_table.rst`) and hold-buffer report (`doc/hold_buffers.rst`)
+generated from its build.
 
 What is open:
 
-- The slack correlation, one of the nine own scripts of `make signoff`,
-  failed on the build of `e00921b`: 15 of 50 rows over 3 ps or stale. Ten
-  fab_clk and two host_clk setup rows are port paths. The final stage reads
-  the SDC before its SPEF and before the clocks are propagated, so
-  `at_mean_arrival` gives it another reference register than sign-off's, and
-  the flow reads those paths 5.3 ps (fabric) and 3.0 ps (host) more
-  optimistic. Two shift hold rows are the timers' difference on one FIFO path
-  each, with the flow the more pessimistic. The explanations in
-  `runs/correlation_gaps.tsv` were written after that run, and the script
-  run again on the same build passes (36 within 3 ps, 14 explained). A
-  `make signoff` of a commit that holds them has not been run, and the flow
-  still picks its reference registers early.
+- Only the final stage reads the constraints again after the routed SPEF.
+  The ECO stages still give `at_mean_arrival` arrivals from before their
+  SPEF, so they time the fabric and host port paths against another
+  reference register than sign-off and read them about 5 and 3 ps
+  optimistic (seen on the final stage of `e00921b`'s build before the
+  change). Those paths have 32 ps or more in sign-off, so no repair hung on
+  them; changing the ECO stages would change the layout and was not run.
+- Two shift hold rows of the slack correlation lie over 3 ps (flow 6.2 and
+  6.3 ps, sign-off 9.2 and 11.7 ps at the same endpoints, from other FIFO
+  slots). The flow is the more pessimistic; the cause was not traced beyond
+  ruling out the two loaded corners (`runs/correlation_gaps.tsv`).
 - Six of the twelve testbench runs fail at `TXN_DEPTH` 64
   (`runs/depth64.rst`). Two are faults of the design that are not mended
   here: the shared gather buffer can send an `H_DATA` with a stale second
@@ -142,16 +143,19 @@ What is open:
   figures allow.
 - Size. The block synthesizes to about 126,700 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
-  `runs/size_cuts.rst`). The whole sign-off run of `e00921b` took 3 hours
-  10 minutes at 8 jobs on this machine.
+  `runs/size_cuts.rst`). The whole sign-off run of `b8e1946` took 3 hours
+  27 minutes at 8 jobs on this machine; its routing check ended 11,212 s
+  into the run.
 - Mutants 3, 8, 94 and 95 survive. They are the mutations numbered 3, 8, 93
   and 94 in earlier draws: 3 is argued unreachable at the ports without a
   proof, the others equivalent at the ports (`runs/mutants.rst`).
-- The RTL simulation of the testbench took 50.8 s in the sign-off run,
-  against the 40 s that the bench is allowed in all, which slows the gate
-  simulation and mutant checks; they passed.
-- Release 1.1's hand-off views and integration notes are not regenerated for
-  the new layout, and no release run was made of it.
+- The RTL simulation of the testbench took 47 s in the sign-off run of
+  `b8e1946` (50.8 s in that of `e00921b`), against the 40 s that the bench
+  is allowed in all, which slows the gate simulation and mutant checks; they
+  passed.
+- No release run was made of the new layout, and the integration notes'
+  tables are release 1.1's. Its hand-off views were written and checked by
+  `make handoff` (`runs/handoff.rst`, "Build of b8e1946").
 
 ## Repository
 
@@ -186,7 +190,7 @@ offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
 The steps use fixed thread counts within 15 cores. `make ci` was not run on
-`e00921b` by hand; its flow is the one that `make signoff` ran there. `.ci/run`
+`b8e1946` by hand; its flow is the one that `make signoff` ran there. `.ci/run`
 on a clean clone of `d7f4866` (the RTL of release 1.1) with an empty HOME
 passed all 17 steps in 892 s, with the early sign-off run (696 s) beside
 routing, and rebuilt the routed DEF of release 1.1 with its checksum. The CI run of `315a2d8`,
