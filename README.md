@@ -189,8 +189,9 @@ the floorplan and scan check, the clock report, the layout figures, the
 offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
-The steps use fixed thread counts within 15 cores. `make ci` was not run on
-`b8e1946` by hand; its flow is the one that `make signoff` ran there. `.ci/run`
+The steps use fixed thread counts within 15 cores. `.ci/run` on a clean
+clone of `c11369d` with an empty HOME passed all 17 steps in about 2,490 s,
+and its flow rebuilt the routed DEF of the `make signoff` run of `b8e1946`. `.ci/run`
 on a clean clone of `d7f4866` (the RTL of release 1.1) with an empty HOME
 passed all 17 steps in 892 s, with the early sign-off run (696 s) beside
 routing, and rebuilt the routed DEF of release 1.1 with its checksum. The CI run of `315a2d8`,
