@@ -590,7 +590,8 @@ module kdir_tb #(
       "reset_core": watchdog_ns = 20000.0;
       "reset_phase": watchdog_ns = 12000.0;
       "table_full": watchdog_ns = 18000.0;
-      "reset_host", "reset_fab": watchdog_ns = 16000.0;
+      "reset_host": watchdog_ns = 16000.0;
+      "reset_fab": watchdog_ns = 27000.0;
       "evict": watchdog_ns = 33000.0;
       "evict_purge": watchdog_ns = 5500.0;
       "error_src": watchdog_ns = 1200.0;

@@ -261,6 +261,89 @@
 
     if (which == 0)
       test_reset_phase();
+    if (which == 2)
+      gather_cut_rounds();
+  endtask
+
+  // FABRIC RESET WHILE A DATA MESSAGE IS GATHERED
+  // The data rows of F_DATA and H_DATA leave through one gather buffer, one
+  // message at a time. In each round a node reads a home line that nobody
+  // holds, so that its F_DATA gathers from the staging buffer, while the
+  // sockets read four other home lines whose H_DATA messages wait for the
+  // buffer. fab_rst_n falls one core_clk cycle later than in the round
+  // before, so that the rounds step across the span from the memory replies
+  // to the F_DATA leaving. The F_DATA may be lost; every H_DATA must carry
+  // its own line, which the host model checks, and a socket read and a
+  // fabric read after the reset must both be answered.
+  localparam int unsigned GATHER_CUT_ROUNDS = 16;
+  localparam int unsigned GATHER_CUT_LEAD   = 6;    // core_clk cycles from the first socket read to the fabric read
+  localparam int unsigned GATHER_CUT_FIRST  = 88;   // core_clk cycles from the fabric read to the first reset
+
+  task automatic gather_cut_rounds();
+    line_t fabric_line;
+    line_t socket_lines[4];
+    line_t probe;
+    int unsigned keep_ready;
+    int unsigned keep_min;
+    int unsigned keep_max;
+    int unsigned probes;
+    bit ok;
+
+    stop_traffic();
+    drain(8000);
+    keep_ready = u_memory.ready_percent;
+    keep_min = u_memory.latency_min;
+    keep_max = u_memory.latency_max;
+    u_memory.ready_percent = 100;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+
+    for (int unsigned round = 0; round < GATHER_CUT_ROUNDS; round++) begin
+      fabric_line = make_line(THIS_NODE, round % 8, 50, 3000 + 8 * round);
+      load_home_line(fabric_line);
+      foreach (socket_lines[k]) begin
+        socket_lines[k] = make_line(THIS_NODE, (round + k + 1) % 8, 51 + k, 3001 + 8 * round + k);
+        load_home_line(socket_lines[k]);
+      end
+      wait_cycles(1);
+      fork
+        begin
+          bit read_ok;
+          wait_cycles(GATHER_CUT_LEAD);
+          u_fabric.home_read(node_t'(1 + round % BENCH_NODE_COUNT), fabric_line, read_ok);
+        end
+        foreach (socket_lines[k]) begin
+          automatic int unsigned index = k;
+          wait_cycles(index);
+          u_host.issue(index % 2, H_RD_SHARED, socket_lines[index]);
+        end
+        begin
+          wait_cycles(GATHER_CUT_LEAD + GATHER_CUT_FIRST + round);
+          pulse_reset(2);
+        end
+      join
+      wait_link_up();
+      u_host.wait_idle(4000);
+      drain(4000);
+
+      // data messages leave on both links after the reset
+      probes = u_host.replies;
+      probe = make_line(THIS_NODE, round % 8, 56, 3006 + 8 * round);
+      load_home_line(probe);
+      u_host.issue(0, H_RD_SHARED, probe);
+      u_host.wait_idle(2000);
+      if (u_host.replies == probes)
+        fail("gather", $sformatf("round %0d: no H_DATA after the fabric reset", round));
+      probe = make_line(THIS_NODE, round % 8, 57, 3007 + 8 * round);
+      load_home_line(probe);
+      u_fabric.home_read(node_t'(1 + (round + 1) % BENCH_NODE_COUNT), probe, ok);
+      if (!ok)
+        fail("gather", $sformatf("round %0d: no F_DATA after the fabric reset", round));
+    end
+
+    u_memory.ready_percent = keep_ready;
+    u_memory.latency_min = keep_min;
+    u_memory.latency_max = keep_max;
   endtask
 
   // Software brings the node back after a core reset, and the traffic goes
