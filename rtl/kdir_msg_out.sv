@@ -282,11 +282,13 @@ module kdir_msg_out
   logic       send_cfg;
   logic                 drop_offer;
   logic                 gather_drop;
+  logic                 gather_end;
 
   assign offer_data    = offer_fields[O_DATA];
   assign fab_gathering = gather_busy && !gather_host;
   assign gather_drop   = fab_gathering && out_drop[gather_entry];
   assign gather_free   = !gather_busy && !host_start;
+  assign gather_end    = (gather_busy && gather_host && queue_pop) || send_gathered || gather_drop;
 
   // Pick among entries whose channel can take a header now, leaving out the
   // one on offer and the one being gathered
@@ -416,7 +418,8 @@ module kdir_msg_out
         gather_have  <= '0;
       end
 
-      gather_pending <= stage_rd_req && stage_rd_grant;
+      // A read granted as its gather ends belongs to no gather
+      gather_pending <= stage_rd_req && stage_rd_grant && !gather_end;
       gather_index   <= gather_asked[1:0];
       if (stage_rd_req && stage_rd_grant) begin
         gather_asked <= gather_asked + 3'd1;
@@ -424,7 +427,7 @@ module kdir_msg_out
       if (gather_pending) begin
         gather_have <= gather_have + 3'd1;
       end
-      if ((gather_busy && gather_host && queue_pop) || send_gathered || gather_drop) begin
+      if (gather_end) begin
         gather_busy <= 1'b0;
       end
     end
