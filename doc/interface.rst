@@ -1088,22 +1088,33 @@ while forwards keep arriving. The bound holds under these conditions:
 - at most four fabric requests for lines homed here are open at a time, each
   for its own line, a request being open from its first flit until its
   ``F_DONE`` arrives;
-- the node's sockets may send requests for home lines at the same time,
-  including requests that hit the home directory cache.
+- the node's sockets may send requests for home lines at the same time, up
+  to their limit of 32 open requests, including requests that hit the home
+  directory cache.
 
-Under these conditions:
+Under these conditions the wait of a fabric request, from its last flit on
+``fab_rx`` to the first flit of the home's answer on ``fab_tx``, and the
+fabric requests answered per 100 forwards answered, with four kept open, are
+bounded by ``TXN_DEPTH``:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - bound
-   * - wait of a fabric request, from its last flit on ``fab_rx`` to the first
-       flit of the home's answer on ``fab_tx``
-     - at most 200 core_clk cycles
-   * - fabric requests answered, per 100 forwards answered, with four kept
-       open
-     - at least 2
+   * - ``TXN_DEPTH``
+     - wait of a fabric request
+     - fabric requests answered per 100 forwards
+   * - 16
+     - at most 280 core_clk cycles
+     - at least 1.4
+   * - 17 to 32
+     - at most 400 core_clk cycles
+     - at least 1.0
+   * - 33 to 48
+     - at most 440 core_clk cycles
+     - at least 0.9
+   * - 49 to 64
+     - at most 450 core_clk cycles
+     - at least 0.8
 
 The dispatcher serves at most ``FORWARD_RUN`` forwards (3) on the fabric lane
 while a fabric request is admissible and waits, and a data answer is never held

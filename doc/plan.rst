@@ -852,7 +852,8 @@ channel until it is sent. Other channels go on, so responses never wait behind
 requests.
 
 The interface figures follow from the path of one request, in core_clk
-cycles, with four requests open and the forward channel full:
+cycles, with four requests open and the forward channel full. Leaving out
+the table's replay passes, the path is:
 
 .. list-table::
    :header-rows: 1
@@ -873,14 +874,81 @@ cycles, with four requests open and the forward channel full:
      - 40
    * - gather from the staging buffer, room for five flits, send queue
      - 40
-   * - total
+   * - base path
      - 160
 
-The interface states 200, which leaves 40 cycles. Each of the four requesters
-then gets an answer at least every 200 cycles, while lane 1 grants at most one
-forward a cycle, so at least 4 requests are answered per 200 forwards, or 2 per
-100. The bench measures a worst wait of 132 to 142 cycles and a share of 5 to 6
-per 100 at ``TXN_DEPTH`` 16 (seeds 1 to 4).
+The table adds the wait of its replay passes. A read or ownership request at
+the home makes four passes before its answer is built (``P_HOME``,
+``P_SNOOP``, ``P_HOME2`` and ``P_HREPLY``), and an ``F_UNLINK`` three. The
+table has a single replay candidate. It picks the entries that wait for a pass
+round robin and offers at most one every second cycle, so a pass waits about
+two cycles for every other edit that wants one. A replay that lane 0 cannot
+take at once (no bank room, or the fabric request turn) costs a cycle more.
+We cover that by counting every open edit, not only those that wait for a
+pass: the socket requests that hold entries, the other three fabric requests
+and the forward pool. Each socket request for a home line takes a general staging
+slot, and a local request is given one only while six are free, so at most 23
+socket requests hold entries at any depth, and fewer where the local entry cap
+is lower (section "Entry pools").
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TXN_DEPTH``
+     - 16
+     - 32
+     - 48
+     - 64
+   * - socket requests holding entries
+     - 7
+     - 21
+     - 23
+     - 23
+   * - open edits (with four fabric requests and the forward pool)
+     - 15
+     - 30
+     - 35
+     - 37
+   * - wait of one pass, two cycles for each other open edit
+     - 28
+     - 58
+     - 68
+     - 72
+   * - four passes
+     - 112
+     - 232
+     - 272
+     - 288
+   * - total with the base path
+     - 272
+     - 392
+     - 432
+     - 448
+   * - interface bound
+     - 280
+     - 400
+     - 440
+     - 450
+
+The open edits grow with the depth, so a depth between two columns takes the
+bound of the larger. The memory queue keeps its 30 cycles. Memory jobs are
+also served round robin, and the socket requests seldom have more than a few
+pending at once (at most five in the runs below).
+
+Each of the four requesters gets an answer at least once per bound, while
+lane 1 grants at most one forward a cycle, so at least four requests are
+answered per bound's worth of forwards: 1.4 per 100 at 16, 1.0 at 32, 0.9 at
+48 and 0.8 at 64.
+
+The bench measures a worst wait of 132 to 142 cycles and a share of 5 to 6
+per 100 at ``TXN_DEPTH`` 16 (seeds 1 to 4), with socket hits on 16 lines. With
+the sockets kept at 32 open requests (``H_RD_SHARED``, ``H_EVICT`` and
+``H_WB``) on 16 other home lines over 10,000 cycles, the worst wait was 205 to
+225 cycles at 16 and 315 to 351 at 64, and the share 4.9 to 5.2 and 2.2 to 2.3
+per 100. One run each at 32 and 48 gave 302 and 251 cycles. In one run at each
+depth a pass of a fabric request waited at most 16 cycles at 16 and 42 to 46
+at 32 to 64, with at most 19 entries waiting for a pass at once, and a fabric read
+waited at most 19 cycles for the memory port.
 
 The protocol models were not run again for this change. The pipeline model
 lets S1 serve either link in any cycle both wait, and its fabric input carries

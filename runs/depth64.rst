@@ -52,6 +52,12 @@ Faults and misses
   and the derivation in the plan ("Fabric request share") has no term for the
   replay queue.
 
+  The interface specification now gives the bound by ``TXN_DEPTH``, derived
+  in the plan with the replay passes: 450 cycles at 64, which covers these
+  waits. The testbench checks the bound of the depth it runs at, and the
+  ``protocol`` run passes at 64 on seed 1 (worst wait 240 cycles, 2 fabric
+  requests per 100 forwards).
+
 Testbench assumptions
 ---------------------
 

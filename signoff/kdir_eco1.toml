@@ -126,16 +126,17 @@ from = ["u_host_link.u_send_fifo.g_slot*", "u_fab_link.u_send_fifo.g_slot*"]
 reason = "send queue words are written in core_clk and read in the link clock only in slots that the synchronized write pointer shows as filled"
 
 # GOALS
-# The fabric requests' share and worst wait under a full forward channel (interface specification,
-# "Fabric requests under a full forward channel": at most 200 core_clk cycles, at least 2 fabric
-# answers per 100 forwards answered), from the bench's fabric_share run.
+# The fabric requests' share and worst wait under a full forward channel, from the bench's
+# fabric_share run at TXN_DEPTH 16 (interface specification, "Fabric requests under a full forward
+# channel": at most 280 core_clk cycles, at least 1.4 fabric answers per 100 forwards answered).
+# The share figure is a whole percent, so its goal asks for 2.
 [[goal]]
 figure = "bench_fabric_request_share_pct"
 min = 2
 
 [[goal]]
 figure = "bench_fabric_request_wait_max"
-max = 200
+max = 280
 
 # The changed endpoints are held to the release aim of +20 ps at SS through the worst setup slack
 # of the whole layout, which bounds every changed endpoint too.

@@ -2522,7 +2522,8 @@
   endtask
 
   // FABRIC REQUESTS UNDER A FULL FORWARD CHANNEL
-  localparam int SHARE_WAIT_LIMIT = 200;   // core_clk cycles from fab_rx to the first answer flit on fab_tx
+  // core_clk cycles from fab_rx to the first answer flit on fab_tx, by table depth
+  localparam int SHARE_WAIT_LIMIT = TXN_DEPTH <= 16 ? 280 : TXN_DEPTH <= 32 ? 400 : TXN_DEPTH <= 48 ? 440 : 450;
   localparam int SHARE_PERCENT_MIN = 2;    // fabric requests answered per 100 forwards answered
   localparam int SHARE_WINDOW = 3000;      // core_clk cycles
   localparam int SHARE_REQUESTERS = 4;     // fabric requests kept open
