@@ -883,10 +883,10 @@ the home makes four passes before its answer is built (``P_HOME``,
 table has a single replay candidate. It picks the entries that wait for a pass
 round robin and offers at most one every second cycle, so a pass waits about
 two cycles for every other edit that wants one. A replay that lane 0 cannot
-take at once (no bank room, or the fabric request turn) costs a cycle more.
-We cover that by counting every open edit, not only those that wait for a
-pass: the socket requests that hold entries, the other three fabric requests
-and the forward pool. Each socket request for a home line takes a general staging
+take at once (no bank room, or the fabric request turn) costs a cycle more,
+which the count covers by taking every open edit, not only those that wait
+for a pass: the socket requests that hold entries, the other three fabric
+requests and the forward pool. Each socket request for a home line takes a general staging
 slot, and a local request is given one only while six are free, so at most 23
 socket requests hold entries at any depth, and fewer where the local entry cap
 is lower (section "Entry pools").
@@ -940,15 +940,19 @@ lane 1 grants at most one forward a cycle, so at least four requests are
 answered per bound's worth of forwards: 1.4 per 100 at 16, 1.0 at 32, 0.9 at
 48 and 0.8 at 64.
 
-The bench measures a worst wait of 132 to 142 cycles and a share of 5 to 6
-per 100 at ``TXN_DEPTH`` 16 (seeds 1 to 4), with socket hits on 16 lines. With
-the sockets kept at 32 open requests (``H_RD_SHARED``, ``H_EVICT`` and
-``H_WB``) on 16 other home lines over 10,000 cycles, the worst wait was 205 to
-225 cycles at 16 and 315 to 351 at 64, and the share 4.9 to 5.2 and 2.2 to 2.3
-per 100. One run each at 32 and 48 gave 302 and 251 cycles. In one run at each
-depth a pass of a fabric request waited at most 16 cycles at 16 and 42 to 46
-at 32 to 64, with at most 19 entries waiting for a pass at once, and a fabric read
-waited at most 19 cycles for the memory port.
+The bench's fabric share case measures a worst wait of 132 to 142 cycles and
+a share of 5 to 6 per 100 at ``TXN_DEPTH`` 16 (seeds 1 to 4), with socket hits
+on 16 lines; its sockets do not reach 32 open requests. Runs outside the bench,
+not kept in this repository, with the sockets kept at 32 open requests
+(``H_RD_SHARED``, ``H_EVICT`` and ``H_WB``) on 16 other home lines over 10,000
+cycles, gave a worst wait of 205 to 225 cycles at 16 and 315 to 351 at 64, and
+a share of 4.9 to 5.2 and 2.2 to 2.3 per 100. Monitors in a private copy of the
+bench, one run per depth at seed 1 and timing figures only, gave 302 cycles at
+32 and 251 at 48, a pass of a fabric request waiting at most 16 cycles at 16
+and 42 to 46 at 32 to 64, at most 19 entries waiting for a pass at once, and a
+fabric read waiting at most 19 cycles for the memory port. The bound is thus
+an engineering bound: two cycles per open edit stands for about 2.4 cycles per
+edit that actually waits, with at most 19 of 36 waiting at once in those runs.
 
 The protocol models were not run again for this change. The pipeline model
 lets S1 serve either link in any cycle both wait, and its fabric input carries

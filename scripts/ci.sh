@@ -38,9 +38,10 @@ step() {
 (
   step function signoff run signoff/kdir.toml -j 3 --only lock,design,bench --out build/signoff/ci_function
   step reset_sim_rtl make reset_sim_rtl GATESIM_THREADS=3
-  # Sign-off runs the bench at TXN_DEPTH 16. At 64, the port fault cases run alone.
+  # Sign-off runs the bench at TXN_DEPTH 16. At 64 run the port fault cases, the fabric reset
+  # run, whose last rounds cut a data gather, and the protocol run with the fabric share case.
   step bench_depth64 make bench BENCH_DEPTH=64 BENCH_JOBS=3 \
-    BENCH_TESTS="socket_wait reset_phase evict_purge error_src"
+    BENCH_TESTS="socket_wait reset_phase evict_purge error_src reset_fab protocol"
 ) &
 ( step coverage signoff run signoff/kdir.toml -j 4 --only coverage,mutants --out build/signoff/ci_coverage ) &
 

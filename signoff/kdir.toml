@@ -122,7 +122,7 @@ reason = "send queue words are written in core_clk and read in the link clock on
 # Fabric requests under a full forward channel, from the bench's fabric share case at TXN_DEPTH 16
 # (interface specification, "Fabric requests under a full forward channel": at most 280 core_clk
 # cycles, at least 1.4 fabric answers per 100 forwards answered). The share figure is a whole
-# percent, so its goal asks for 2.
+# percent rounded down, so its goal asks for 2, the least such figure that shows 1.4 met.
 [[goal]]
 figure = "bench_fabric_request_share_pct"
 min = 2

@@ -129,7 +129,8 @@ reason = "send queue words are written in core_clk and read in the link clock on
 # The fabric requests' share and worst wait under a full forward channel, from the bench's
 # fabric_share run at TXN_DEPTH 16 (interface specification, "Fabric requests under a full forward
 # channel": at most 280 core_clk cycles, at least 1.4 fabric answers per 100 forwards answered).
-# The share figure is a whole percent, so its goal asks for 2.
+# The share figure is a whole percent rounded down, so its goal asks for 2, the least such figure
+# that shows 1.4 met.
 [[goal]]
 figure = "bench_fabric_request_share_pct"
 min = 2

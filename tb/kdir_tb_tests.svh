@@ -2524,7 +2524,8 @@
   // FABRIC REQUESTS UNDER A FULL FORWARD CHANNEL
   // core_clk cycles from fab_rx to the first answer flit on fab_tx, by table depth
   localparam int SHARE_WAIT_LIMIT = TXN_DEPTH <= 16 ? 280 : TXN_DEPTH <= 32 ? 400 : TXN_DEPTH <= 48 ? 440 : 450;
-  localparam int SHARE_PERCENT_MIN = 2;    // fabric requests answered per 100 forwards answered
+  // fabric requests answered per 1000 forwards answered, by table depth
+  localparam int SHARE_PERMILLE_MIN = TXN_DEPTH <= 16 ? 14 : TXN_DEPTH <= 32 ? 10 : TXN_DEPTH <= 48 ? 9 : 8;
   localparam int SHARE_WINDOW = 3000;      // core_clk cycles
   localparam int SHARE_REQUESTERS = 4;     // fabric requests kept open
   localparam int SHARE_LINES = 4;          // home lines of each requester
@@ -2804,9 +2805,10 @@
     $display("FIGURE fabric_request_share_pct %0d", share);
     $display("FIGURE fabric_request_wait_max %0d", int'(share_wait_max));
 
-    if (share_answered * 100 < SHARE_PERCENT_MIN * share_forwards_answered || share_answered == 0)
-      fail("fabric share", $sformatf("%0d fabric requests answered per 100 forwards, at least %0d expected",
-                                     share, SHARE_PERCENT_MIN));
+    if (share_answered * 1000 < SHARE_PERMILLE_MIN * share_forwards_answered || share_answered == 0)
+      fail("fabric share", $sformatf("%0d fabric requests answered per 1000 forwards, at least %0d expected",
+                                     share_forwards_answered > 0 ? share_answered * 1000 / share_forwards_answered : 0,
+                                     SHARE_PERMILLE_MIN));
     if (share_wait_max > SHARE_WAIT_LIMIT)
       fail("fabric share", $sformatf("a fabric request for line %010h waited %0.0f core_clk cycles for its answer, the limit is %0d",
                                      share_worst.line, share_wait_max, SHARE_WAIT_LIMIT));

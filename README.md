@@ -89,7 +89,7 @@ same build.
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | met in both modes; every port buffered | sign-off, electrical |
 | static IR drop | <= 3% per rail | 1.09% (7.66 mV) at 156.3 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
 | throughput, both links | >= 2000 requests per 1000 cycles | 2000 | sign-off, bench |
-| fabric requests under a full forward channel (goal) | wait <= 280 cycles, >= 2 answers per 100 forwards at `TXN_DEPTH` 16 (specification: 1.4) | 141 cycles, 5 per 100 (`TXN_DEPTH` 16) | sign-off, bench and goals |
+| fabric requests under a full forward channel (goal) | wait <= 280 cycles, >= 1.4 answers per 100 forwards at `TXN_DEPTH` 16 (goal on the whole percent: 2) | 141 cycles, 5 per 100 (`TXN_DEPTH` 16) | sign-off, bench and goals |
 | socket requests under fabric requests (goal) | wait <= 500 cycles at `TXN_DEPTH` 16 | 156 cycles | sign-off, bench and goals |
 | coverage | 90% of lines and branches | 98.2% of lines, 97.5% of branches | sign-off, coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) | sign-off, mutants |
@@ -118,15 +118,12 @@ What is open:
   6.3 ps, sign-off 9.2 and 11.7 ps at the same endpoints, from other FIFO
   slots). The flow is the more pessimistic; the cause was not traced beyond
   ruling out the two loaded corners (`runs/correlation_gaps.tsv`).
-- Five of the twelve testbench runs fail at `TXN_DEPTH` 64
-  (`runs/depth64.rst`). One is a fault of the design that is not mended
-  here: the shared gather buffer can send an `H_DATA` with a stale second
-  beat when a fabric reset drops a gather with a read in flight and a host
-  gather starts in the next cycle (seen at 64, possible at any depth). The
-  other four carry depth-16 counts of the testbench. The `protocol` run
-  passes at 64 against the specification's bound for that depth (fabric
-  share case at seed 1: 240 cycles against 450, 2 per 100), and only seed 1
-  was run.
+- Four of the twelve testbench runs fail at `TXN_DEPTH` 64
+  (`runs/depth64.rst`): `table_full`, `memory` and `cases` carry depth-16
+  counts of the testbench, and `config` a socket model timing of depth 16.
+  The `protocol` run passes at 64 against the specification's bound for that
+  depth (fabric share case: 240 cycles against 450, 2 per 100); only seed 1
+  was run at 64.
 - The data reserve lowers fab_tx use in the memory run's burst of data
   replies from 81 to 83% (release 1.1) to 77 to 81%, and that run's bound
   was set again at 75%, between the design and a send queue one flit slower.
@@ -181,8 +178,8 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks, the four-state reset simulation of the RTL and the four port fault
-cases at `TXN_DEPTH` 64 beside the flow at full size from synthesis to the
+checks, the four-state reset simulation of the RTL and, at `TXN_DEPTH` 64,
+the four port fault cases, the fabric reset run and the protocol run beside the flow at full size from synthesis to the
 routed DEF. Once the flow has ended it runs
 the route check (no router violation at all, no negative slack that
 `signoff/pending` does not list), the early sign-off run on the placed DEF,
