@@ -256,6 +256,35 @@ offsets of the scheduled macro clock pins at SS are -102.5 to -95.0 ps
 (intended -100), -55.2 to -54.9 (-60) and -67.1 to -60.0 (-70). The
 netlist read-backs took 373 to 456 s each, the extractions 145 to 213 s.
 
+Build of 1173222
+----------------
+
+``make handoff`` (one job, two threads) on the clean clone of ``1173222``,
+the layout of the gather mend, after the flow and views of its ``make
+signoff`` and beside that run's whole sign-off, from 07:55 to 08:13 on
+2026-12-25. As for ``b8e1946``, the views, extractions and constraints came
+from ``make signoff``'s build step; this run added the read-backs, the
+arrival measurements on the sign-off run's SPEF, the comparison and the
+manifest, and passed::
+
+    handoff: 20 files in build/flow/handoff/MANIFEST.md5
+    func  core_clk  SS         323.3     323.3        0.0
+    shift scan_clk  FF         214.7     214.7        0.0
+    kdir_SS.spef equals sign-off's build/signoff/kdir/parasitics/SS.spef.
+    6981 port checks compared, 0 timed on one side only.
+
+Every mean arrival of both modes at SS, TT and FF equals sign-off's
+(0.0 ps). Every view read back clean. Every port group's worst slack in the
+Liberty model lies within 5.6 ps of the routed netlist's, the widest being
+the fabric inputs' hold at SS (80.1 ps in the netlist, 74.6 in the model, at
+``fab_rx_vc[0]``, the model the more pessimistic), then ``mem_rsp_valid``
+hold at SS (4.3 ps); the reset inputs' setup lies within 2.0 ps at every
+corner. The routed offsets of the scheduled macro clock pins at SS are -94.7
+to -90.7 ps (intended -100), -54.0 to -49.8 (-60) and -74.3 to -56.5 (-70).
+The netlist read-backs took 244 to 253 s each, the extractions 109 to 136 s.
+The same run on the working build of the same layout, against the slack
+check's extraction of ``signoff run --only slack``, gave the same figures.
+
 Not checked
 -----------
 

@@ -244,6 +244,60 @@ check took all 9,184 crossings: the raw reset pin entries now hold 30 paths from
 18 from ``fab_rst_n`` and 526 from ``core_rst_n`` into the memory response registers, against 60
 and 36 link paths from either pin on release 1.1.
 
+Layout of the gather mend
+-------------------------
+
+The mend of the output path's gather buffer (``7754829``) changed the RTL, so the layout was built
+again from synthesis on 2026-12-25, at eight threads: first in the working build (05:10 to 05:50),
+then by ``make signoff`` on a clean clone of ``c941c2c`` (flow and views 05:31 to 06:27) and on a
+clean clone of ``1173222`` (07:01 to 07:46). All three gave the routed DEF with MD5
+``ac9e7b3c7f9f5ae605e0f4a326e413c9``; the commits between them change no input of the flow.
+
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+Run (2026-12-25, commit)             Stage           WNS ps   TNS ns   Hold  Overflow  DRC  Area um2
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+05:10, working build of the RTL of   placement       -15.4    -0.436   -     -         -    n/a
+``7754829``, eight threads           clock tree      -74.3    -1.485   +5.5  -         -    n/a
+                                     global route    -62.9    -1.176   +5.2  0         -    n/a
+                                     detailed route  +23.9    0.0      +5.4  -         0    n/a
+                                     ECO             +24.8    0.0      +8.5  -         0    n/a
+                                     final           +20.3    0.0      +8.5  -         0    47,324 (69.43%)
+===================================  ==============  =======  =======  ====  ========  ===  ===============
+
+WNS is the worst setup slack at SS over the three clocks; up to the ECO stage it is core_clk's,
+and at the final stage host_clk's (core_clk +25.4 ps). The detailed route row is after that
+stage's repair (before it: -23.4 ps core_clk, -16.3 ps host_clk, hold -6.0 ps). The shift-mode
+round added 97 hold cells (shift hold 0.3 ps before, 6.1 ps after) and the functional round 3,407
+cells. The ECO stage read host_clk at +28.3 ps at its end and the final stage at +20.3 ps: the ECO
+stages still take ``at_mean_arrival``'s reference registers from before their SPEF, which reads the
+host port paths optimistic by about 8 ps here (README, open items).
+
+The sign-off slack check alone on the working build (``signoff run --only slack -j 2``, 05:59 to
+06:58) gave setup +20.5 ps at SS and hold +5.4 ps at FF. With it, the slack correlation found all
+50 rows within 3 ps (fabric port rows 2.9 to 3.0 ps higher in the flow, host and core rows within
+2.1 ps, shift hold rows 0.4 to 0.8 ps lower in the flow), and both explanations in
+``runs/correlation_gaps.tsv`` stale, which fails the script. The ``make signoff`` of ``c941c2c``
+was therefore stopped early in its whole sign-off run (lock, size, design, placement, structure,
+bench, grid, equiv, crossings, coverage and lvs had passed), the two explanations were removed
+(``1173222``), and ``make signoff`` was started again on a clean clone of that commit.
+
+``make signoff`` on the clean clone of ``1173222`` (``SIGNOFF_JOBS=8``, ``SIGNOFF_THREADS=8``) ran
+its flow and views from 07:01 to 07:46, the whole sign-off from 07:46 to 10:50 and the own scripts
+to 11:06. The clone lay beside the project tree, so lock was checked::
+
+    make signoff: SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record; own scripts: 9 passed, 0 failed
+    slack correlation: 50 of 50 rows within 3 ps, 0 over it and explained
+
+Setup +20.5 ps at SS (``host_rx_valid`` into a request line FIFO clock gate enable of host_clk),
+hold +22.0 ps at SS and +8.5 ps at FF in func mode and +5.4 ps at FF in shift mode, IR drop 1.01%,
+power 155.2 mW, 126,989 synthesized and 154,036 placed standard cells, SLVT 14.10%, hold buffers
+3.76% of cell area, L utilization 69.43%. The bench passed all twelve runs, with the fabric share
+case at 141 cycles and 5 per 100 against the bound of 280; its RTL simulation took 32.3 s (40 s
+allowance; 56 s in the stopped run of ``c941c2c``, which ran beside the working build's slack check). Mutants: 28 of 30 and 18 of 20 caught, survivors 3, 8, 94 and 95 as before. The
+whole sign-off run took 3 hours 4 minutes. ``make handoff`` on the same build passed
+(``runs/handoff.rst``, "Build of 1173222").
+
 ECO trials of release 1.2
 -------------------------
 
