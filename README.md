@@ -15,15 +15,15 @@ with two asynchronous link clocks (`host_clk` 1.2 GHz, `fab_clk` 1.25 GHz),
 scan in a shift mode on `scan_clk`, and 20 SRAM macros in an L-shaped
 outline.
 
-![Routed kdir, layout of b8e1946](doc/images/kdir_routed.png)
+![Routed kdir, layout of 1173222](doc/images/kdir_routed.png)
 
-The routed layout of commit `b8e1946` is **signed off**. On a clean clone of
+The routed layout of commit `1173222` is **signed off**. On a clean clone of
 that commit, `make signoff` rebuilt every stage to the GDS and the views, ran
-the whole sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and all 9 of its own scripts passed (below).
-The layout is the same as that of `e00921b` (same routed DEF); `b8e1946`
-changes only the final stage's timing report. Its RTL is that of
-release 1.1 with these changes:
+the whole sign-off and ended `SIGNOFF PASS kdir: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`, and all 9 of its own
+scripts passed (below). The layout was built by a new run from synthesis (routed DEF MD5
+`ac9e7b3c7f9f5ae605e0f4a326e413c9`). Its RTL is that of release 1.1 with
+these changes:
 
 - Fabric requests keep a bounded share of the fabric lane while forwards keep
   arriving: the dispatcher's request turn and the message builder's data
@@ -40,13 +40,17 @@ release 1.1 with these changes:
 - An evicting edit answers a forward and sends its `F_DONE` by the tag state,
   so a demotion to S by an `F_INSERT` is kept, and a forwarded error report
   leaves for socket 0 with `src` = NODE_ID (`runs/fault_evict_purge.rst`).
+- The gather buffer of the output path no longer counts in, or stores, a
+  staging read of a gather that a fabric reset ended, so an `H_DATA` after a
+  fabric reset carries its own line and data messages keep flowing
+  ("Resets", "One reset alone").
 
 Each change has a testbench case that fails on the RTL before it and passes
 after, at `TXN_DEPTH` 16 and 64. The last release is still release 1.1, the
 layout of `a5c481f` (`doc/release_1.1.rst`), with its integration notes.
-The layout of `b8e1946` has had `make handoff` (passed, `runs/handoff.rst`)
-but no release run, and the integration notes' tables are still release
-1.1's.
+The layout of `1173222` has had `make handoff` (passed, `runs/handoff.rst`,
+"Build of 1173222") but no release run, and the integration notes' tables
+are still release 1.1's.
 
 The fabric request change was first planned as an ECO on the routed database
 of release 1.1. Its five placed trials missed setup at SS (`runs/eco1.rst`),
@@ -68,26 +72,26 @@ changes made since.
 
 ## Targets and results
 
-Run: `make signoff` on a clean clone of `b8e1946` (sign-off figures, and the
-own scripts on the same build), 2026-12-24 and 25, and `make handoff` on the
-same build.
+Run: `make signoff` on a clean clone of `1173222` (sign-off figures, and the
+own scripts on the same build), 2026-12-25, and `make handoff` on the same
+build.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 (aim +20 ps) | met: worst +21.9 ps (`u_host_link.u_request_header_fifo` output clock gate enable, func mode) | sign-off, slack |
-| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 (aim +5 ps at FF) | met: func +17.5 ps at SS, +6.5 ps at FF; shift +5.4 ps at FF | sign-off, slack |
-| flow against sign-off | worst endpoints within 3 ps | 48 of 50 within 3 ps; 2 shift hold rows over it, the flow the more pessimistic, explained in `runs/correlation_gaps.tsv` | flow, final stage; slack correlation |
-| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree; port skew 66.4 ps | sign-off, slack and clocks |
-| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 371.7 ps, host 321.0, fab 323.9 ps; skew 22.1, 12.4, 10.8 ps | clock report |
-| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 55.0 to 102.6 ps early, all within 10.0 ps of intent | offset table |
-| hold buffers | < 7% of cell area | 2.93% (8,363 buffers, 654.5 um2) | hold-buffer report |
-| SLVT share | <= 32% of cells | 20.94% | layout figures |
-| starting utilization | 62% | 62.0% at freeze; 68.98% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
-| cells | about 80,000 placed | 126,668 synthesized, 150,812 placed standard cells | sign-off, layout figures |
+| core_clk, host_clk, fab_clk setup at SS, 5% OCV, 30 ps uncertainty | 952, 833, 800 ps, slack >= 0 (aim +20 ps) | met: worst +20.5 ps (`host_rx_valid` into a `u_host_link.u_request_line_fifo` clock gate enable, func mode); core_clk +25.4 ps in the flow | sign-off, slack |
+| hold at SS and FF, 8 ps uncertainty, both modes | slack >= 0 (aim +5 ps at FF) | met: func +22.0 ps at SS, +8.5 ps at FF; shift +5.4 ps at FF | sign-off, slack |
+| flow against sign-off | worst endpoints within 3 ps | 50 of 50 within 3 ps (fabric port rows 2.9 to 3.0 ps higher in the flow) | flow, final stage; slack correlation |
+| port budgets (host 330, fabric 280, memory 450 ps) | from the mean clock arrival | met with the tree; port skew 39.1 ps (scan_clk at SS), at most 11.0 ps in func mode | sign-off, slack and clocks |
+| insertion delay, unscheduled skew | <= 380 ps, <= 60 ps | core 332.6 ps, host 333.7, fab 314.4 ps; skew 18.8, 14.5, 11.4 ps | clock report |
+| scheduled macro offsets | routed within 25 ps of intent, at most 120 ps | 49.9 to 94.8 ps early, all within 13.5 ps of intent | offset table |
+| hold buffers | < 7% of cell area | 3.76% (10,904 buffers, 850.9 um2) | hold-buffer report |
+| SLVT share | <= 32% of cells | 14.10% | layout figures |
+| starting utilization | 62% | 62.0% at freeze; 69.43% of the L's core after routing (own limit 70%) | `doc/plan.rst`, layout figures |
+| cells | about 80,000 placed | 126,989 synthesized, 154,036 placed standard cells | sign-off, layout figures |
 | die area (goal) | <= 83,171 um2 | 83,170.8 um2 (302 x 275.4 um bounding box) | sign-off, goals |
 | router violations | 0 | 0 | flow, route check |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | met in both modes; every port buffered | sign-off, electrical |
-| static IR drop | <= 3% per rail | 1.09% (7.66 mV) at 156.3 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
+| static IR drop | <= 3% per rail | 1.01% (7.09 mV) at 155.2 mW, estimates (typical-only SRAM views) | sign-off, ir and power |
 | throughput, both links | >= 2000 requests per 1000 cycles | 2000 | sign-off, bench |
 | fabric requests under a full forward channel (goal) | wait <= 280 cycles, >= 1.4 answers per 100 forwards at `TXN_DEPTH` 16 (goal on the whole percent: 2) | 141 cycles, 5 per 100 (`TXN_DEPTH` 16) | sign-off, bench and goals |
 | socket requests under fabric requests (goal) | wait <= 500 cycles at `TXN_DEPTH` 16 | 156 cycles | sign-off, bench and goals |
@@ -97,10 +101,10 @@ same build.
 | equivalence | proved | routed netlist proved equal to the synthesized one; the RTL check passes | sign-off, equiv and rtl |
 | scan shift and four-state reset | every chain shifts, no control output unknown | pass on the routed netlist | own scripts |
 | crossings | every crossing named with a true reason | 9,184 crossings, all taken; `core_rst_n` reaches only the reset synchronizers and the memory response registers | sign-off, crossings |
-| hand-off views | mean arrivals within 2 ps of sign-off's, Liberty within 10 ps of the netlist per port group | 0.0 ps; port groups within 6.3 ps (reset inputs' setup at SS) | `make handoff` |
+| hand-off views | mean arrivals within 2 ps of sign-off's, Liberty within 10 ps of the netlist per port group | 0.0 ps; port groups within 5.6 ps (fabric inputs' hold at SS) | `make handoff` |
 | protocol models | no error, no deadlock | 7 runs pass, 8 fault variants give their counterexamples (not run again for the present RTL) | `make model` |
 
-What is closed: every target in the table for the layout of `b8e1946`, with
+What is closed: every target in the table for the layout of `1173222`, with
 all nine own scripts of `make signoff` passing, and the offset table
 (`doc/offset_table.rst`) and hold-buffer report (`doc/hold_buffers.rst`)
 generated from its build.
@@ -109,15 +113,16 @@ What is open:
 
 - Only the final stage reads the constraints again after the routed SPEF.
   The ECO stages still give `at_mean_arrival` arrivals from before their
-  SPEF, so they time the fabric and host port paths against another
-  reference register than sign-off and read them about 5 and 3 ps
-  optimistic (seen on the final stage of `e00921b`'s build before the
-  change). Those paths have 32 ps or more in sign-off, so no repair hung on
-  them; changing the ECO stages would change the layout and was not run.
-- Two shift hold rows of the slack correlation lie over 3 ps (flow 6.2 and
-  6.3 ps, sign-off 9.2 and 11.7 ps at the same endpoints, from other FIFO
-  slots). The flow is the more pessimistic; the cause was not traced beyond
-  ruling out the two loaded corners (`runs/correlation_gaps.tsv`).
+  SPEF, so they time the port paths against another reference register
+  than sign-off. On the layout of `1173222` the functional ECO round ended
+  with host_clk at +28.3 ps in its own view, where the final stage and
+  sign-off read +20.3 and +20.5 ps: the host port paths are now the worst
+  setup paths, 0.5 ps above the +20 ps aim, and the ECO did not see them
+  below its 21 ps target. Changing the ECO stages would change the layout
+  and was not run.
+- The fabric port rows of the slack correlation lie 2.9 to 3.0 ps apart,
+  at the 3 ps limit, with the flow the more optimistic; every other row is
+  within 2.1 ps.
 - Four of the twelve testbench runs fail at `TXN_DEPTH` 64
   (`runs/depth64.rst`): `table_full`, `memory` and `cases` carry depth-16
   counts of the testbench, and `config` a socket model timing of depth 16.
@@ -135,25 +140,25 @@ What is open:
   reset test runs without delays; no simulation with routed delays was run.
 - Macro timing, power and IR drop rest on the typical-only SRAM views and are
   estimates.
-- Hold at FF (+6.5 ps func, +5.4 ps shift) is about the flow's routed hold
+- Hold at FF (+8.5 ps func, +5.4 ps shift) is about the flow's routed hold
   margin of 6 ps, with little left for the chip's flat timing.
-- L utilization after routing is 68.98%, against the 70% that our own layout
+- L utilization after routing is 69.43%, against the 70% that our own layout
   figures allow.
 - Size. The block synthesizes to about 126,700 cells at the smallest table
   depth, against the 80,000 of the plan (see `runs/sizing.rst` and
-  `runs/size_cuts.rst`). The whole sign-off run of `b8e1946` took 3 hours
-  27 minutes at 8 jobs on this machine; its routing check ended 11,212 s
-  into the run.
+  `runs/size_cuts.rst`). The whole sign-off run of `1173222` took 3 hours
+  4 minutes at 8 jobs on this machine.
 - Mutants 3, 8, 94 and 95 survive. They are the mutations numbered 3, 8, 93
   and 94 in earlier draws: 3 is argued unreachable at the ports without a
   proof, the others equivalent at the ports (`runs/mutants.rst`).
-- The RTL simulation of the testbench took 47 s in the sign-off run of
-  `b8e1946` (50.8 s in that of `e00921b`), against the 40 s that the bench
-  is allowed in all, which slows the gate simulation and mutant checks; they
-  passed.
+- The RTL simulation of the testbench took 32.3 s in the sign-off run of
+  `1173222`, within the 40 s that the bench is allowed in all, but 56 s in
+  the stopped run of `c941c2c` beside another timing run, and 47 s in that of
+  `b8e1946`; the fabric reset run's new rounds add about 11,000 core_clk
+  cycles to that run.
 - No release run was made of the new layout, and the integration notes'
   tables are release 1.1's. Its hand-off views were written and checked by
-  `make handoff` (`runs/handoff.rst`, "Build of b8e1946").
+  `make handoff` (`runs/handoff.rst`, "Build of 1173222").
 
 ## Repository
 
