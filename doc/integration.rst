@@ -12,10 +12,10 @@ views we hand over are listed under "Hand-off".
 Figures come from the build of release 1.1, a clean clone of commit
 ``a5c481f``: its flow, the whole sign-off run of ``make signoff`` on it, the
 checks that ``make signoff`` runs after that, and ``make handoff``. The
-layout of ``b8e1946`` (the same routed layout as ``e00921b``), which carries
-the RTL changes described here under "Resets", has been signed off and has
-passed ``make handoff``, but has had no release run, and these tables are not
-yet generated from it.
+layout of ``1173222``, which carries the RTL changes described here under
+"Resets" and the mend of the output path's gather buffer, has been signed off
+and has passed ``make handoff``, but has had no release run, and these tables
+are not yet generated from it.
 Each table of figures names its run, and the few figures still taken from
 the release 1.0 layout (``5f81359``) say so.
 The pin, supply, scan chain and notch tables are generated from the routed
