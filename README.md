@@ -129,6 +129,12 @@ What is open:
   The `protocol` run passes at 64 against the specification's bound for that
   depth (fabric share case: 240 cycles against 450, 2 per 100); only seed 1
   was run at 64.
+- The fabric request bound by `TXN_DEPTH` (`doc/plan.rst`, "Fabric request
+  share") counts two cycles of replay wait per open edit, which runs outside
+  the bench bear out but which is not a strict worst case. It covers socket
+  requests for home lines only, as its conditions say, and leaves out waits
+  behind socket snoops. The bench's fabric share case keeps the sockets
+  below 32 open requests, so the bound at 32 open requests is not tested.
 - The data reserve lowers fab_tx use in the memory run's burst of data
   replies from 81 to 83% (release 1.1) to 77 to 81%, and that run's bound
   was set again at 75%, between the design and a send queue one flit slower.
