@@ -199,8 +199,10 @@ offset table and the hold-buffer report, the equivalence of the routed
 netlist with the RTL, and the scan shift, reset and gate-level self-tests on
 the routed netlist, side by side. It ends with a line `N passed, N failed`.
 The steps use fixed thread counts within 15 cores. `.ci/run` on a clean
-clone of `c11369d` with an empty HOME passed all 17 steps in about 2,490 s,
-and its flow rebuilt the routed DEF of the `make signoff` run of `b8e1946`. `.ci/run`
+clone of `45f151a` with an empty HOME passed all 17 steps in about 2,950 s
+(11:08 to 11:57 on 2026-12-25), and its flow rebuilt the signed-off routed
+DEF of `1173222` (MD5 `ac9e7b3c7f9f5ae605e0f4a326e413c9`) in 2,252 s. `.ci/run`
+on a clean clone of `c11369d` passed all 17 steps in about 2,490 s. `.ci/run`
 on a clean clone of `d7f4866` (the RTL of release 1.1) with an empty HOME
 passed all 17 steps in 892 s, with the early sign-off run (696 s) beside
 routing, and rebuilt the routed DEF of release 1.1 with its checksum. The CI run of `315a2d8`,
